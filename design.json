@@ -1,0 +1,23 @@
+{
+  "top": "amethyst_ni",
+  "files": ["rtl/ni_pkg.sv", "rtl/ni_clock_gate.sv", "rtl/ni_clock_divider.sv", "rtl/ni_reset_register.sv",
+            "rtl/ni_tile_*.sv", "rtl/ni_tile.sv", "rtl/ni_top_*.sv", "rtl/amethyst_ni.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "amethyst_ni_tb",
+    "files": ["model/ni_ref_pkg.sv", "tb/amethyst_ni_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "plusargs": ["+test=throughput", "+test=latency", "+test=virus"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/ni_ref_pkg.sv",
+  "macros": ["ni_tile"],
+  "platform": "asap7",
+  "flow": {"config": "flow/amethyst_ni/config.mk", "sdc": ["constraints/amethyst_ni.sdc"]},
+  "goal": {"figure": "inject_gbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

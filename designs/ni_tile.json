@@ -1,0 +1,22 @@
+{
+  "top": "ni_tile",
+  "files": ["rtl/ni_pkg.sv", "rtl/ni_clock_gate.sv", "rtl/ni_tile_*.sv", "rtl/ni_tile.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "ni_tile_tb",
+    "files": ["model/ni_ref_pkg.sv", "tb/ni_tile_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 20,
+    "plusargs": ["+test=throughput", "+test=virus"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/ni_ref_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/ni_tile/config.mk", "sdc": ["constraints/ni_tile.sdc"]},
+  "goal": {"figure": "bench_req_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
