@@ -8,9 +8,13 @@
     "top": "ni_tile_tb",
     "files": ["model/ni_ref_pkg.sv", "tb/ni_tile_tb.sv"],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 20,
-    "plusargs": ["+test=throughput", "+test=virus"]
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 25,
+    "plusargs": ["+test=ordering", "+test=sync", "+test=full", "+test=random +seed=1", "+test=random +seed=2",
+                 "+test=errors +seed=3", "+test=fairness +seed=6", "+test=reset +seed=4",
+                 "+test=reset +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+                 "+test=throughput", "+test=virus"]
   },
   "spec": "doc/interface.rst",
   "model": "model/ni_ref_pkg.sv",
