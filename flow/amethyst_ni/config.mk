@@ -1,0 +1,47 @@
+# amethyst_ni layout settings
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+REPO_DIR := $(abspath $(FLOW_DIR)/../..)
+TILE_VIEWS ?= $(REPO_DIR)/build/ni_tile/views
+
+export DESIGN_NAME = amethyst_ni
+export PLATFORM = asap7
+export WORK_HOME ?= $(REPO_DIR)/build/amethyst_ni
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(REPO_DIR)/build/amethyst_ni/synth/amethyst_ni.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(REPO_DIR)/constraints/amethyst_ni.sdc
+
+# cells and the tile's views, slow and fast
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = WC BC
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/ni_tile.lef
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/ni_tile_slow.lib
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/ni_tile_fast.lib
+
+# Every stage must see the hooks.
+export KEEP_VARS = 1
+
+# floorplan: the L, the tiles and the pins
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/tiles.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/bumps.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
