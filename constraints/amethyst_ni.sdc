@@ -47,21 +47,6 @@ if {$mode in {func capture}} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-# constant link bits
-set constant_bits {127 118 116 115 114 96 93 92}
-for {set bit 72} {$bit <= 91} {incr bit} {
-    lappend constant_bits $bit
-}
-set constant_pins {}
-foreach bit $constant_bits {
-    lappend constant_pins {*}[get_pins "u_tile*/inj_flit\[$bit\]"]
-}
-# A tile sends only requests, so its injection link carries the request class (bit 127), no
-# destination tile (116:114), a request message (118 and 96 clear), status ok (93:92) and zero
-# reserved bits (91:72). The tile drives these 28 bits from ties and its timing view has no arcs
-# for them, so they are held at 0 here and the corner buffers' copies are not left unclocked.
-set_case_analysis 0 $constant_pins
-
 # port groups
 set clock_port [get_ports clk]
 set reset_input [get_ports rst_n]
