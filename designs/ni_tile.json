@@ -14,7 +14,7 @@
     "plusargs": ["+test=ordering", "+test=sync", "+test=full", "+test=random +seed=1", "+test=random +seed=2",
                  "+test=errors +seed=3", "+test=fairness +seed=6", "+test=reset +seed=4",
                  "+test=reset +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
-                 "+test=throughput", "+test=virus"]
+                 "+test=throughput", "+test=virus", "+test=entries +seed=7"]
   },
   "spec": "doc/interface.rst",
   "model": "model/ni_ref_pkg.sv",
