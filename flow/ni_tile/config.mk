@@ -1,0 +1,39 @@
+# ni_tile on OpenROAD-flow-scripts, through placement
+
+TILE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TILE_FLOW := $(TILE_ROOT)/flow/ni_tile
+
+export PLATFORM = asap7
+export DESIGN_NAME = ni_tile
+export DESIGN_NICKNAME = ni_tile
+export WORK_HOME = $(TILE_ROOT)/build/ni_tile/orfs
+export VERILOG_FILES = $(TILE_ROOT)/build/ni_tile/synth/ni_tile.v
+export SDC_FILE = $(TILE_ROOT)/constraints/ni_tile.sdc
+
+# libraries: RVT for flops, taps and the clock tree, LVT where timing needs it
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Hook variables must reach every stage, because the io placement step places pins of its own
+# unless it still sees FOOTPRINT_TCL.
+export KEEP_VARS = 1
+
+# floorplan, pins and grid
+export PRE_FLOORPLAN_TCL = $(TILE_FLOW)/outline.tcl
+export FOOTPRINT_TCL = $(TILE_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TILE_FLOW)/scan_swap.tcl
+export PDN_TCL = $(TILE_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# placement
+export PLACE_DENSITY = 0.66
+export PRE_GLOBAL_PLACE_TCL = $(TILE_FLOW)/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/place_checks.tcl
+export TNS_END_PERCENT = 100

@@ -1,0 +1,19 @@
+run,level,stage,synth_cells,placed_instances,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+tile_place_1,ni_tile,placement,13908,,,-53.8,-3345.1,,not routed,not routed,,ni_tile_place_1.rst
+tile_place_2,ni_tile,placement,13847,,,-44.3,-1274.9,,not routed,not routed,,ni_tile_place_1.rst
+tile_place_3,ni_tile,placement,16062,18560,60.2,-27.4,-748.7,1.3,not routed,not routed,3467,ni_tile_place_3.rst
+tile_place_4,ni_tile,placement,16536,19118,60.0,-75.5,-5166.4,0.7,not routed,not routed,3520,ni_tile_place_4.rst
+tile_place_4_repair,ni_tile,placement with repair_timing,16536,,,30.0,0.0,,not routed,not routed,,ni_tile_place_4.rst
+tile_place_5,ni_tile,placement,16536,19118,60.0,-74.6,-5039.2,0.7,not routed,not routed,3520,ni_tile_grid_1.rst
+tile_place_6,ni_tile,placement,16536,,60.0,-53.5,-3320.9,,not routed,not routed,3520,ni_tile_place_6.rst
+tile_trial_1,ni_tile,placement (trial RTL),16427,,,1.2,0.0,,not routed,not routed,,ni_tile_trial_1.rst
+top_place_1,amethyst_ni,placement (tile stand-in),22443,,,-133.9,-538,,not routed,not routed,,amethyst_ni_place_scan.rst
+top_place_2,amethyst_ni,placement (tile stand-in),22443,,,-384.1,-3499,,not routed,not routed,,amethyst_ni_place_scan.rst
+top_place_3,amethyst_ni,placement (tile stand-in),22443,,,-53.4,-106,,not routed,not routed,,amethyst_ni_place_scan.rst
+top_place_4,amethyst_ni,placement (tile stand-in),22443,,,33.7,0,,not routed,not routed,,amethyst_ni_place_scan.rst
+top_place_5,amethyst_ni,placement,22443,,,-183.2,-699,,not routed,not routed,,amethyst_ni_place_tile_view.rst
+top_place_6,amethyst_ni,placement,22443,,,92.3,0,,not routed,not routed,,amethyst_ni_place_tile_view.rst
+top_place_7,amethyst_ni,placement,22865,,,70.5,0,,not routed,not routed,,amethyst_ni_place_tile_view.rst
+top_place_8,amethyst_ni,placement,22865,31012,56.4,84.6,0,,trial route 124 tracks,not routed,86668,amethyst_ni_link_margin.rst
+top_place_9,amethyst_ni,placement,17332,24778,54.8,102.7,0,,trial route 64 tracks,not routed,86668,amethyst_ni_trim.rst
+tile_place_7,ni_tile,placement,16459,19114,60.1,14.0,0.0,,not routed,not routed,3360,ni_tile_place_7.rst
