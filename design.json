@@ -7,11 +7,13 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "amethyst_ni_tb",
-    "files": ["model/ni_ref_pkg.sv", "tb/amethyst_ni_tb.sv"],
+    "files": ["model/ni_ref_pkg.sv", "tb/amethyst_ni_tb_pkg.sv", "tb/amethyst_ni_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 30,
-    "plusargs": ["+test=throughput", "+test=latency", "+test=virus"]
+    "plusargs": ["+test=ordering", "+test=locks", "+test=credits", "+test=random +seed=1", "+test=random +seed=2",
+                 "+test=random +seed=3", "+test=registers", "+test=reset", "+test=reset_cdc",
+                 "+test=throughput", "+test=latency", "+test=virus"]
   },
   "spec": "doc/interface.rst",
   "model": "model/ni_ref_pkg.sv",
