@@ -29,3 +29,19 @@ ci-tile:
 
 model:
 	$(MAKE) -C formal model
+
+# Landing checks: sign-off's function checks at both levels, the tile through placement with
+# its checks and equivalence, the top placed against the tile's placed views, and the early
+# checks of both levels. Every step runs even after one fails, so that a landing sees all.
+CI_OUT := build/signoff/ci
+CI_JOBS ?= 8
+
+ci:
+	status=0; \
+	signoff run signoff/ni_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/ni_tile || status=1; \
+	signoff run signoff/amethyst_ni.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/amethyst_ni || status=1; \
+	$(MAKE) ci-tile || status=1; \
+	$(MAKE) views || status=1; \
+	$(MAKE) top-place || status=1; \
+	$(MAKE) top-early || status=1; \
+	exit $$status
