@@ -46,8 +46,12 @@ top-place: top-floorplan
 	$(TOP_FLOW) RUN_SCRIPT=$(abspath flow/amethyst_ni/export.tcl) run > $(TOP_DIR)/export.log 2>&1 \
 		|| (tail -20 $(TOP_DIR)/export.log; false)
 
-# Sign-off's early checks on the placed top, where there is one, and on the synthesized netlist.
-# Both write to one folder, which keeps the netlist's run.
+# Sign-off's early checks on the placed top, or on the synthesized netlist before a placement.
+# The scan exceptions name the chains, which only the placed top has, so a netlist run can't
+# match them.
 top-early: $(TOP_NETLIST)
-	test ! -f $(TOP_DIR)/place/amethyst_ni.def || signoff run signoff/amethyst_ni.toml --early $(TOP_DIR)/place/amethyst_ni.def
-	signoff run signoff/amethyst_ni.toml --early $(TOP_NETLIST)
+	if [ -f $(TOP_DIR)/place/amethyst_ni.def ]; then \
+	    signoff run signoff/amethyst_ni.toml --early $(TOP_DIR)/place/amethyst_ni.def; \
+	else \
+	    signoff run signoff/amethyst_ni.toml --early $(TOP_NETLIST); \
+	fi
