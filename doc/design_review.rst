@@ -6,8 +6,11 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it, recomputed
 its budgets and reported only the faults they could show. Every fault below is
 fixed in "Amethyst-NI specification" and "Amethyst-NI interface". The last
-column names the run that must show the fix. Runs marked planned have not yet
-been run, and this table is updated as they land.
+column names the runs that cover the fix. Bench runs are named by their level
+and plusargs, and every one named here runs in the benches' sign-off
+configurations and passes on the current RTL. The message model and the
+pipeline model are those of "Amethyst-NI protocol models", and both pass.
+Entries marked planned have not been run yet.
 
 First review
 ============
@@ -28,8 +31,9 @@ First review
      - blocker
      - A thread's loads reach the core in issue order. The entry keeps early
        data, and each thread keeps its load tags in issue order.
-     - tile ``+test=ordering`` and top ``+test=throughput`` with two homes of
-       different latency (planned)
+     - tile ``+test=ordering`` (a far and a near home) and ``+test=random``
+       (seeds 1 and 2), top ``+test=ordering`` (far then near and near then
+       far), and the order check of both protocol models
    * - DR-2
      - Thread 2 has a release parked and one load out. The load data frees the
        release, and in the next cycle the load data, the release completion and
@@ -39,8 +43,10 @@ First review
      - One response per cycle, release completion first, then acquire result,
        then loads. At most one grant per cycle, with one entry and one queue
        slot held back for it.
-     - tile ``+test=sync`` for this cycle and ``+test=full`` for a full table
-       at a grant, with an assertion that no response is lost (planned)
+     - tile ``+test=sync`` for this cycle, with the other release at ten
+       offsets, and ``+test=full``
+       for a full table at a grant, both checking every response against the
+       model, and the responses check of the pipeline model
    * - DR-3
      - Port 0 has one request credit. A store head takes it and holds the port
        for the tail, and the handler's response behind it waits with response
@@ -48,8 +54,9 @@ First review
      - blocker
      - Separate arbitration per class. A store head goes only when its tail is
        at the corner and the port has two request credits.
-     - top ``+test=credits``, the router withholding request credits while the
-       handler answers (planned), and the message model's deadlock check
+     - top ``+test=credits``, with port 0 left one request credit and a store
+       head while the handler answers on it, and the message model's
+       store-tail and deadlock checks
    * - DR-4
      - Both ports hold a response for tile 3 in one cycle. One link register
        per tile takes one and the other port stalls, so ejection tops out at
@@ -58,8 +65,10 @@ First review
      - major
      - A two-entry link register per tile that both ports can write in one
        cycle. Class buffers and router credits six deep.
-     - top ``+test=throughput`` with responses spread at random over the tiles,
-       goal ``eject_gbps`` at least 271 (planned)
+     - top ``+test=throughput`` with responses spread at random over the
+       tiles, 2.0 flits per cycle each way (271.5 Gb/s against the goal
+       ``eject_gbps`` of 271), 23 cycles of the run with two responses for one
+       tile
    * - DR-5
      - A tile that stores every cycle fills its injection queue, because a
        store is two flits and the link carries one per cycle.
@@ -67,8 +76,8 @@ First review
      - No change to the link, since the mesh port also carries one flit per
        cycle. The rates are specified as one load per cycle and one store every
        two cycles.
-     - tile ``+test=throughput``, ``req_per_cycle`` 1.0 and
-       ``store_req_per_cycle`` recorded (planned)
+     - tile ``+test=throughput``, ``req_per_cycle`` 1.000 and
+       ``store_req_per_cycle`` 0.500
    * - DR-6
      - The tile virus returned one acknowledgment in four cycles while sending
        one store in eight, so half the acknowledgments were dropped as errors
@@ -76,16 +85,18 @@ First review
      - major
      - Injection credits one flit in four cycles and one acknowledgment in
        eight, one for each store.
-     - tile ``+test=virus`` asserts no dropped response and prints its rates
-       (planned)
+     - tile ``+test=virus``, 0.25 flits injected and 0.125 acknowledgments per
+       cycle, failing on any dropped response
    * - DR-7
      - The valid and held bits sit behind clock gates that no write opens
        during reset, so they keep power-up or scan values. Simulation reads X
        after reset, and in silicon locks stay held.
      - blocker
      - Every clock-gate enable, the divider's too, is forced on during reset.
-     - four-state simulation after reset, gate-level runs from random and
-       all-ones starts, and a bench run after a scan load (planned)
+     - tile ``+test=reset`` from a random start state (seed 5), and top
+       ``+test=reset`` after arbitrary state and a scan load, which then
+       acquires every lock. Four-state simulation after reset and gate-level
+       runs from random and all-ones starts (planned)
    * - DR-8
      - A one-cycle reset at an edge that is not a ``cfg_clk`` edge resets no
        ``cfg_clk`` flop. A tile that registers ``rst_n`` one edge after the top
@@ -94,8 +105,10 @@ First review
      - major
      - Minimum reset of 16 ``clk`` cycles. One reset register in the top, and
        every flop of the block leaves reset on the same edge.
-     - tile and top ``+test=reset`` at 16 cycles, in mid-traffic, from a random
-       start and in each cycle of a ``clk`` to ``cfg_clk`` transfer (planned)
+     - tile ``+test=reset`` (seeds 4 and 5) at the minimum length, alone and in
+       mid-traffic, with four injection credits after each reset, top
+       ``+test=reset`` from arbitrary state, and top ``+test=reset_cdc`` in
+       each cycle of a ``clk`` to ``cfg_clk`` transfer
    * - DR-9
      - A reset of the block alone empties the ejection buffers while the router
        still holds their credits, and a home's late answer to a load from
@@ -103,15 +116,18 @@ First review
      - major
      - ``rst_n`` is asserted and released with the router's and the homes'
        resets, as the integration notes say.
-     - top ``+test=reset`` with the mesh and home models reset alongside, and a
-       first access after the reset (planned)
+     - top ``+test=reset`` in mid-traffic with the core, mesh and home models
+       reset alongside and an access in the first cycle after each reset, and
+       tile ``+test=reset`` with its homes and corner reset alongside
    * - DR-10
      - Tile 0's NoC pins face the corridor as well, so at its west end the
        corridor carries five links (1,500 wires). A 32 um corridor holds 1,216.
      - major
      - Corridor about 40 um at its west end, south leg about 114 um tall.
-     - global route of the top with the links, no overflow in the corridor
-       (planned)
+     - global route of the routed top with the links, no overflow in the
+       corridor (planned). The trial global route of the placed top in run
+       ``top_place_10``, with a 40.2 um corridor, ends with 80 gcell edges over
+       capacity by 80 tracks in all, every one with free tracks nearby
    * - DR-11
      - With bump centres at 25 um plus 50 um steps, the 74 um west leg gets one
        column. Tile 7 has no VSS bump and one VSS bump feeds about 10,300 um2.
@@ -119,7 +135,9 @@ First review
      - Bump centres at 12 um plus 50 um steps, and leg widths chosen so that
        each leg holds two columns or rows.
      - IR analysis of the top with the bump sources, and the combined map at
-       1.25 times the virus power (planned)
+       1.25 times the virus power (planned). The floorplan of run
+       ``top_place_10`` places 43 bumps, two columns of them over the west
+       leg
 
 The reviewers also checked these and found them sound: the six-edge
 acknowledgment path within 7 cycles, a 5-bit tag for 16 to 32 entries, the
@@ -154,8 +172,9 @@ same way.
      - blocker
      - A one-request hold register per thread. The ready bit stays low until
        the held request has been issued.
-     - tile ``+test=sync``, a request in the cycle after an acquire and after a
-       release, and two back-to-back releases (planned)
+     - tile ``+test=sync`` on every thread, a request in the cycle after an
+       acquire and after a release, and two back-to-back releases, and the
+       pipeline model, whose variant without the hold register fails
    * - R2-2
      - A port is congested and gets single request credits back. Loads from
        the other tiles take every one, and a store head, which needs two,
@@ -164,8 +183,9 @@ same way.
      - When the round-robin turn is at a store head that lacks two credits,
        the port keeps the turn and sends no other request until it has them.
        Responses may still pass.
-     - top ``+test=credits``, credits returned one at a time under load traffic
-       on the store's port (planned)
+     - top ``+test=credits``, request credits returned one at a time on the
+       store's port while other tiles keep loads coming, and the message
+       model's starving-store check
    * - R2-3
      - Ports chosen by address hash, with one buffer per tile, reach only
        1.875 flits per cycle. In steady state all eight heads want one port in
@@ -175,8 +195,10 @@ same way.
      - A per-tile port map register (PORT_MAP), four tiles to each port at
        reset. A tile's flits all use one port, which keeps a thread's load
        after its store to one address in order.
-     - top ``+test=throughput``, goals ``inject_gbps`` and ``eject_gbps`` at
-       least 271 (planned)
+     - top ``+test=throughput``, 2.0 flits per cycle each way (271.5 Gb/s
+       against the goals ``inject_gbps`` and ``eject_gbps`` of 271), and top
+       ``+test=credits``, both ports busy in 300 of 300 cycles with random
+       addresses
    * - R2-4
      - The reset group left out the cores and the other clusters' network
        interfaces. A core that keeps running sees its outstanding requests
@@ -185,7 +207,7 @@ same way.
      - The cores, every cluster's network interface, the mesh routers and the
        homes are reset together.
      - top ``+test=reset`` with the core, mesh and home models reset with the
-       block (planned)
+       block
    * - R2-5
      - A load or store to a lock address, or an acquire outside the lock
        region, reaches a handler that has no answer for it. The sender's entry
@@ -194,5 +216,21 @@ same way.
      - Every acquire and release goes to a handler, which answers every
        request with the response type that it expects, errors included, and
        counts the errors.
-     - top ``+test=locks``, every row of the handler's table, and the message
-       model (planned)
+     - top ``+test=locks``, every row of the handler's table from local
+       threads and from other nodes, and the message model's check that every
+       request is answered
+
+All five cases are closed on the design as built:
+
+* R2-1 is fixed in the tile's request port, which has a hold register per
+  thread, and tile ``+test=sync`` and the pipeline model cover it.
+* R2-2 is fixed in the top's injection ports, which keep the turn at a waiting
+  store head, and top ``+test=credits`` and the message model cover it.
+* R2-3 is fixed by the PORT_MAP register, which gives each port arbiter the
+  tiles it serves, and top ``+test=throughput`` and ``+test=credits`` cover
+  it.
+* R2-4 is fixed by the block's single reset register and the reset group in
+  "Amethyst-NI integration notes", and top ``+test=reset`` covers it.
+* R2-5 is fixed in the synchronization handler, which answers every request
+  with the response type that it expects, and top ``+test=locks`` and the
+  message model cover it.

@@ -3,91 +3,123 @@ Amethyst-NI integration notes
 ===============================
 
 Amethyst-NI is placed eight times on the chip, once per cluster. Each copy is
-an L-shaped block of 504 by 372 um with a 430 by 258 um notch at the northeast
-for the cluster's L2 bank. Its eight cores abut it on the south and west edges,
-and the mesh router sits across a channel to the west of its corner. These
-notes give what the chip has to provide and what it gets back. The ports and
-registers are specified in "Amethyst-NI interface", and the design and its
-budgets in "Amethyst-NI specification".
+an L-shaped block of 552.42 by 401.76 um with a 455.274 by 274.59 um notch at
+the northeast for the cluster's L2 bank. Its eight cores abut it on the south
+and west edges, and the mesh router sits across a channel to the west of its
+corner. These notes give what the chip has to provide and what it gets back.
+The ports and registers are specified in "Amethyst-NI interface", and the design
+and its budgets in "Amethyst-NI specification".
 
 Placement and pins
 ==================
 
-The block's origin is its southwest corner. The corner block (74 by 114 um)
-holds the crossbar, the handler, the registers and the clock root, and all the
-shared pins are on its west edge.
+The coordinates below are in um from the block's origin, its southwest corner.
+They are taken from the placement of run ``top_place_10``. The outline follows
+the tile's size, so they change once more at RTL freeze, when the outline joins
+the limits.
+
+The outline of the L runs through (0, 0), (552.42, 0), (552.42, 127.17),
+(97.146, 127.17), (97.146, 401.76) and (0, 401.76). The corner block, from
+(0, 0) to (97.146, 127.17), holds the crossbar, the handler, the registers and
+the clock root, and all the shared pins are on its west edge. The south leg is
+127.17 um tall and the west leg 97.146 um wide. The west leg's tiles stand
+10 um off the notch, because the links of tiles 6 and 7 need that strip beside
+M7 to reach the corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 18 16 22 18
+   :widths: 7 9 26 10 30 18
 
    * - tile
      - leg
-     - outline (um)
-     - orientation
+     - outline
+     - placed
      - ``core<i>_`` pins
      - mesh port at reset
    * - 0
      - south
-     - x 86 to 160
+     - x 108.384 to 187.224
      - R0
-     - south edge, x 74 to 86
+     - south edge, x 98.076 to 186.012
      - 0
    * - 1
      - south
-     - x 172 to 246
+     - x 198.672 to 277.512
      - R0
-     - south edge, x 160 to 172
+     - south edge, x 188.364 to 276.300
      - 1
    * - 2
      - south
-     - x 258 to 332
+     - x 288.960 to 367.800
      - R0
-     - south edge, x 246 to 258
+     - south edge, x 278.652 to 366.588
      - 0
    * - 3
      - south
-     - x 344 to 418
+     - x 379.248 to 458.088
      - R0
-     - south edge, x 332 to 344
+     - south edge, x 368.940 to 456.876
      - 1
    * - 4
      - south
-     - x 430 to 504
+     - x 469.536 to 548.376
      - R0
-     - south edge, x 418 to 430
+     - south edge, x 459.228 to 547.164
      - 0
    * - 5
      - west
-     - y 126 to 200
+     - y 138.528 to 217.368
      - MX
-     - west edge, beside the tile
+     - west edge, y 139.692 to 216.156
      - 1
    * - 6
      - west
-     - y 212 to 286
+     - y 228.720 to 307.560
      - MX
-     - west edge, beside the tile
+     - west edge, y 229.884 to 306.348
      - 0
    * - 7
      - west
-     - y 298 to 372
+     - y 318.912 to 397.752
      - MX
-     - west edge, beside the tile
+     - west edge, y 320.076 to 396.540
      - 1
 
-South-leg tiles span y 0 to 74 and west-leg tiles x 0 to 74. The core pins of a
-south-leg tile are in the 12 um channel to its west, so core ``i`` should be
-placed with its port edge there. ``clk``, ``rst_n``, ``cfg_phase``, the two mesh
-ports, the AXI4-Lite port and the scan ports are on the west edge of the corner,
-between y 0 and 114.
+South-leg tiles span y 8.112 to 86.952 and west-leg tiles x 8.064 to 86.904,
+so every tile is 78.84 um square. MX is a mirror about the x axis (FS in DEF).
+
+A tile has its core pins on its west edge and its link, configuration, scan,
+reset and clock pins on its north edge. A south-leg tile, placed R0, faces the
+bus corridor with its north edge, and its core wires run from its west edge
+down the channel beside it and east along the 8 um strip below the tiles to the
+block's south edge. Its 206 core pins are on M5, spread from the west side of
+that channel to near the tile's east end, and the westmost pin takes the
+tile's highest pin so that no two wires cross. A west-leg tile, placed MX, turns its north edge towards the
+corner, and its 206 core pins face its own pins across the 8 um strip on the
+block's west edge, on M4. Core ``i`` should be placed with its port edge against
+the pins of tile ``i``.
+
+The shared pins are on the west edge of the corner on M4, in this order from
+the south:
+
+=====================  ====================
+pins                   y
+=====================  ====================
+scan                   1.116 to 7.116
+``rst_n``              7.260
+mesh port 0            7.452 to 56.412
+``clk``                56.604
+mesh port 1            56.796 to 105.756
+AXI4-Lite              105.948 to 125.628
+``cfg_phase``          125.820
+=====================  ====================
 
 The block routes on M1 to M7 and uses M8 and M9 for its power grid only, so
 nothing of the chip can be routed over it. Bumps are on a 50 um grid with
 centres at 12 um plus multiples of 50 um from the block origin, VDD and VSS in a
-checkerboard, and only where a 20 um pad lies wholly inside the outline. That
-gives 32 bumps, 16 per rail, and none over the notch. The chip's bump plan must
-line up with this grid.
+checkerboard, and only where a 20 um pad lies wholly inside the outline. The
+floorplan of run ``top_place_10`` places 43 of them, 22 VDD and 21 VSS, and none
+over the notch. The chip's bump plan must line up with this grid.
 
 Clocks
 ======

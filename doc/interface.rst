@@ -17,8 +17,8 @@ Conventions
 
 Everything runs on the rising edge of ``clk`` (943 ps). A transfer is *taken* at
 the edge that ends the cycle in which its handshake condition holds. Widths and
-encodings come from ``ni_pkg``. Numbers in this document are for the planned
-``TRACK_DEPTH`` of 24 unless a formula is given. A field described as unused is
+encodings come from ``ni_pkg``. Numbers in this document are for the
+``TRACK_DEPTH`` of 32 unless a formula is given. A field described as unused is
 sent as 0 and ignored on receipt.
 
 Every output of the tile comes from a flop, and every input of the tile except
@@ -114,7 +114,8 @@ Each core ``i`` (0 to 7) has the eight core signals below with the prefix
      - 64
      - out
      - ``clk``
-     - load data, 0 for other responses
+     - load data, 0 for other responses, defined only while
+       ``core<i>_rsp_valid`` is high
    * - ``mesh_inj<p>_valid``
      - 1
      - out
@@ -218,7 +219,8 @@ following others.
    * - ``ej_flit``
      - 128
      - in
-     - the flit
+     - the flit, of which the tile reads only ``tag``, ``msg``, ``status`` and
+       ``payload`` (see `Tile links`_)
    * - ``ej_credit``
      - 1
      - out
@@ -344,12 +346,17 @@ fail    1      acquire not granted, lock held
 error   2      request outside the rules, counted
 ======  =====  ===================================
 
-``core_rsp_data`` is 0 for every response except load data. ``core_rsp_tid`` and
-``core_rsp_op`` come from the tracking entry. The release completion is always
-ok, because it is given at the grant. An error that the handler finds later in
-the release (a release by a thread that does not own the lock) shows only in the
-LOCK_ERRORS register. A store acknowledgment with status error completes the
-store like any other and is not reported to the core.
+``core_rsp_data`` is 0 for every response except load data. It is defined only
+in a cycle with ``core_rsp_valid`` high. Its register has no reset, so in every
+other cycle its value is not specified, from the reset to the first response
+included, and a testbench must not check it there. Every control output of the
+core port (``core_req_ready``, ``core_rsp_valid``, ``core_rsp_tid``,
+``core_rsp_op`` and ``core_rsp_status``) is reset and is never unknown.
+``core_rsp_tid`` and ``core_rsp_op`` come from the tracking entry. The release
+completion is always ok, because it is given at the grant. An error that the
+handler finds later in the release (a release by a thread that does not own the
+lock) shows only in the LOCK_ERRORS register. A store acknowledgment with status
+error completes the store like any other and is not reported to the core.
 
 The response port gives one response per cycle and has no backpressure. When
 several responses are due in one cycle they go in this order, and the others
@@ -357,8 +364,11 @@ wait in their entries:
 
 1. a release completion,
 2. an acquire result,
-3. the next load in issue order of a thread, once its data has arrived,
-   round-robin among threads.
+3. the next load in issue order of a thread, once its data has arrived. When
+   several threads have such a load, they take turns: the pick starts at the
+   thread after the one whose load went last and wraps around from thread 7 to
+   thread 0. A thread therefore waits for at most seven loads of other
+   threads.
 
 Ordering
 ========
@@ -546,10 +556,17 @@ high for exactly one cycle per credit. Flits leave the injection queue in the
 order they were written. Only responses arrive on ``ej_`` and only requests leave
 on ``inj_``.
 
+The top drives 0 on every ``ej_flit`` bit except ``tag``, ``msg``, ``status``
+and ``payload``, the only fields that the tile reads, so ``cls``, ``kind``,
+``dst_node``, ``dst_unit``, ``dst_tile``, ``src_node``, ``src_tile``,
+``thread``, ``reserved`` and ``be`` arrive at the tile as 0 whatever the mesh
+delivered. A testbench that drives the tile alone may put any value in those
+bits. Outside ``ej_valid`` the flit's bits are not specified.
+
 The tile drops a response and pulses ``cfg_error`` for one cycle when its tag
-names no valid entry (including a tag of ``TRACK_DEPTH`` or more) or when its
-``msg`` is not the expected response to the entry's opcode. The ``thread`` field of
-a response is not checked.
+names no valid entry (including, in a table of fewer than 32 entries, a tag
+of ``TRACK_DEPTH`` or more) or when its ``msg`` is not the expected response to
+the entry's opcode. The ``thread`` field of a response is not checked.
 
 Mesh ports
 ==========
@@ -717,17 +734,24 @@ The block has one reset, ``rst_n``, for both clock domains. It is active low and
 synchronous to ``clk``. There is no separate reset of ``cfg_clk``, so a reset of
 one domain alone cannot happen, and every reset below is a reset of the whole
 block. The top registers ``rst_n`` once, and that flop resets every flop of the
-top and the tiles, so all of them leave reset on the same edge. While the reset
-is in force every clock-gate enable is held on, the divider's included, so the
-gated tables and the ``cfg_clk`` registers see the reset at every edge.
+top and the tiles that has a reset, so all of them leave reset on the same edge.
+Every flop that holds control state has one: valid bits, counters, pointers,
+credits, the state of the sync slots and hold registers, the lock table and the
+configuration registers. Registers that are always written before they are read
+have none. These are the queue and buffer entries, the request held in a sync
+slot or hold register, the thread, opcode and load data of a tracking entry, the
+``mesh_inj<p>_flit`` registers, the data held in the link registers and
+``core_rsp_data``. While the reset is in force every clock-gate enable is held
+on, the divider's included, so the gated tables and the ``cfg_clk`` registers
+see the reset at every edge.
 
 Edges
 -----
 
-Let edge S be the first ``clk`` edge at which ``rst_n`` is sampled low, and edge 0
-the first edge at which it is sampled high again. Every flop of the block is
-reset at edges S+1 to 0, and edge 1 is the first edge of normal operation.
-``rst_n`` must be sampled low at 16 consecutive edges at least.
+Let edge S be the first ``clk`` edge at which ``rst_n`` is sampled low, and edge
+0 the first edge at which it is sampled high again. Every flop of the block that
+has a reset is reset at edges S+1 to 0, and edge 1 is the first edge of normal
+operation. ``rst_n`` must be sampled low at 16 consecutive edges at least.
 
 ============================  ===============================================================
 edge or cycle                 what is seen
@@ -774,6 +798,11 @@ configuration registers                  the reset values of the register map
 error counters                           0
 held ``clk`` to ``cfg_clk`` events       none
 AXI4-Lite transactions                   none in progress, ``bvalid`` and ``rvalid`` low
+core response outputs                    ``core_rsp_valid``, ``core_rsp_tid``,
+                                         ``core_rsp_op`` and ``core_rsp_status`` 0,
+                                         ``core_rsp_data`` not reset
+flit outputs                             every valid low, ``inj_flit`` 0, the bits
+                                         of ``mesh_inj<p>_flit`` not specified
 =======================================  =============================================
 
 Minimum length
@@ -795,9 +824,9 @@ total                                                            14
 ===============================================================  ============
 
 We round this up to 16 ``clk`` cycles (8 ``cfg_clk`` cycles), which is the
-minimum. The block's own flops are all reset at edge S+1, the second edge of the
-reset. The rest of the length is for the transfers in flight to and from its
-partners.
+minimum. The block's own flops that have a reset are all reset at edge S+1, the
+second edge of the reset. The rest of the length is for the transfers in flight
+to and from its partners.
 
 Reset group
 -----------

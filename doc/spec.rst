@@ -35,7 +35,9 @@ units.
      - ``TRACK_DEPTH`` entries in flops, indexed by the tag that travels with
        the request. An entry holds a valid bit, the thread, the opcode, and for
        a load the returned data and a data-valid bit. Each thread keeps its
-       outstanding load tags in issue order.
+       outstanding load tags in issue order, and the threads whose oldest load
+       has its data take turns at the core, round-robin from the thread after
+       the one served last.
    * - thread counters
      - An outstanding load count and store count per thread. A release waits
        until both of its thread's counts are zero.
@@ -47,6 +49,14 @@ units.
        queue, reads the entry named by the tag, updates the counters, keeps
        load data and drives the core response port.
 
+The core response data register has no reset. With one, synthesis folded the
+reset into the selects of the 32-way load-data multiplexer, and in run
+``tile_place_6`` those paths made 64 of the 99 failing endpoints (worst slack
+-53.5 ps). The core reads the data only with ``core_rsp_valid`` high, and the
+register still gives 0 on every response that is not load data.
+``core_rsp_valid``, ``core_rsp_tid``, ``core_rsp_op`` and ``core_rsp_status``
+keep their reset, so no control output of the tile is unknown after reset.
+
 Top
 ---
 
@@ -57,14 +67,19 @@ Top
    * - unit
      - what it does
    * - corner buffers
-     - A 4-flit buffer per tile at the end of its ``inj_`` link.
+     - A 4-flit buffer per tile at the end of its ``inj_`` link. It keeps the
+       100 bits of a request flit that vary, and the mesh port puts back the
+       28 that are constant (class, ``dst_tile``, ``status`` and the reserved
+       field).
    * - injection crossbar
      - Two port arbiters. Each picks one request per cycle, round-robin among
        the four tiles that the port map gives it, and passes the handler's
        responses in their own class.
    * - ejection side
      - A 6-flit buffer per class per mesh port, and a two-entry link register
-       per tile that both ports can write in one cycle.
+       per tile that both ports can write in one cycle. The link register
+       keeps the 74 bits that the tile reads (``tag``, ``msg``, ``status`` and
+       ``payload``) and drives the other ``ej_flit`` bits to 0.
    * - synchronization handler
      - The 32-entry lock table in flops. Answers every request that reaches
        the block.
@@ -72,7 +87,15 @@ Top
      - AXI4-Lite registers on ``cfg_clk``, the clock divider, the error counters
        and ``cfg_phase``.
    * - reset register
-     - Registers ``rst_n`` once for every flop of the block.
+     - Registers ``rst_n`` once. Its output is the reset of every flop of the
+       top and the tiles that has one.
+
+The corner buffers and link registers first held whole flits. In run
+``top_place_8`` that left 31,012 placed cells of the top's own, close to its
+ceiling of 32,000, and 1,760 of its flops held bits that never change or that
+the tile never reads. Keeping only the bits in use took synthesis from 22,865
+to 17,332 cells (run ``top_place_9``), and the top bench gave the same results
+before and after.
 
 Data flow
 =========
@@ -168,8 +191,11 @@ the decoded thread of the response. The grant is then a priority pick over the
 eight threads whose sync slot holds a release and whose two counters are zero
 next, and it writes the completion register, the release flit and the held-back
 entry. The first review estimated this path at about 530 ps at the slow corner
-against 915 ps available. No increment can hit a thread with a parked release in
-the same cycle, because that thread's later requests wait in its hold register.
+against 915 ps available. After placement (run ``tile_place_7``) it is not the
+tile's worst path, which runs from the table's thread field through the load
+pick into the core response data register. No increment can hit a thread with
+a parked release in the same cycle, because that thread's later requests wait
+in its hold register.
 
 Clocks and modes
 ================
@@ -199,10 +225,19 @@ Clocks and modes
      - timed as an input
      - scan ports
 
-``cfg_clk`` is made from ``clk`` by an integrated clock gate whose enable is high in
-every other cycle, so it is synchronous with ``clk`` and timed with it as one
-domain. Its high phase is half a ``clk`` period, so its duty cycle is 25%.
-Outside the block the AXI4-Lite master aligns to it with ``cfg_phase``. Capture is
+``cfg_clk`` is made from ``clk`` by the divider's integrated clock gate
+(``u_clock_divider/u_cfg_clock_gate``), whose enable is high in every other
+cycle, so it is synchronous with ``clk`` and timed with it as one domain. The
+constraints declare it as a generated clock on the output pin of that gate,
+with edges 1, 2 and 5 of ``clk``. It rises with a ``clk`` rising edge, falls at
+the next ``clk`` falling edge and rises again two ``clk`` periods later, which
+gives 1,886 ps with a high phase of 471.5 ps (duty 25%). We declare it on the
+gate's output because that pin's only timing arc comes from the gate's clock
+pin, so the latency of ``cfg_clk`` follows the clock path and never runs
+through the enable register. It has the same uncertainty as ``clk`` (28 ps
+setup, 8 ps hold). In shift it is not declared, because ``scan_en`` holds the
+gate open and the ``cfg_clk`` registers shift on ``clk``. Outside the block the
+AXI4-Lite master aligns to ``cfg_clk`` with ``cfg_phase``. Capture is
 launch-on-capture at speed.
 
 Every flop is a scan flop without asynchronous reset, because ASAP7 has no scan
@@ -215,18 +250,19 @@ tree have different insertion delays. ``scan_en`` gets its own buffer tree. The
 chains are stitched by location after the first global placement.
 
 Clock gates are integrated clock-gating cells behind the ``ni_clock_gate``
-wrapper. They gate the entries of the injection and ejection queues, the
-tracking table and the lock table in their write-enable groups, and make the
-divided clock. The test enable of every gate is ``scan_en``, so shift reaches the
-``cfg_clk`` flops on ``clk``. While the reset is in force every enable is forced on,
-or the gated tables would keep their power-up contents.
+wrapper. They gate the storage of the queues, the corner buffers, the link
+registers, the tracking table and the lock table in their write-enable groups,
+and make the divided clock. The tile has 64 of them. The test enable of every
+gate is ``scan_en``, so shift reaches the ``cfg_clk`` flops on ``clk``. While the
+reset is in force every enable is forced on, or the gated tables would keep
+their power-up contents.
 
 The tile's clock pin is on its north edge with the link pins. Inside the tile
 the skew limit is 80 ps. The top's tree starts at ``clk`` on the west edge of the
 corner and is balanced against each tile's insertion delay, read from the tile's
-timing view, to stay within 100 ps across the hierarchy. The far tile of the
-south leg is about 450 um from the root, so the top's tree has to delay the
-near tiles and the corner to match it.
+timing view, to stay within 100 ps across the hierarchy. As placed, the clock
+pin of tile 4 is about 540 um of Manhattan distance from the root, so the top's
+tree has to delay the near tiles and the corner to match it.
 
 Floorplan
 =========
@@ -234,15 +270,52 @@ Floorplan
 Tile
 ----
 
-The first estimate is 26,000 cells at about 0.12 um2 each, which is 3,120 um2
-of cells. At the required 58% utilization that needs 5,380 um2, and we take a
-square of about 74 by 74 um (5,476 um2), rounded to the placement grid
-(0.054 by 0.27 um) in the floorplan script. The outline joins the limits at RTL
-freeze, from the first synthesis.
+The tile's outline is sized in the floorplan from the synthesized netlist.
+Every plain flop is counted at the area of its scan twin, because the scan swap
+comes right after the floorplan, and the tap cells are counted too. The core is
+square, its height a whole number of 0.27 um rows and its width an even number
+of 0.054 um sites. For the RTL of run ``tile_place_7``:
 
-The core pins are on the tile's west edge. The link, configuration, scan, reset
-and clock pins are on its north edge, which we call the NoC edge. The tile
-routes on M1 to M6.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - figure
+   * - synthesized cells
+     - 16,459
+   * - flops, all swapped to scan flops
+     - 6,217
+   * - clock gates
+     - 64
+   * - cell area with the scan flops
+     - 3,360.4 um2
+   * - tap cells
+     - 41.4 um2
+   * - utilization at the floorplan
+     - 58%
+   * - core
+     - 76.68 x 76.68 um (284 rows, 1,420 sites)
+   * - die, with a 1.08 um margin
+     - 78.84 x 78.84 um
+   * - placed instances, 997 taps included
+     - 19,114
+   * - utilization after placement
+     - 60.1%
+
+(3,360.4 + 41.4) um2 / 0.58 is 5,865 um2, a side of 76.58 um, which the grid
+rounds up to 76.68 um. Placement adds port buffers and repair buffers, about two
+points of utilization. The first plan of 26,000 cells at 0.12 um2 would have
+given 74 by 74 um. The RTL has fewer but larger cells, 0.177 um2 on average
+after synthesis, and most of its area is in flops. The outline joins the limits
+at RTL freeze.
+
+The core pins are on the tile's west edge on M4, the responses at its south
+end and the requests above them. The link, configuration, scan, reset and clock
+pins are on its north edge on M5, which we call the NoC edge. ``clk`` and
+``rst_n`` sit in its middle, the ``inj_`` link, the configuration inputs and the
+scan inputs to the west of them, and the ``ej_`` link and the scan outputs to the
+east. The tile routes on M1 to M6.
 
 Block outline
 -------------
@@ -251,8 +324,9 @@ The block is an L with the notch at the northeast for the L2 bank. The corner
 block at the southwest holds the crossbar, the handler, the registers and the
 clock root. The south leg holds tiles 0 to 4 in a row, tile 0 next to the
 corner, and the west leg holds tiles 5 to 7 stacked above the corner, tile 5
-next to it. Channels between tiles are 12 um, the largest the requirements
-allow.
+next to it. The floorplan script derives the legs from the tile's abstract, so
+the outline follows the tile. The sizes below are those of the placement of
+run ``top_place_10``.
 
 South-leg tiles are placed R0, so their NoC pins face north into the bus
 corridor, and their core signals run down the channel on their west side to
@@ -268,31 +342,42 @@ and AXI4-Lite pins are on the west edge of the corner.
      - size (um)
      - derived from
    * - tile
-     - 74 x 74
-     - 26,000 x 0.12 um2 / 0.58
-   * - south leg
-     - 504 x 114
-     - corner 74 + 5 x (12 + 74) wide, tile 74 + corridor 40 tall
+     - 78.84 x 78.84
+     - the tile's floorplan
+   * - west leg width
+     - 97.146
+     - 8 margin + 78.84 tile + 10 off the notch, rounded up to a site, plus
+       the 0.27 notch margin
+   * - south leg height
+     - 127.17
+     - 8 margin + 78.84 tile + 40 corridor, rounded up to a row, plus 0.27
    * - corner
-     - 74 x 114
+     - 97.146 x 127.17
      - as wide as the west leg, as tall as the south leg
-   * - west leg above the corner
-     - 74 x 258
-     - 3 x (12 + 74)
+   * - tile step
+     - 90.288 along the south leg, 90.192 up the west leg
+     - tile and a channel of 11.448 um (south) or 11.352 um (west)
    * - bounding box
-     - 504 x 372
-     - 
+     - 552.42 x 401.76
+     - last tile of each leg and a 4 um edge margin
    * - notch
-     - 430 x 258
+     - 455.274 x 274.59
      - 
    * - block area
-     - 76,550 um2
+     - 96,927 um2
      - bounding box less notch
 
-The 224,000 placed cells take about 26,900 um2, so the whole block is at about
-35%. The corner carries the top's own cells, about 16,000 at 1,920 um2 on
-8,440 um2, and most of its area goes to the wiring of eight links and two mesh
-ports that meet there.
+The 8 um margin between the tiles and the block's south and west edges carries
+the core wires from the pins to the tiles' west edges. The west leg's tiles
+stand 10 um off the notch. A trial global route with them 4 um off it had 2,567
+gcell edges over capacity, 2,010 of them in the strip beside the notch, because
+M7 over the tiles below cannot carry every link of tiles 6 and 7. At 10 um it
+had 90 (run record "amethyst_ni floorplan: room for the west leg's links").
+
+The placed block is at 56.2% utilization over the L, tiles included, and at
+10.0% outside the tiles. The top's own cells and taps take 4,740 um2, and most
+of the corner goes to the wiring of eight links and two mesh ports that meet
+there. The widest channel between tiles is 11.448 um.
 
 Bus corridor and channels
 -------------------------
@@ -305,19 +390,21 @@ valid and credit wires, and the configuration, scan and reset wires). At its
 west end the corridor carries all five links, tile 0's included, so about 1,500
 wires. M2, M4 and M6 give 27.8, 20.8 and 15.6 tracks per um. After the power
 rails and straps and via access we count on about 38 per um, and 1,500 wires
-need about 40 um. The corridor narrows to the east as links drop out, and the
-spare width there holds the links' repeaters. The corridor is routing area for
-the links, not a channel between tiles.
+need about 40 um. As placed, the corridor is 40.2 um tall, between the tiles'
+north edges at 86.952 um and the notch. The corridor is routing area for the
+links and their repeaters, not a channel between tiles. The trial global route
+of run ``top_place_10`` ends with 80 gcell edges over capacity by 80 tracks in
+all, every one of them with free tracks nearby. The block has not been routed.
 
 Over the west leg the links of tiles 6 and 7 run on M7 across the tiles below
-them. Over tile 5 that is about 600 wires against about 684 usable M7 tracks on
-74 um, which is tight, and the top's M7 power straps must leave those tracks
-free.
+them. Over tile 5 that is about 600 wires, and the top's M7 power straps must
+leave their tracks free. What M7 cannot take runs in the 10 um strip between
+the tiles and the notch.
 
 A channel between tiles carries one tile's core wires, 206 of them (126 request
 inputs, 8 ready bits and 72 response outputs), on the vertical layers M3, M5 and
-M7. At the same 38 usable tracks per um, 12 um gives 456 tracks, which leaves
-room for repeaters, tap cells and straps.
+M7. At the same 38 usable tracks per um, the 11.448 um channel gives about 435
+tracks, which leaves room for repeaters, tap cells and straps.
 
 Power
 =====
@@ -327,17 +414,17 @@ Bumps
 
 Bumps sit on a 50 um grid over the outline only, VDD and VSS in a checkerboard.
 The centres are at 12 um plus a multiple of 50 um from the block origin, and a
-bump is placed only where its 20 um pad lies wholly inside the outline. The
-leg widths are chosen with this grid so that each leg holds at least two
-columns or rows. The 74 um west leg holds columns at 12 and 62 um (pads from 2
-to 22 and 52 to 72 um). A grid centred at 25 um would give it only the column
-at 25 um, because a pad at 75 um would stick out. The 114 um south leg holds
-rows at 12 and 62 um. This gives 32 bumps, 16 per rail, in 8 rows of 2 over the
-west leg and corner and 10 columns of 2 over the south leg.
+bump is placed only where its 20 um pad lies wholly inside the outline. Each
+leg must hold at least two columns or rows, and the floorplan script grows a
+leg by up to 2 um where that gains one. Neither leg needs it at the present
+sizes. The 97.146 um west leg holds columns at 12 and 62 um, and the 127.17 um
+south leg rows at 12, 62 and 112 um. The floorplan of run ``top_place_10``
+places 43 bumps, 22 VDD and 21 VSS: three rows of 11 over the south leg and the
+corner, and five rows of 2 over the west leg above the corner.
 
 The inner corner of the L is where the virus current gathers and the notch
-thins the array. The bump at (112, 112) is lost because its pad would reach
-into the notch, so the straps and vias there are sized first.
+thins the array. The bump at (112, 162) is lost because its pad would lie in
+the notch, so the straps and vias there are sized first.
 
 Grid
 ----
@@ -376,52 +463,99 @@ Block
 The budgets are input and output delays outside the block. What is left of
 the period, less the 28 ps setup uncertainty, is the block's side.
 
-==========  ========  ==============  ===========  ==========================
-ports       clock     outside         block side   reason
-==========  ========  ==============  ===========  ==========================
-core        ``clk``   377 of 943 ps   538 ps       the cores abut
-mesh        ``clk``   472 of 943 ps   443 ps       the router is across a
-                                                   channel
-AXI4-Lite   cfg_clk   850 of 1,886    1,008 ps     divided clock
-                      ps
-==========  ========  ==============  ===========  ==========================
+===============  ===========  ================  ===========  ========================
+ports            clock        outside           block side   reason
+===============  ===========  ================  ===========  ========================
+core             ``clk``      377 of 943 ps     538 ps       the cores abut
+mesh             ``clk``      472 of 943 ps     443 ps       the router is across a
+                                                             channel
+AXI4-Lite        ``cfg_clk``  850 of 1,886 ps   1,008 ps     divided clock
+``rst_n`` and    ``clk``      472 of 943 ps     443 ps       as the mesh ports
+``cfg_phase``
+scan, in shift   ``clk``      2,500 of          7,472 ps     the tester
+                              10,000 ps
+===============  ===========  ================  ===========  ========================
+
+In shift the core ports take the tester's 472 ps, driver and load like every
+other port that is not scan. The AXI4-Lite budget counts from the mean arrival
+of ``cfg_clk`` at its registers, the others from that of ``clk``.
 
 Tile
 ----
 
-Every tile port except ``clk``, ``rst_n`` and scan is registered inside the tile
-edge, so the tile's side of every path is one flop and a pin buffer. The tile
-is hardened once, so its budgets come from the worst placement. For each port
-group the tile's input and output delay is the block's outside budget plus the
-top's wire delay to the farthest tile.
+Every tile port is registered inside the tile edge, so a tile budget is the
+time that the top needs outside the tile. Where the port leads to a block port
+that is the block's own budget plus the top's wire, and where it leads to the
+corner it is the corner register and the wire to the farthest tile, because
+the tile is hardened once. The figures are in ps at the slow corner and count
+from the mean clock arrival at the tile's registers. Every minimum delay is 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 38 20 20
+   :widths: 20 9 9 11 8 43
 
    * - tile ports
-     - top's share
-     - tile input and output delay
-     - tile's side
-   * - ``core_``
-     - 377 ps outside plus about 100 ps of wire from the block edge down a
-       channel (up to 120 um)
-     - 480 ps
-     - 435 ps
-   * - ``inj_``, ``ej_``, ``cfg_``, ``rst_n``
-     - about 700 ps from a corner flop to tile 4 over about 450 um of repeated
-       wire, as the first review found
-     - 700 ps
-     - 215 ps
+     - input
+     - output
+     - driver
+     - load
+     - derivation
+   * - ``core_*``
+     - 457
+     - 457
+     - BUFx2
+     - 5 fF
+     - block core budget 377 plus 80 of top wire from the tile's west edge to
+       the block edge (about 100 um with one repeater)
+   * - ``inj_*``, ``ej_*``
+     - 620
+     - 620
+     - BUFx4
+     - 15 fF
+     - corner register clock-to-output 60 plus 560 of repeated wire to tile 4,
+       about 450 um away
+   * - ``cfg_*``
+     - 620
+     - 620
+     - BUFx4
+     - 10 fF
+     - as the links, from the corner's configuration registers
+   * - ``rst_n``
+     - 500
+     - 
+     - BUFx4
+     - 
+     - the top's one reset register, whose single net can run on wide upper
+       metal and so reaches tile 4 about 120 ps ahead of a link
+   * - ``scan_*`` in shift
+     - 2,800
+     - 2,800
+     - BUFx4
+     - 10 fF
+     - block scan budget 2,500 plus 300 across the top
+   * - ``scan_*`` in ``func`` and ``capture``
+     - 620
+     - 620
+     - BUFx4
+     - 10 fF
+     - as the links
 
-The tile's side is 943 ps less 28 ps of uncertainty and the delay. The top must
-then close its own wires within the top's share, and the flat timing across
-the hierarchy checks both together with the real skew between the tile's and
-the top's trees. ``rst_n`` has the link's budget because it comes from the reset
-register in the corner and drives the tile's reset tree without a further flop.
-The tile's reset tree must therefore fit in 215 ps at the slow corner. The
-``cfg_`` inputs come from ``cfg_clk`` registers and are timed on ``clk`` as one
-domain.
+The drivers and loads are those of the block's port entries: the core ports
+take the core entry, the links the mesh entry and the rest the default. The
+tile's constraints hold these figures. Its sign-off configuration holds them
+too, except for the scan ports in ``func`` and ``capture``, which fall under its
+default entry (457 ps, 5 fF).
+
+With these budgets the tile keeps 943 - 620 - 28 = 295 ps for the
+register-to-pin and pin-to-register paths of the links. The reset is the tight
+one, because it has no flop at the tile edge: the tile must spread it to its
+6,217 flops in the 943 - 500 - 28 = 415 ps that remain. What the top must meet
+follows directly. A link from tile 4 must reach its corner register within
+620 ps of the tile's clock, less that register's setup, and the reset
+register's output must reach every tile within 500 ps. The flat timing across
+the hierarchy checks both sides together with the real skew between the tile's
+and the top's trees. The ``cfg_`` inputs come from ``cfg_clk`` registers and are
+timed on ``clk`` as one domain.
 
 Sizes
 =====
@@ -434,11 +568,11 @@ Sizes
      - size
      - reason
    * - ``TRACK_DEPTH``
-     - 24
-     - accepted 16 to 32, with a 5-bit tag at any depth
+     - 32
+     - accepted 16 to 32, with a 5-bit tag at any depth, chosen below
    * - thread counters
-     - 5 bits
-     - up to 24 outstanding per thread, 6 bits at 32 entries
+     - 6 bits
+     - up to 32 outstanding per thread
    * - injection queue
      - 8 flits
      - requirements
@@ -465,19 +599,59 @@ Sizes
 
    * - cells
      - estimate
-     - synthesized
+     - measured
    * - ``ni_tile``
      - 26,000
-     - measured at the first synthesis, see the README
+     - 16,459 synthesized, 19,114 placed with 997 taps (``tile_place_7``)
    * - ``amethyst_ni``, own cells
      - 16,000
-     - measured at the first synthesis, see the README
+     - 17,332 synthesized, 24,970 placed and 10,498 taps (``top_place_10``)
    * - unique
      - 42,000
-     - measured at the first synthesis, see the README
+     - 33,791 synthesized
    * - placed
      - 224,000
-     - measured at the first synthesis, see the README
+     - 8 x 19,114 + 24,970 + 10,498 = 188,380 instances, 169,906 without
+       taps (``top_place_10``)
+
+The plan sized the table at 24 entries. The first synthesis of the tile gave
+14,710 cells at 24 entries and 15,900 at 32. The requirements accept 16 to 32
+and estimate about 26,000 cells per tile, so we took 32, which comes nearest
+the estimate and lets the table cover a longer round trip at full rate (see
+`Throughput`_). With its full function the tile stays about 37% below the
+estimate. We added no logic to reach the estimate and removed none to stay
+under it. The top's own cells came out 8% above their estimate after
+synthesis. Placement adds the port buffers and the buffers of repair.
+
+Timing at placement
+-------------------
+
+Both levels meet setup at placement, with ideal clocks, at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and 28 ps of setup uncertainty. The top is
+timed against the tile's timing views, which are written from the tile's
+placed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 14 14 36
+
+   * - level
+     - run
+     - worst slack
+     - total negative
+     - worst path
+   * - ``ni_tile``
+     - ``tile_place_7``
+     - +14.0 ps
+     - 0.0 ps
+     - table thread field to the core response data register
+   * - ``amethyst_ni``
+     - ``top_place_10``
+     - +124.9 ps
+     - 0.0 ps
+     - into tile 0's reset pin (``u_tile0/rst_n``)
+
+Hold, the clock trees and routing have not been checked at either level yet.
 
 Throughput
 ==========
@@ -492,8 +666,8 @@ cycle, the number of entries in use is the number of cycles an entry lives. A
 load's entry lives for its round trip outside the tile plus about 4 cycles
 inside (allocation, the ejection queue and the delivery to the core), and the
 ready logic keeps 3 more entries spare (two requests in flight and the held-back
-one). So 24 entries keep one load per cycle while the round trip at the tile's
-link pins is at most 24 - 8 = 16 cycles, which is the condition the throughput
+one). So 32 entries keep one load per cycle while the round trip at the tile's
+link pins is at most 32 - 8 = 24 cycles, which is the condition the throughput
 run uses. This is the requirements' "round trip shorter than the tracking
 depth" counted at the entry.
 
@@ -504,6 +678,41 @@ flit per cycle to the tile link registers, which take two flits for one tile in
 one cycle, and each tile link drains one per cycle. So the block keeps two flits
 per cycle each way while the mesh returns its credits at once and the responses
 are spread over the tiles.
+
+The benches measure these figures on the RTL in the runs named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 14 24
+
+   * - figure
+     - run
+     - measured
+     - required
+   * - ``req_per_cycle``
+     - tile ``+test=throughput``
+     - 1.000
+     - 1.0
+   * - ``store_req_per_cycle``
+     - tile ``+test=throughput``
+     - 0.500
+     - recorded
+   * - ``inject_flits_per_cycle``
+     - top ``+test=throughput``
+     - 2.0
+     - 2.0 (271 Gb/s)
+   * - ``eject_flits_per_cycle``
+     - top ``+test=throughput``
+     - 2.0
+     - 2.0 (271 Gb/s)
+   * - ``ack_release_cycles``
+     - top ``+test=latency``
+     - 6
+     - at most 7
+
+In the tile run the loads see a round trip of at most 13 cycles at the tile's
+link pins, within the 24 that 32 entries cover. The top run gives its loads an
+unloaded round trip of 16 cycles.
 
 Review of the port map change
 =============================

@@ -17,4 +17,4 @@ top_place_7,amethyst_ni,placement,22865,,,70.5,0,,not routed,not routed,,amethys
 top_place_8,amethyst_ni,placement,22865,31012,56.4,84.6,0,,trial route 124 tracks,not routed,86668,amethyst_ni_link_margin.rst
 top_place_9,amethyst_ni,placement,17332,24778,54.8,102.7,0,,trial route 64 tracks,not routed,86668,amethyst_ni_trim.rst
 tile_place_7,ni_tile,placement,16459,19114,60.1,14.0,0.0,,not routed,not routed,3360,ni_tile_place_7.rst
-top_place_10,amethyst_ni,placement (tile placed views),17332,24970,56.2,124.9,0.0,,not routed,not routed,96927,amethyst_ni_tile_views.rst
+top_place_10,amethyst_ni,placement (tile placed views),17332,24970,56.2,124.9,0.0,,trial route 80 tracks,not routed,96927,amethyst_ni_tile_views.rst
