@@ -178,7 +178,7 @@ What it leaves out
 
 * Addresses, data and acquire status. The tile treats every response of a
   kind the same way.
-* Eight threads, 24 entries and eight queue slots. A queue of four cannot let
+* Eight threads, the 32 entries of the tile and its eight queue slots. A queue of four cannot let
   any request in under the ready rule, so the model uses six.
 * The ejection queue beyond its head. Nothing after the queue can stall, so a
   flit is processed in the cycle after it arrives and the queue never holds
