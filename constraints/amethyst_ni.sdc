@@ -141,7 +141,9 @@ if {$mode ne "shift"} {
     # The tester drives scan_in only while it shifts.
     set_false_path -setup -from [get_ports scan_in*]
 
-    # A tile's scan inputs reach only its scan multiplexers, which are closed outside shift.
+    # A tile's scan inputs reach only the SI pins of its chains' first flops, which the tile's
+    # layout check proves on every placement, and scan_en is 0 by case analysis in this mode, so
+    # no functional path starts there.
     set_false_path -setup -to [get_pins -of_objects [get_cells u_tile*] -filter "name =~ scan_in*"]
 
     # The tester samples scan_out only while it shifts.

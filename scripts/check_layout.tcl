@@ -192,6 +192,17 @@ set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+
+    # The setup false path to the scan inputs outside shift rests on this: each one reaches only
+    # an SI pin, which scan_en at 0 leaves unselected.
+    if {$net ne "NULL"} {
+        foreach link [reached $net] {
+            lassign $link inst pin
+            if {$inst eq "port" || $pin ne "SI"} {
+                fail "scan_in\[$chain\] reaches [expr {$inst eq {port} ? {port} : [$inst getName]}] $pin beside its chain"
+            }
+        }
+    }
     set length 0
     set end ""
     while {$net ne "NULL"} {
