@@ -39,7 +39,7 @@ CI_JOBS ?= 8
 ci:
 	status=0; \
 	signoff run signoff/ni_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/ni_tile || status=1; \
-	signoff run signoff/amethyst_ni.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/amethyst_ni || status=1; \
+	signoff run signoff/amethyst_ni.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/amethyst_ni || status=1; \
 	$(MAKE) ci-tile || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) top-place || status=1; \
