@@ -1,6 +1,7 @@
 # Amethyst-NI build: tile and top through synthesis, layout, equivalence and sign-off
 
 include tools/ni_tile.mk
+include flow/checks.mk
 -include flow/amethyst_ni/rules.mk
 
 .PHONY: synth floorplan place equivalence views ci ci-tile tile-early tile-check-layout model
