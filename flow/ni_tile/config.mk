@@ -37,3 +37,16 @@ export PRE_GLOBAL_PLACE_TCL = $(TILE_FLOW)/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/place_checks.tcl
 export TNS_END_PERCENT = 100
+
+# clock tree
+# The skew is bounded, because the tree builder may otherwise spend it on setup, and the port
+# registers must stay within 5% of the period of the mean arrival that the port budgets count from.
+export PRE_CTS_TCL = $(TILE_FLOW)/cts_wire.tcl
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R -max_skew 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_FLOW)/cts_repair.tcl
+export TILE_SDC_FILE = $(TILE_ROOT)/constraints/ni_tile.sdc
+
+# Hold is repaired with 10 ps in hand, because a tile's hold reads a few ps worse in the top's
+# flat timing than alone.
+export HOLD_SLACK_MARGIN = 10
