@@ -52,8 +52,38 @@ tile-place: $(TILE_RESULTS)/1_2_yosys.v
 	    echo "ni_tile: the SDC names something that the netlist lacks"; exit 1; fi
 	@grep -h -E "^(Scan|Outline|Clock gates|Placement checks)" $(TILE_LOGS)/*.log
 
-# Abstract and timing views for the top, from the placed tile, one corner a session, because a
-# session with several corners writes the slow clock-to-output into the fast view.
+# clock tree, routing and finishing in the same work folder, each stage after the one before
+TILE_FINAL := $(TILE_BUILD)/final
+
+tile-cts: tile-place
+	$(TILE_FLOW) cts
+
+tile-route: tile-cts
+	$(TILE_FLOW) route
+
+# Sign-off reads the DEF and GDS of the finished tile from the final folder.
+tile-final: tile-route
+	$(TILE_FLOW) finish
+	mkdir -p $(TILE_FINAL)
+	cp $(TILE_RESULTS)/6_final.def $(TILE_FINAL)/ni_tile.def
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_FINAL)/ni_tile.gds
+	cp $(TILE_RESULTS)/6_final.v $(TILE_FINAL)/ni_tile.v
+
+# scan shift through every chain of the routed netlist
+tile-scan:
+	scripts/tile_scan_shift.sh $(TILE_FINAL)/ni_tile.v $(TILE_RESULTS)/scan_chains.txt $(TILE_BUILD)/scan
+
+TILE_SIGNOFF_JOBS ?= 4
+
+tile-signoff: tile-final
+	status=0; \
+	signoff run signoff/ni_tile.toml -j $(TILE_SIGNOFF_JOBS) || status=1; \
+	$(MAKE) tile-scan || status=1; \
+	exit $$status
+
+# Abstract and timing views for the top, from the routed tile once it exists and from the placed
+# one before, one corner a session, because a session with several corners writes the slow
+# clock-to-output into the fast view.
 TILE_VIEWS := $(TILE_BUILD)/views
 TILE_VIEW_CORNERS := slow:SS fast:FF typical:TT
 
@@ -83,4 +113,4 @@ tile-equivalence:
 	    tools/eqcheck_ni_tile.yaml > $(TILE_EQ)/job.yaml
 	cd $(TILE_EQ) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; grep Verdict eqcheck.log; exit $$status
 
-.PHONY: tile-floorplan tile-place tile-views tile-equivalence
+.PHONY: tile-floorplan tile-place tile-cts tile-route tile-final tile-scan tile-signoff tile-views tile-equivalence
