@@ -32,8 +32,9 @@ model:
 	$(MAKE) -C formal model
 
 # Landing checks: sign-off's function checks at both levels, the tile through placement with
-# its checks and equivalence, the top placed against the tile's placed views, and the early
-# checks of both levels. Every step runs even after one fails, so that a landing sees all.
+# its checks and equivalence, the top placed against the tile's placed views, the early checks
+# of both levels, and the four-state reset, SLVT share and channel checks. Every step runs even
+# after one fails, so that a landing sees all.
 CI_OUT := build/signoff/ci
 CI_JOBS ?= 8
 
@@ -45,4 +46,5 @@ ci:
 	$(MAKE) views || status=1; \
 	$(MAKE) top-place || status=1; \
 	$(MAKE) top-early || status=1; \
+	$(MAKE) xcheck vt-share channels || status=1; \
 	exit $$status
