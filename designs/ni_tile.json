@@ -8,7 +8,7 @@
     "top": "ni_tile_tb",
     "files": ["model/ni_ref_pkg.sv", "tb/ni_tile_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
     "timescale": "1ns/1ps",
     "seconds": 25,
     "plusargs": ["+test=ordering", "+test=sync", "+test=full", "+test=random +seed=1", "+test=random +seed=2",
