@@ -9,7 +9,8 @@
     "top": "amethyst_ni_tb",
     "files": ["model/ni_ref_pkg.sv", "tb/amethyst_ni_tb_pkg.sv", "tb/amethyst_ni_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/top_store_turn.case", "tests/cases/top_store_two_credits.case",
+             "tests/cases/top_lock_owner.case", "tests/cases/top_handler_answers.case"],
     "seconds": 30,
     "plusargs": ["+test=ordering", "+test=locks", "+test=credits", "+test=random +seed=1", "+test=random +seed=2",
                  "+test=random +seed=3", "+test=registers", "+test=reset", "+test=reset_cdc",
