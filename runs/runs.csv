@@ -18,3 +18,7 @@ top_place_8,amethyst_ni,placement,22865,31012,56.4,84.6,0,,trial route 124 track
 top_place_9,amethyst_ni,placement,17332,24778,54.8,102.7,0,,trial route 64 tracks,not routed,86668,amethyst_ni_trim.rst
 tile_place_7,ni_tile,placement,16459,19114,60.1,14.0,0.0,,not routed,not routed,3360,ni_tile_place_7.rst
 top_place_10,amethyst_ni,placement (tile placed views),17332,24970,56.2,124.9,0.0,,trial route 80 tracks,not routed,96927,amethyst_ni_tile_views.rst
+tile_route_1,ni_tile,routed (sign-off figures),16459,22419,67.1,27.7,0.0,7.9,0,0,3915,ni_tile_route_1.rst
+top_cts_1,amethyst_ni,clock tree,17344,,,54.0,0.0,10.0,not routed,not routed,,amethyst_ni_route_1.rst
+top_grt_1,amethyst_ni,global route,17344,,,32.2,0.0,10.0,0 edges short of tracks,not routed,,amethyst_ni_route_1.rst
+top_route_1,amethyst_ni,routed (sign-off timing),17344,25066,56.3,26.2,0.0,9.3,0,0 (router),96927,amethyst_ni_route_1.rst

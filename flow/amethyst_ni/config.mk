@@ -45,3 +45,21 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# clock tree
+# The tree builder balances the top's registers against each tile's insertion delay from its
+# timing view. A BUFx12 tree with its skew bounded, because the port budgets count from the mean
+# arrival and the tree builder otherwise spends skew on setup.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_wire.tcl
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R -max_skew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export TOP_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# routing: M2 to M7 for signals, M8 and M9 carry only the grid
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+
+# finishing: M8 and M9 resistance for the final report, and the tile's own GDS in the merge
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
+export ADDITIONAL_GDS = $(REPO_DIR)/build/ni_tile/final/ni_tile.gds

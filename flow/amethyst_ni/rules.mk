@@ -55,3 +55,30 @@ top-early: $(TOP_NETLIST)
 	else \
 	    signoff run signoff/amethyst_ni.toml --early $(TOP_NETLIST); \
 	fi
+
+# Clock tree, routing and finishing in the same work folder, each stage after the one before.
+# Global routing alone (top-grt) is where the corridor and M7 over the west leg are judged.
+.PHONY: top-cts top-grt top-route top-final top-signoff
+
+top-cts: top-place
+	$(TOP_FLOW) cts
+
+top-grt: top-cts
+	$(TOP_FLOW) grt
+
+top-route: top-cts
+	$(TOP_FLOW) route
+
+# Sign-off reads the DEF and GDS of the finished top, with the tile's GDS merged, from the
+# final folder.
+top-final: top-route
+	$(TOP_FLOW) finish
+	mkdir -p $(TOP_DIR)/final
+	cp $(TOP_RESULTS)/6_final.def $(TOP_DIR)/final/amethyst_ni.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final/amethyst_ni.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_DIR)/final/amethyst_ni.v
+
+TOP_SIGNOFF_JOBS ?= 4
+
+top-signoff: top-final
+	signoff run signoff/amethyst_ni.toml -j $(TOP_SIGNOFF_JOBS)
