@@ -95,8 +95,16 @@ tile-views:
 	    RESULTS=$(TILE_RESULTS) OUT=$(CURDIR)/$(TILE_VIEWS) \
 	    laypnr -exit -no_init -threads $(THREADS) flow/ni_tile/views.tcl > $(TILE_VIEWS)/$$corner.log 2>&1 \
 	    || { tail -20 $(TILE_VIEWS)/$$corner.log; exit 1; }; \
+	    sed -i '1c\/* ni_tile timing view, corner '$$corner', written by make views (flow/ni_tile/views.tcl) */' \
+	        $(TILE_VIEWS)/ni_tile_$$corner.lib || exit 1; \
 	done
+	sed -i '1c\# ni_tile abstract, written by make views (flow/ni_tile/views.tcl)' $(TILE_VIEWS)/ni_tile.lef
 	ls -l $(TILE_VIEWS)
+
+# The committed views, which sign-off holds equal to these under [[rebuilt]]
+tile-views-commit: tile-views
+	mkdir -p views/ni_tile
+	cp $(TILE_VIEWS)/ni_tile.lef $(foreach corner,slow fast typical,$(TILE_VIEWS)/ni_tile_$(corner).lib) views/ni_tile/
 
 # Equivalence of the placed netlist with the design as synthesis read it, scan held off.
 # The scan outputs are taken off both sides, because the chains drive them only in layout.
@@ -113,4 +121,4 @@ tile-equivalence:
 	    tools/eqcheck_ni_tile.yaml > $(TILE_EQ)/job.yaml
 	cd $(TILE_EQ) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; grep Verdict eqcheck.log; exit $$status
 
-.PHONY: tile-floorplan tile-place tile-cts tile-route tile-final tile-scan tile-signoff tile-views tile-equivalence
+.PHONY: tile-floorplan tile-place tile-cts tile-route tile-final tile-scan tile-signoff tile-views tile-views-commit tile-equivalence
