@@ -72,9 +72,13 @@ if {$mode eq "shift"} {
     set core_load 5
     set core_budget 377
 }
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_port
-set_driving_cell -lib_cell $core_driver -pin Y $core_inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $reset_input $mesh_inputs $axi_inputs $scan_inputs]
+# The block's hand-off timing views are written without the drivers, because a timing model
+# counts the clock port's driver into every arc.
+if {![info exists ::env(BLOCK_VIEW)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_port
+    set_driving_cell -lib_cell $core_driver -pin Y $core_inputs
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $reset_input $mesh_inputs $axi_inputs $scan_inputs]
+}
 set_load $core_load $core_outputs
 set_load 15 $mesh_outputs
 set_load 10 [concat $axi_outputs $phase_output $scan_outputs]
