@@ -15,4 +15,5 @@ set corner $::env(VIEW_CORNER)
 write_timing_model -library_name amethyst_ni_$corner -cell_name amethyst_ni $::env(OUT)/amethyst_ni_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(OUT)/amethyst_ni.lef
+    write_sdc -no_timestamp $::env(OUT)/amethyst_ni.sdc
 }
