@@ -394,7 +394,8 @@ need about 40 um. As placed, the corridor is 40.2 um tall, between the tiles'
 north edges at 86.952 um and the notch. The corridor is routing area for the
 links and their repeaters, not a channel between tiles. The trial global route
 of run ``top_place_10`` ends with 80 gcell edges over capacity by 80 tracks in
-all, every one of them with free tracks nearby. The block has not been routed.
+all, every one of them with free tracks nearby. Routed (run ``top_route_1``), the
+block has no edge short of tracks once M4 to M7 keep 10% in reserve.
 
 Over the west leg the links of tiles 6 and 7 run on M7 across the tiles below
 them. Over tile 5 that is about 600 wires, and the top's M7 power straps must
@@ -405,6 +406,48 @@ A channel between tiles carries one tile's core wires, 206 of them (126 request
 inputs, 8 ready bits and 72 response outputs), on the vertical layers M3, M5 and
 M7. At the same 38 usable tracks per um, the 11.448 um channel gives about 435
 tracks, which leaves room for repeaters, tap cells and straps.
+
+RTL freeze
+==========
+
+The RTL of both levels is frozen from commit fe5b227 on. Any later change to
+``rtl/`` needs a reason from a sign-off report, a review finding or a failing
+test, and the run table or the design review names it. Synthesis of the frozen
+RTL gives 16,459 cells per tile and 17,344 of the top's own.
+
+The outlines below are those of the routed layouts, in um, with the origin at
+the block's southwest corner. They join the limits with the freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - outline
+     - corners (x, y)
+     - area (um2)
+   * - tile ``ni_tile``
+     - (0, 0), (78.84, 0), (78.84, 78.84), (0, 78.84)
+     - 6,215.75
+   * - block ``amethyst_ni``, an L
+     - (0, 0), (552.42, 0), (552.42, 127.17), (97.146, 127.17),
+       (97.146, 401.76), (0, 401.76)
+     - 96,926.57
+
+The notch at the northeast is 455.274 by 274.59 um. The tiles stand at these
+origins (lower-left corner of the placed copy):
+
+=========  ==================  ===========
+instance   origin (x, y)       orientation
+=========  ==================  ===========
+u_tile0    (108.384, 8.112)    R0
+u_tile1    (198.672, 8.112)    R0
+u_tile2    (288.960, 8.112)    R0
+u_tile3    (379.248, 8.112)    R0
+u_tile4    (469.536, 8.112)    R0
+u_tile5    (8.064, 138.528)    MX
+u_tile6    (8.064, 228.720)    MX
+u_tile7    (8.064, 318.912)    MX
+=========  ==================  ===========
 
 Power
 =====
