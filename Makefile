@@ -2,6 +2,7 @@
 
 include tools/ni_tile.mk
 include flow/checks.mk
+include flow/top_scan.mk
 -include flow/amethyst_ni/rules.mk
 
 .PHONY: synth floorplan place equivalence views ci ci-tile tile-early tile-check-layout model
@@ -48,3 +49,43 @@ ci:
 	$(MAKE) top-early || status=1; \
 	$(MAKE) xcheck vt-share channels || status=1; \
 	exit $$status
+
+# Sign-off of every level from a clean checkout: the tile to GDS with its whole run, scan shift
+# and views, then the top to GDS with its whole run, and the project's own scripts on the routed
+# levels. Every step runs even after one fails. Only a SIGNOFF PASS of both runs and passing
+# scripts make the target pass.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_LOGS := build/signoff-logs
+FINAL_CHECKS := top-scan flat-timing skew ir-map xcheck vt-share channels
+
+signoff:
+	mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
+	$(MAKE) tile-final || status=1; \
+	signoff run signoff/ni_tile.toml -j $(SIGNOFF_JOBS) | tee $(SIGNOFF_LOGS)/ni_tile.log; \
+	tail -1 $(SIGNOFF_LOGS)/ni_tile.log | grep -q "^SIGNOFF PASS" || status=1; \
+	$(MAKE) -k tile-scan tile-views || status=1; \
+	$(MAKE) top-final || status=1; \
+	signoff run signoff/amethyst_ni.toml -j $(SIGNOFF_JOBS) | tee $(SIGNOFF_LOGS)/amethyst_ni.log; \
+	tail -1 $(SIGNOFF_LOGS)/amethyst_ni.log | grep -q "^SIGNOFF PASS" || status=1; \
+	$(MAKE) -k $(FINAL_CHECKS) VT_TILE_DEF=build/ni_tile/final/ni_tile.def \
+	    VT_TOP_DEF=build/amethyst_ni/final/amethyst_ni.def CHANNELS_DEF=build/amethyst_ni/final/amethyst_ni.def \
+	    || status=1; \
+	exit $$status
+
+# Hand-off to the chip: the block's GDS, abstract, timing views, netlist, parasitics and
+# constraints, the tile's abstract and views, and the virus activity
+HANDOFF := build/handoff
+
+handoff: top-views virus-activity
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/amethyst_ni $(HANDOFF)/ni_tile
+	cp build/amethyst_ni/final/amethyst_ni.gds build/amethyst_ni/final/amethyst_ni.v $(HANDOFF)/amethyst_ni/
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/amethyst_ni/amethyst_ni.spef
+	cp $(TOP_VIEWS)/amethyst_ni.lef $(TOP_VIEWS)/amethyst_ni.sdc $(TOP_VIEWS)/amethyst_ni_*.lib $(HANDOFF)/amethyst_ni/
+	cp views/ni_tile/ni_tile.lef views/ni_tile/ni_tile_*.lib $(HANDOFF)/ni_tile/
+	cp build/ni_tile/final/ni_tile.gds build/ni_tile/final/ni_tile.v $(HANDOFF)/ni_tile/
+	cp $(VIRUS_ACTIVITY) $(HANDOFF)/
+	ls -lR $(HANDOFF)
+
+.PHONY: signoff handoff
