@@ -146,8 +146,9 @@ if {$mode ne "shift"} {
     set_false_path -setup -from [get_ports scan_in*]
 
     # A tile's scan inputs reach only the SI pins of its chains' first flops, which the tile's
-    # layout check proves on every placement, and scan_en is 0 by case analysis in this mode, so
-    # no functional path starts there.
+    # layout check proves on every placement. The tile's own sign-off proves its routed netlist
+    # equal to its RTL, which never reads scan_in, with scan_en at 0 as case analysis holds it
+    # here, so no functional path starts there.
     set_false_path -setup -to [get_pins -of_objects [get_cells u_tile*] -filter "name =~ scan_in*"]
 
     # The tester samples scan_out only while it shifts.
