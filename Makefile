@@ -4,6 +4,7 @@ include tools/ni_tile.mk
 include flow/checks.mk
 include flow/top_scan.mk
 include flow/hierarchy.mk
+include flow/ir.mk
 -include flow/amethyst_ni/rules.mk
 
 .PHONY: synth floorplan place equivalence views ci ci-tile tile-early tile-check-layout model
