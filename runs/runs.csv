@@ -23,3 +23,4 @@ top_cts_1,amethyst_ni,clock tree,17344,,,54.0,0.0,10.0,not routed,not routed,,am
 top_grt_1,amethyst_ni,global route,17344,,,32.2,0.0,10.0,0 edges short of tracks,not routed,,amethyst_ni_route_1.rst
 top_route_1,amethyst_ni,routed (sign-off timing),17344,25066,56.3,26.2,0.0,9.3,0,0 (router),96927,amethyst_ni_route_1.rst
 tile_signoff_2,ni_tile,routed (sign-off figures),16459,22419,67.1,27.7,0.0,7.9,0,0,3915,ni_tile_signoff_2.rst
+top_signoff_1,amethyst_ni,routed (sign-off figures),17336,25066,56.3,26.2,0.0,9.3,0,0 (sign-off drc),96927,amethyst_ni_signoff_1.rst
