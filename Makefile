@@ -87,6 +87,8 @@ handoff: top-views virus-activity
 	cp $(TOP_VIEWS)/amethyst_ni.lef $(TOP_VIEWS)/amethyst_ni.sdc $(TOP_VIEWS)/amethyst_ni_*.lib $(HANDOFF)/amethyst_ni/
 	cp views/ni_tile/ni_tile.lef views/ni_tile/ni_tile_*.lib $(HANDOFF)/ni_tile/
 	cp build/ni_tile/final/ni_tile.gds build/ni_tile/final/ni_tile.v $(HANDOFF)/ni_tile/
+	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/ni_tile/ni_tile.spef
+	cp constraints/amethyst_ni.sdc $(HANDOFF)/amethyst_ni/amethyst_ni_modes.sdc
 	cp $(VIRUS_ACTIVITY) $(HANDOFF)/
 	ls -lR $(HANDOFF)
 

@@ -197,33 +197,41 @@ What the block expects of the mesh and the homes
 Views handed off
 ================
 
-The hand-off is built by the repository's Makefile from a clean checkout. The
-README names the target and the folder it writes.
+``make handoff`` collects the hand-off in ``build/handoff`` from the routed
+levels, with the block's views in ``amethyst_ni/`` and the tile's in
+``ni_tile/``. The timing views are written one corner a session, without port
+drivers in the constraints, because a timing model counts the clock pin's driver
+into every arc.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 30 70
 
-   * - view
+   * - file
      - contents
-   * - tile abstract
-     - LEF of ``ni_tile`` (outline, pins on the north and west edges, blockages
-       up to M6)
-   * - block GDS
-     - ``amethyst_ni`` with the eight tiles merged
-   * - block abstract
-     - LEF of ``amethyst_ni`` (L outline, pins, blockages up to M9)
-   * - Liberty
-     - timing views of ``amethyst_ni`` at the slow, typical and fast corners
-   * - netlist
-     - the routed Verilog netlist with the scan chains stitched
-   * - SPEF
-     - parasitics of the top and of the tile
-   * - SDC
-     - the block's constraints for the ``func``, ``capture`` and ``shift``
-       modes, with the port budgets
-   * - activity
-     - the power virus activity from the top testbench
+   * - ``amethyst_ni.gds``
+     - the block with the eight tiles merged
+   * - ``amethyst_ni.lef``
+     - block abstract (L outline, pins, blockages up to M9)
+   * - ``amethyst_ni_{slow,typical,fast}.lib``
+     - timing views of the block in functional mode
+   * - ``amethyst_ni.v``, ``amethyst_ni.spef``
+     - the routed netlist with the scan chains stitched, and its parasitics
+   * - ``amethyst_ni.sdc``
+     - the functional-mode constraints as the timing tool writes them out, with
+       the port budgets as plain delays
+   * - ``amethyst_ni_modes.sdc``
+     - the block's own constraints for ``func``, ``capture`` and ``shift``
+       (``SIGNOFF_MODE``); they read the sign-off helper for the mean clock
+       arrival
+   * - ``ni_tile.lef``, ``ni_tile_{slow,typical,fast}.lib``
+     - tile abstract and timing views, as committed in ``views/ni_tile``
+   * - ``ni_tile.gds``, ``ni_tile.v``, ``ni_tile.spef``
+     - the routed tile
+   * - ``amethyst_ni_virus.saif``, ``ni_tile_virus.saif``
+     - switching activity of the routed block in the power virus (cycles 1,000
+       to 5,000 of the top testbench's virus run), and of the tile alone in the
+       tile testbench's virus run
 
 Figures that the hand-off is measured against, and whether the block is signed
 off, are in the README's table of targets.
