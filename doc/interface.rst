@@ -439,7 +439,9 @@ Where requests meet
        grant that finds no entry or slot waits, with its release still parked.
    * - Both mesh ports deliver a response for one tile in one cycle
      - Both are taken, in the tile's two-entry link register at the corner.
-       The order in which they reach the tile is free.
+       The order in which they reach the tile is free. When the register has
+       room for only one of two offered responses, the port that was passed
+       over goes first the next time both offer, so the ports take turns.
    * - Requests of several tiles on one mesh port in one cycle
      - One per cycle, round-robin among the tiles mapped to the port. A store's
        head and tail leave in consecutive request slots of the port.
