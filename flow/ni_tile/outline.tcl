@@ -36,10 +36,24 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 set core_height [expr {ceil($side / $row_height) * $row_height}]
 set core_width [expr {ceil($side / $site_width / 2) * 2 * $site_width}]
+
+# The outline is frozen with the RTL (specification, RTL freeze), so a later netlist gets the same
+# core as long as its cells and taps fit it within a point of the planned utilization.
+set frozen_side 76.68
+set rows [expr {int(round($frozen_side / $row_height))}]
+set taps [expr {$rows * (2 + int($frozen_side / $tap_distance))}]
+set tap_area [expr {$taps * $tap_width * $row_height}]
+set frozen_utilization [expr {($cell_area + $tap_area) / ($frozen_side * $frozen_side)}]
+if {$frozen_utilization > $utilization + 0.01} {
+    error [format "outline.tcl: the cells need %.1f%% of the frozen core" [expr {100.0 * $frozen_utilization}]]
+}
+set core_height $frozen_side
+set core_width $frozen_side
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-puts [format "Outline: %d cells, %d flops to swap, %.1f um2 of cells and %.1f of taps, core %.3f x %.3f um, die %.3f x %.3f um" \
-    [llength [$block getInsts]] $flops $cell_area $tap_area $core_width $core_height $die_width $die_height]
+puts [format "Outline: %d cells, %d flops to swap, %.1f um2 of cells and %.1f of taps, core %.3f x %.3f um, die %.3f x %.3f um, %.1f%% utilization" \
+    [llength [$block getInsts]] $flops $cell_area $tap_area $core_width $core_height $die_width $die_height \
+    [expr {100.0 * $frozen_utilization}]]
