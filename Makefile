@@ -55,8 +55,10 @@ ci:
 # Sign-off of every level from a clean checkout: the tile to GDS with its whole run, scan shift
 # and views, then the top to GDS with its whole run, and the project's own scripts on the routed
 # levels. Every step runs even after one fails. Only a SIGNOFF PASS of both runs and passing
-# scripts make the target pass.
+# scripts make the target pass. After a change that moves the figures, SIGNOFF_OPTIONS=--record
+# writes them to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_OPTIONS ?=
 SIGNOFF_LOGS := build/signoff-logs
 FINAL_CHECKS := top-scan flat-timing skew ir-map xcheck vt-share channels
 
@@ -64,11 +66,11 @@ signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	$(MAKE) tile-final || status=1; \
-	signoff run signoff/ni_tile.toml -j $(SIGNOFF_JOBS) | tee $(SIGNOFF_LOGS)/ni_tile.log; \
+	signoff run signoff/ni_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) | tee $(SIGNOFF_LOGS)/ni_tile.log; \
 	tail -1 $(SIGNOFF_LOGS)/ni_tile.log | grep -q "^SIGNOFF PASS" || status=1; \
 	$(MAKE) -k tile-scan tile-views || status=1; \
 	$(MAKE) top-final || status=1; \
-	signoff run signoff/amethyst_ni.toml -j $(SIGNOFF_JOBS) | tee $(SIGNOFF_LOGS)/amethyst_ni.log; \
+	signoff run signoff/amethyst_ni.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) | tee $(SIGNOFF_LOGS)/amethyst_ni.log; \
 	tail -1 $(SIGNOFF_LOGS)/amethyst_ni.log | grep -q "^SIGNOFF PASS" || status=1; \
 	$(MAKE) -k $(FINAL_CHECKS) VT_TILE_DEF=build/ni_tile/final/ni_tile.def \
 	    VT_TOP_DEF=build/amethyst_ni/final/amethyst_ni.def CHANNELS_DEF=build/amethyst_ni/final/amethyst_ni.def \
