@@ -412,8 +412,20 @@ RTL freeze
 
 The RTL of both levels is frozen from commit fe5b227 on. Any later change to
 ``rtl/`` needs a reason from a sign-off report, a review finding or a failing
-test, and the run table or the design review names it. Synthesis of the frozen
-RTL gives 16,459 cells per tile and 17,344 of the top's own.
+test, and the run table or the design review names it. So far there is one:
+
+==========  ===============================================================
+commit      change and reason
+==========  ===============================================================
+ba4239e     The depacketizer pulses ``cfg_error`` once for a dropped
+            response, when its head moves on, not in every cycle that it
+            stalls there. Found by the top bench's ejection-burst test,
+            which read TILE_ERRORS one too high.
+==========  ===============================================================
+
+Synthesis of the RTL after that change gives 16,691 cells per tile (16,459
+before it) and 17,336 of the top's own. The tile's floorplan keeps the frozen
+outline below, which the new netlist fills to 58.0%.
 
 The outlines below are those of the routed layouts, in um, with the origin at
 the block's southwest corner. They join the limits with the freeze.
