@@ -24,3 +24,10 @@ top_grt_1,amethyst_ni,global route,17344,,,32.2,0.0,10.0,0 edges short of tracks
 top_route_1,amethyst_ni,routed (sign-off timing),17344,25066,56.3,26.2,0.0,9.3,0,0 (router),96927,amethyst_ni_route_1.rst
 tile_signoff_2,ni_tile,routed (sign-off figures),16459,22419,67.1,27.7,0.0,7.9,0,0,3915,ni_tile_signoff_2.rst
 top_signoff_1,amethyst_ni,routed (sign-off figures),17336,25066,56.3,26.2,0.0,9.3,0,0 (sign-off drc),96927,amethyst_ni_signoff_1.rst
+release_2_tile,ni_tile,routed (sign-off figures),16691,22306,66.3,21.7,0.0,6.6,0,0,3897,release_2.rst
+top_hold_e0,amethyst_ni,routed (sign-off slack),17320,,,met,0.0,-9.0,0,not run,,amethyst_ni_core_hold.rst
+top_hold_e1,amethyst_ni,routed (sign-off slack),17320,,,-19.9,,-10.6,0,not run,,amethyst_ni_core_hold.rst
+top_hold_e2,amethyst_ni,routed (sign-off slack),17320,,,-81.6,,-33.3,0,not run,,amethyst_ni_core_hold.rst
+top_hold_e3,amethyst_ni,routed (sign-off slack),17320,,,18.5,0.0,-2.5,0,not run,,amethyst_ni_core_hold.rst
+top_hold_e4,amethyst_ni,routed (sign-off slack),17320,,,13.3,0.0,-3.8,0,not run,,amethyst_ni_core_hold.rst
+top_hold_e6,amethyst_ni,routed (sign-off slack),17320,,,15.4,0.0,6.2,0,not run,,amethyst_ni_core_hold.rst
