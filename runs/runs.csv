@@ -31,3 +31,4 @@ top_hold_e2,amethyst_ni,routed (sign-off slack),17320,,,-81.6,,-33.3,0,not run,,
 top_hold_e3,amethyst_ni,routed (sign-off slack),17320,,,18.5,0.0,-2.5,0,not run,,amethyst_ni_core_hold.rst
 top_hold_e4,amethyst_ni,routed (sign-off slack),17320,,,13.3,0.0,-3.8,0,not run,,amethyst_ni_core_hold.rst
 top_hold_e6,amethyst_ni,routed (sign-off slack),17320,,,15.4,0.0,6.2,0,not run,,amethyst_ni_core_hold.rst
+release_2_top,amethyst_ni,routed (sign-off figures),17312,39555,,15.4,0.0,6.2,0,0 (sign-off drc),96927,release_2.rst
