@@ -14,9 +14,8 @@ Placement and pins
 ==================
 
 The coordinates below are in um from the block's origin, its southwest corner.
-They are taken from the placement of run ``top_place_10``. The outline follows
-the tile's size, so they change once more at RTL freeze, when the outline joins
-the limits.
+They are read from the routed top of run ``release_2``, whose outline is the
+frozen one of the specification's limits.
 
 The outline of the L runs through (0, 0), (552.42, 0), (552.42, 127.17),
 (97.146, 127.17), (97.146, 401.76) and (0, 401.76). The corner block, from
@@ -115,18 +114,88 @@ AXI4-Lite              105.948 to 125.628
 =====================  ====================
 
 The block routes on M1 to M7 and uses M8 and M9 for its power grid only, so
-nothing of the chip can be routed over it. Bumps are on a 50 um grid with
-centres at 12 um plus multiples of 50 um from the block origin, VDD and VSS in a
-checkerboard, and only where a 20 um pad lies wholly inside the outline. The
-floorplan of run ``top_place_10`` places 43 of them, 22 VDD and 21 VSS, and none
-over the notch. The chip's bump plan must line up with this grid.
+nothing of the chip can be routed over it.
+
+Supply
+======
+
+The block has one supply, VDD at 0.7 V nominal, with VSS. Bumps are on a 50 um
+grid with centres at 12 um plus multiples of 50 um from the block origin, VDD
+and VSS in a checkerboard with VDD at (12, 12), and only where a 20 um pad lies
+wholly inside the outline. The routed top of run ``release_2`` has 43 of them,
+22 VDD and 21 VSS, and none over the notch. The chip's bump plan must line up
+with this grid.
+
+====================  ==============================  ===========================
+rows (y)              columns (x)                     bumps
+====================  ==============================  ===========================
+12, 62 and 112        12 to 512, every 50             33, over the corner and
+                                                      the south leg
+162 to 362, every 50  12 and 62                       10, over the west leg
+====================  ==============================  ===========================
+
+Each bump feeds the two M9 straps of its net under its pad. The power virus
+keeps both mesh ports injecting and an acknowledgment returning every cycle
+(the specification's power section). Its figures, with the current taken at
+0.7 V, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - at the virus
+     - at 1.25 times
+     - from
+   * - block power
+     - 64.2 mW
+     - 80.3 mW
+     - sign-off power check at TT, ``release_2``
+   * - current per rail (VDD in, VSS out)
+     - 91.7 mA
+     - 114.7 mA
+     - the same, divided by 0.7 V
+   * - mean current per bump
+     - 4.2 mA VDD, 4.4 mA VSS
+     - 5.2 mA VDD, 5.5 mA VSS
+     - the same, over 22 and 21 bumps
+   * - one tile's power, in its own virus run
+     - 6.37 mW
+     - 7.96 mW
+     - tile sign-off, ``release_2``
+
+``make ir-map`` of ``release_2`` counts the block at 64.4 mW (each tile at the
+6.54 mW of its own activity run, the top's cells at 12.1 mW), 0.2 mW above the
+sign-off figure. No run measures the current of a single bump.
+
+The specification shares the 3% drop limit at 1.25 times the virus power out
+between the levels as 0.5% in the tile and 1.9% in the top, taken at the virus
+power (0.5 + 1.9 = 2.4 = 3 / 1.25), because the drops of the two grids add.
+
+=================================  =====  ===============  ===============  ==============================
+level                              share  VDD              VSS              from
+=================================  =====  ===============  ===============  ==============================
+tile, at the virus                 0.5%   0.12%            0.12%            tile sign-off, ``release_2``
+top, at the virus                  1.9%   1.19% (8.3 mV)   0.71% (5.0 mV)   sign-off, ``release_2``
+tile and top added, at 1.25 times  3%     1.40% (9.8 mV)   0.87% (6.1 mV)   ``make ir-map``, ``release_2``
+=================================  =====  ===============  ===============  ==============================
+
+The worst VDD instance is ``clkbuf_leaf_12_clk`` at (61.29, 115.29), a clock
+buffer in the corner block, and the worst VSS instance is ``output2521`` at (67.37,
+66.96). Every figure takes each bump as an ideal source at the straps under its
+pad. The chip may therefore count on at most 1.40% (VDD) and 0.87% (VSS) of drop
+from a bump to any cell of the block at 1.25 times the virus power. It must hold
+every bump at the nominal supply itself, since the drop of the package, the bumps
+and the chip's own grid above M9 is not in these figures.
 
 Clocks
 ======
 
 The chip supplies one clock, ``clk``, at 943 ps. The block makes ``cfg_clk`` (1,886
 ps) from it with a clock gate and needs no second clock. The block's insertion
-delay is in its Liberty views. The chip's tree balances the block's ``clk`` pin
+delay is in its Liberty views. The mean arrival of ``clk`` at the block's
+registers is 621.7 ps at SS and 345.0 ps at FF (sign-off, ``release_2``), and
+the port budgets count from it. The chip's tree balances the block's ``clk`` pin
 against the cores and the router, whose port budgets (377 ps for the cores,
 472 ps for the router) already include the skew between them and the block.
 
@@ -197,41 +266,94 @@ What the block expects of the mesh and the homes
 Views handed off
 ================
 
-``make handoff`` collects the hand-off in ``build/handoff`` from the routed
-levels, with the block's views in ``amethyst_ni/`` and the tile's in
-``ni_tile/``. The timing views are written one corner a session, without port
-drivers in the constraints, because a timing model counts the clock pin's driver
-into every arc.
+The ``handoff-files`` target (``flow/handoff.mk``) collects the hand-off in
+``build/handoff`` from the routed levels, with the block's files in
+``amethyst_ni/`` and the tile's in ``ni_tile/``, and writes ``manifest.txt``
+with the commit and a checksum for each file. The hand-off of run ``handoff_1``
+was made from the routed levels of run ``release_2`` (tile at commit 0ed7ff1,
+top at e2061b2) and its virus activity, with the views and constraints written
+at commit 6ab0d28.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 38 16 16
 
    * - file
      - contents
+     - made by
+     - run and commit
    * - ``amethyst_ni.gds``
      - the block with the eight tiles merged
+     - ``make top-final``
+     - ``release_2``, e2061b2
+   * - ``amethyst_ni.v``
+     - the routed netlist with the scan chains stitched
+     - ``make top-final``
+     - ``release_2``, e2061b2
+   * - ``amethyst_ni.spef``
+     - parasitics of the routed top, extracted by OpenROAD with the platform's
+       rules, as sign-off extracts them
+     - ``make top-views``
+     - ``handoff_1``, 6ab0d28
    * - ``amethyst_ni.lef``
      - block abstract (L outline, pins, blockages up to M9)
+     - ``make top-views``
+     - ``handoff_1``, 6ab0d28
    * - ``amethyst_ni_{slow,typical,fast}.lib``
-     - timing views of the block in functional mode
-   * - ``amethyst_ni.v``, ``amethyst_ni.spef``
-     - the routed netlist with the scan chains stitched, and its parasitics
-   * - ``amethyst_ni.sdc``
-     - the functional-mode constraints as the timing tool writes them out, with
-       the port budgets as plain delays
-   * - ``amethyst_ni_modes.sdc``
-     - the block's own constraints for ``func``, ``capture`` and ``shift``
-       (``SIGNOFF_MODE``); they read the sign-off helper for the mean clock
-       arrival
+     - timing views of the block in functional mode, one corner a session
+     - ``make top-views``
+     - ``handoff_1``, 6ab0d28
+   * - ``amethyst_ni_{func,capture,shift}_{slow,typical,fast}.sdc``
+     - the block's constraints for one mode at one corner, with plain delays
+     - ``make top-views``
+     - ``handoff_1``, 6ab0d28
    * - ``ni_tile.lef``, ``ni_tile_{slow,typical,fast}.lib``
      - tile abstract and timing views, as committed in ``views/ni_tile``
+     - ``make tile-views``
+     - ``release_2``, 0ed7ff1 (committed at c816f2d)
    * - ``ni_tile.gds``, ``ni_tile.v``, ``ni_tile.spef``
-     - the routed tile
-   * - ``amethyst_ni_virus.saif``, ``ni_tile_virus.saif``
-     - switching activity of the routed block in the power virus (cycles 1,000
-       to 5,000 of the top testbench's virus run), and of the tile alone in the
-       tile testbench's virus run
+     - the routed tile and the router's parasitics of it
+     - ``make tile-final``
+     - ``release_2``, 0ed7ff1
+   * - ``amethyst_ni_virus.saif``
+     - switching activity of the routed block in the power virus, cycles 1,000
+       to 5,000 of the top testbench's virus run
+     - ``make virus-activity``
+     - ``release_2``, e2061b2
+   * - ``ni_tile_virus.saif``
+     - switching activity of the routed tile in the tile testbench's virus run,
+       cycles 2,000 to 6,000
+     - ``make virus-activity``
+     - ``release_2``, e2061b2
+
+Timing the block by its views
+-----------------------------
+
+The chip times the block with the LEF, the Liberty view of one corner and the
+constraints of the mode and corner it times, one corner a session. Each
+constraint file gives the port budgets as plain delays from the ``clk`` edge at
+the block's pin. A budget counts from the clock arrival at the register nearest
+the mean arrival, and the file adds that register's late arrival to a maximum
+delay and its early arrival to a minimum, for inputs, and subtracts them for
+outputs. At SS the arrivals are 579.0 and 664.6 ps, so a core input's maximum
+delay is 377 + 664.6 = 1,041.6 ps and its minimum is 579.0 ps. The files of
+another corner hold that corner's arrivals, so they must not be mixed.
+
+The files also keep the port drivers and loads of the budgets and the 5%
+derate. The views give the clock-to-output arcs without derate, so the derate
+must stay on in any session that reads them. The views have a single clock
+pin, so the AXI4-Lite ports are timed on ``clk`` with two cycles for setup and
+none added for hold, as the master sees them through ``cfg_phase``. ``make
+handoff-check`` reads the hand-off in this way with a wrapper that gives every
+pin a port, and compares every port group's worst slack with sign-off's at SS
+and FF. In run ``handoff_1`` every group was within 1.6 ps of sign-off or
+below it, and the AXI4-Lite inputs read up to 96 ps pessimistic.
+
+The files are written for the views. A chip that times the routed netlist
+flat must declare ``cfg_clk`` itself, on the output of
+``u_clock_divider.u_cfg_clock_gate.u_icg`` with edges 1, 2 and 5 of ``clk``,
+and put the AXI4-Lite delays on it in place of the two-cycle paths. That has
+not been tried. Shift mode has constraints but no timing view.
 
 Figures that the hand-off is measured against, and whether the block is signed
 off, are in the README's table of targets.
