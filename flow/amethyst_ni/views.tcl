@@ -67,6 +67,10 @@ foreach statement [regexp -all -inline {(?:[^\n]|\\\n)+} $text] {
         continue
     }
 
+    if {[regexp {^set_(input|output)_delay } $line]} {
+        error "views: a port delay without a reference register: $line"
+    }
+
     # Only ports and the clk clock stay, because the timing view has no inner pins.
     if {[string match "*get_pins*" $line] || [string match "*cfg_clk*" $line]} {
         continue
