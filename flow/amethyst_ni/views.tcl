@@ -16,9 +16,11 @@ set mode $::env(SIGNOFF_MODE)
 set out $::env(OUT)
 
 # timing view and abstract
+# The functional view keeps the plain name, which the chip reads for every mode but shift.
 if {$::env(VIEW_PART) eq "model"} {
-    write_timing_model -library_name amethyst_ni_$corner -cell_name amethyst_ni $out/amethyst_ni_$corner.lib
-    if {$corner eq "slow"} {
+    set name [expr {$mode eq "func" ? "amethyst_ni_$corner" : "amethyst_ni_${mode}_$corner"}]
+    write_timing_model -library_name $name -cell_name amethyst_ni $out/$name.lib
+    if {$corner eq "slow" && $mode eq "func"} {
         write_abstract_lef -bloat_occupied_layers $out/amethyst_ni.lef
     }
     exit
