@@ -26,11 +26,13 @@ handoff-files: top-views $(HANDOFF_ACTIVITY)
 # The chip's view of the block: its abstract, a timing view and one mode's constraints, read by
 # OpenROAD with a wrapper that wires every pin to a port of its own, one corner a session. Each
 # port group's worst setup and hold slack must be no more than the tolerance above sign-off's own
-# figure at the same corner and mode. Shift is left out, because the timing views are functional.
+# figure at the same corner and mode. The tolerance allows for the reference register, which the
+# views' session and sign-off may pick differently among those at the mean arrival, and whose
+# early and late arrivals then differ by up to 2 ps.
 HANDOFF_CHECK_OUT ?= build/handoff-check
 HANDOFF_SIGNOFF ?= build/signoff/amethyst_ni/timing
-HANDOFF_TOLERANCE_PS ?= 3
-HANDOFF_CHECK_MODES ?= func capture
+HANDOFF_TOLERANCE_PS ?= 5
+HANDOFF_CHECK_MODES ?= func capture shift
 
 handoff-check:
 	mkdir -p $(HANDOFF_CHECK_OUT)

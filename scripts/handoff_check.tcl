@@ -16,7 +16,10 @@ read_lef $handoff/amethyst_ni/amethyst_ni.lef
 foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_\[RL\]VT_$::env(LIB_CORNER)_nldm_2\[12\]*.lib*] {
     read_liberty $library
 }
-read_liberty $handoff/amethyst_ni/amethyst_ni_$corner.lib
+
+# The shift view holds the scan paths, and the functional one serves func and capture.
+set view [expr {$mode eq "shift" ? "amethyst_ni_shift_$corner" : "amethyst_ni_$corner"}]
+read_liberty $handoff/amethyst_ni/$view.lib
 
 # wrapper
 # Every pin of the abstract becomes a port of the same name, wired straight to the block, so that
@@ -68,7 +71,7 @@ link_design amethyst_ni_wrapper
 # Every pin of the abstract must be in the timing view with the same direction.
 set missing {}
 foreach pin [get_pins u_block/*] {
-    set port [get_lib_pins -quiet amethyst_ni_$corner/amethyst_ni/[get_property $pin lib_pin_name]]
+    set port [get_lib_pins -quiet $view/amethyst_ni/[get_property $pin lib_pin_name]]
     if {![llength $port]} {
         lappend missing [get_full_name $pin]
     }
@@ -89,6 +92,11 @@ set groups [dict create \
     axi_outputs  {output {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp*}} \
     reset_input  {input rst_n} \
     phase_output {output cfg_phase}]
+if {$mode eq "shift"} {
+    dict set groups scan_inputs {input scan_in*}
+    dict set groups scan_enable {input scan_en}
+    dict set groups scan_outputs {output scan_out*}
+}
 
 # worst slack of the view, per group and side
 proc view_slack {direction patterns side} {
