@@ -121,4 +121,7 @@ tile-equivalence:
 	    tools/eqcheck_ni_tile.yaml > $(TILE_EQ)/job.yaml
 	cd $(TILE_EQ) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; grep Verdict eqcheck.log; exit $$status
 
+# The same placed netlist against the RTL through the open front end and prover
+include flow/ni_tile/equivalence_rtl.mk
+
 .PHONY: tile-floorplan tile-place tile-cts tile-route tile-final tile-scan tile-signoff tile-views tile-views-commit tile-equivalence
