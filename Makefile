@@ -5,6 +5,7 @@ include flow/checks.mk
 include flow/top_scan.mk
 include flow/hierarchy.mk
 include flow/ir.mk
+include flow/eco.mk
 -include flow/amethyst_ni/rules.mk
 
 .PHONY: synth floorplan place equivalence views ci ci-tile tile-early tile-check-layout model
@@ -52,9 +53,9 @@ ci:
 	$(MAKE) xcheck vt-share channels || status=1; \
 	exit $$status
 
-# Sign-off of every level from a clean checkout: the tile to GDS with its whole run, scan shift
-# and views, then the top to GDS with its whole run, and the project's own scripts on the routed
-# levels. Every step runs even after one fails. Only a SIGNOFF PASS of both runs and passing
+# Sign-off of every level from a clean checkout: the tile to GDS and its ECO with its whole run,
+# scan shift and views, then the top to GDS and its ECO with its whole run, and the project's own
+# scripts on the routed levels. Every step runs even after one fails. Only a SIGNOFF PASS of both runs and passing
 # scripts make the target pass. After a change that moves the figures, SIGNOFF_OPTIONS=--record
 # writes them to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
@@ -65,11 +66,11 @@ FINAL_CHECKS := top-scan flat-timing skew ir-map xcheck vt-share channels
 signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(MAKE) tile-final || status=1; \
+	$(MAKE) tile-eco || status=1; \
 	signoff run signoff/ni_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) | tee $(SIGNOFF_LOGS)/ni_tile.log; \
 	tail -1 $(SIGNOFF_LOGS)/ni_tile.log | grep -q "^SIGNOFF PASS" || status=1; \
 	$(MAKE) -k tile-scan tile-views || status=1; \
-	$(MAKE) top-final || status=1; \
+	$(MAKE) top-eco || status=1; \
 	signoff run signoff/amethyst_ni.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) | tee $(SIGNOFF_LOGS)/amethyst_ni.log; \
 	tail -1 $(SIGNOFF_LOGS)/amethyst_ni.log | grep -q "^SIGNOFF PASS" || status=1; \
 	$(MAKE) -k $(FINAL_CHECKS) VT_TILE_DEF=build/ni_tile/final/ni_tile.def \

@@ -1,0 +1,37 @@
+# ECO stage of each level, on the routed and finished database
+
+# flow/eco.tcl repairs what the extracted wires leave under these margins and routes only what it
+# changed. The final report and the GDS are then made again from its database, and the final
+# folder takes the new files. With nothing to repair, the stage leaves every file as it was.
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 12
+ECO_ARGS = RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+
+.PHONY: tile-eco top-eco
+
+tile-eco: tile-final
+	$(TILE_FLOW) $(ECO_ARGS) ECO_STATUS=$(TILE_RESULTS)/6_eco_status.txt run > $(TILE_BUILD)/eco.log 2>&1 \
+	    || { tail -20 $(TILE_BUILD)/eco.log; exit 1; }
+	grep -E "^ECO" $(TILE_BUILD)/eco.log
+	if grep -qx changed $(TILE_RESULTS)/6_eco_status.txt; then \
+	    $(TILE_FLOW) do-6_report do-gds > $(TILE_BUILD)/eco_finish.log 2>&1 || { tail -20 $(TILE_BUILD)/eco_finish.log; exit 1; }; \
+	    cp $(TILE_RESULTS)/6_final.def $(TILE_FINAL)/ni_tile.def; \
+	    cp $(TILE_RESULTS)/6_final.gds $(TILE_FINAL)/ni_tile.gds; \
+	    cp $(TILE_RESULTS)/6_final.v $(TILE_FINAL)/ni_tile.v; \
+	else \
+	    grep -qx unchanged $(TILE_RESULTS)/6_eco_status.txt; \
+	fi
+
+top-eco: top-final
+	$(TOP_FLOW) $(ECO_ARGS) ECO_STATUS=$(TOP_RESULTS)/6_eco_status.txt run > $(TOP_DIR)/eco.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/eco.log; exit 1; }
+	grep -E "^ECO" $(TOP_DIR)/eco.log
+	if grep -qx changed $(TOP_RESULTS)/6_eco_status.txt; then \
+	    $(TOP_FLOW) do-6_report do-gds > $(TOP_DIR)/eco_finish.log 2>&1 || { tail -20 $(TOP_DIR)/eco_finish.log; exit 1; }; \
+	    cp $(TOP_RESULTS)/6_final.def $(TOP_DIR)/final/amethyst_ni.def; \
+	    cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final/amethyst_ni.gds; \
+	    cp $(TOP_RESULTS)/6_final.v $(TOP_DIR)/final/amethyst_ni.v; \
+	else \
+	    grep -qx unchanged $(TOP_RESULTS)/6_eco_status.txt; \
+	fi
