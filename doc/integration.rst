@@ -272,7 +272,7 @@ The ``handoff-files`` target (``flow/handoff.mk``) collects the hand-off in
 with the commit and a checksum for each file. The hand-off of run ``handoff_1``
 was made from the routed levels of run ``release_2`` (tile at commit 0ed7ff1,
 top at e2061b2) and its virus activity, with the views and constraints written
-at commit 6ab0d28.
+at commit 61686dc.
 
 .. list-table::
    :header-rows: 1
@@ -294,19 +294,24 @@ at commit 6ab0d28.
      - parasitics of the routed top, extracted by OpenROAD with the platform's
        rules, as sign-off extracts them
      - ``make top-views``
-     - ``handoff_1``, 6ab0d28
+     - ``handoff_1``, 61686dc
    * - ``amethyst_ni.lef``
      - block abstract (L outline, pins, blockages up to M9)
      - ``make top-views``
-     - ``handoff_1``, 6ab0d28
+     - ``handoff_1``, 61686dc
    * - ``amethyst_ni_{slow,typical,fast}.lib``
-     - timing views of the block in functional mode, one corner a session
+     - timing views of the block in functional mode, one corner a session, for
+       ``func`` and ``capture``
      - ``make top-views``
-     - ``handoff_1``, 6ab0d28
+     - ``handoff_1``, 61686dc
+   * - ``amethyst_ni_shift_{slow,typical,fast}.lib``
+     - timing views of the block in shift mode
+     - ``make top-views``
+     - ``handoff_1``, 61686dc
    * - ``amethyst_ni_{func,capture,shift}_{slow,typical,fast}.sdc``
      - the block's constraints for one mode at one corner, with plain delays
      - ``make top-views``
-     - ``handoff_1``, 6ab0d28
+     - ``handoff_1``, 61686dc
    * - ``ni_tile.lef``, ``ni_tile_{slow,typical,fast}.lib``
      - tile abstract and timing views, as committed in ``views/ni_tile``
      - ``make tile-views``
@@ -329,8 +334,9 @@ at commit 6ab0d28.
 Timing the block by its views
 -----------------------------
 
-The chip times the block with the LEF, the Liberty view of one corner and the
-constraints of the mode and corner it times, one corner a session. Each
+The chip times the block with the LEF, the Liberty view of one corner (the
+shift view in shift mode) and the constraints of the mode and corner it times,
+one corner a session. Each
 constraint file gives the port budgets as plain delays from the ``clk`` edge at
 the block's pin. A budget counts from the clock arrival at the register nearest
 the mean arrival, and the file adds that register's late arrival to a maximum
@@ -347,13 +353,14 @@ none added for hold, as the master sees them through ``cfg_phase``. ``make
 handoff-check`` reads the hand-off in this way with a wrapper that gives every
 pin a port, and compares every port group's worst slack with sign-off's at SS
 and FF. In run ``handoff_1`` every group was within 1.6 ps of sign-off or
-below it, and the AXI4-Lite inputs read up to 96 ps pessimistic.
+below it in ``func`` and ``capture``, and within 3.1 ps in ``shift``. The
+AXI4-Lite inputs read up to 96 ps pessimistic.
 
 The files are written for the views. A chip that times the routed netlist
 flat must declare ``cfg_clk`` itself, on the output of
 ``u_clock_divider.u_cfg_clock_gate.u_icg`` with edges 1, 2 and 5 of ``clk``,
 and put the AXI4-Lite delays on it in place of the two-cycle paths. That has
-not been tried. Shift mode has constraints but no timing view.
+not been tried.
 
 Figures that the hand-off is measured against, and whether the block is signed
 off, are in the README's table of targets.
