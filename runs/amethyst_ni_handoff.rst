@@ -32,11 +32,13 @@ line 14::
 
 The other file, ``amethyst_ni_modes.sdc``, is the block's own SDC, which sources sign-off's SDC
 procedures (``/opt/signoff/sdc.tcl``) that the chip does not have.
+
 ``views.tcl`` now writes one file per mode and corner, with the reference register's clock
-arrival added into each delay. The timer launches an input at the reference register's late
-arrival for a maximum delay and its early one for a minimum, and takes the same two arrivals for
-an output's required time. We traced both on ``core4_req_data[27]`` and ``core6_rsp_data[30]``,
-so the file adds the late arrival to a maximum and the early one to a minimum. At SS the
+arrival written into each delay. Sign-off's timer launches an input at the reference register's
+late arrival for a maximum delay and at its early one for a minimum, and takes the same two
+arrivals for an output's required time, as we traced on ``core4_req_data[27]`` and
+``core6_rsp_data[30]``. The file therefore adds the late arrival to a maximum input delay and the
+early one to a minimum, and subtracts them from the output delays. At SS the
 reference register sees 579.01 and 664.57 ps, whose midpoint of 621.79 ps matches sign-off's mean
 clock arrival of 621.72 ps. A core input's maximum delay is then 377 + 664.57 = 1,041.57 ps and a
 core output's is 377 - 664.57 = -287.57 ps. At FF the midpoint is 345.07 ps against sign-off's
@@ -57,8 +59,8 @@ keep ``set_timing_derate`` and the integration notes tell the chip to apply it t
 
 The views were written on the router's own parasitics (``6_final.spef``). That extraction gives
 126.4 pF of wire where OpenROAD with the platform's rules gives 118.4 pF, and the clock nets
-we compared differ by 8 to 12%. On it the check read the core outputs' hold 5.1 ps and the reset's hold
-6.7 ps above sign-off at SS. ``top-views`` now extracts the routed DEF with OpenROAD, the
+we compared differ by 8 to 12%. On it the check read the core outputs' hold 5.1 ps and the
+reset's hold 6.7 ps above sign-off at SS. ``top-views`` now extracts the routed DEF with OpenROAD, the
 platform's rules and the platform's via resistances (``scripts/handoff_spef.tcl``, 22 s), and
 the views and the handed-off SPEF both come from that extraction. Its SPEF equals sign-off's
 except for the date line.
@@ -81,7 +83,8 @@ session, and the check also loads one corner a session, so that cause was not te
 Before and after
 ----------------
 
-Worst port group above sign-off (positive is optimistic), func mode, tolerance 5 ps:
+Worst port group above sign-off (positive is optimistic), in func mode but for the last row,
+tolerance 5 ps:
 
 =====================================================  ====================  ====================  ======
 hand-off                                               SS                    FF                    check
@@ -120,9 +123,8 @@ AXI outputs     hold   156.4    155.1     +1.3    70.6     69.5      +1.1
 
 Capture mode gives the same figures, since its constraints equal the functional ones. In shift
 the scan groups read at most 3.0 ps above sign-off (scan outputs' hold at SS) and at most 3.7 ps
-below it. The check
-failed as it should on the old constraints, on constraints without drivers, on constraints
-without derates and on a missing sign-off folder.
+below it. The check failed as it should on the old constraints, on constraints without
+drivers, on constraints without derates and on a missing sign-off folder.
 
 Not checked
 -----------
