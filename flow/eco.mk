@@ -1,10 +1,10 @@
 # ECO stage of each level, on the routed and finished database
 
-# flow/eco.tcl repairs what the extracted wires leave under these margins and routes only what it
-# changed. The final report and the GDS are then made again from its database, and the final
+# flow/eco.tcl repairs what the extracted wires leave under these margins (in ps) and routes only
+# what it changed. The final report and the GDS are then made again from its database, and the final
 # folder takes the new files. With nothing to repair, the stage leaves every file as it was.
 ECO_SETUP_MARGIN ?= 5
-ECO_HOLD_MARGIN ?= 12
+ECO_HOLD_MARGIN ?= 10
 ECO_ARGS = RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 

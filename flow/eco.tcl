@@ -10,8 +10,11 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
+# A level that misses a margin is repaired to 5 ps beyond it, so that the next run of the stage on
+# the repaired database finds nothing to do.
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
+set headroom 5.0
 set status_file $::env(ECO_STATUS)
 file delete $status_file
 
@@ -53,8 +56,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -verbose
-repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -verbose
+repair_timing -setup -setup_margin [expr {$setup_margin + $headroom}] -verbose
+repair_timing -hold -setup_margin 0 -hold_margin [expr {$hold_margin + $headroom}] -verbose
 detailed_placement
 check_placement -verbose
 
