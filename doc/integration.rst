@@ -136,7 +136,7 @@ rows (y)              columns (x)                     bumps
 
 Each bump feeds the two M9 straps of its net under its pad. The power virus
 keeps both mesh ports injecting and an acknowledgment returning every cycle
-(the specification's power section). Its figures, with the current taken at
+("Amethyst-NI specification", Power). Its figures, with the current taken at
 0.7 V, are:
 
 .. list-table::
@@ -182,8 +182,8 @@ tile and top added, at 1.25 times  3%     1.40% (9.8 mV)   0.87% (6.1 mV)   ``ma
 
 The worst VDD instance is ``clkbuf_leaf_12_clk`` at (61.29, 115.29), a clock
 buffer in the corner block, and the worst VSS instance is ``output2521`` at (67.37,
-66.96). Every figure takes each bump as an ideal source at the straps under its
-pad. The chip may therefore count on at most 1.40% (VDD) and 0.87% (VSS) of drop
+66.96). The top's figures take each bump as an ideal source at the straps under
+its pad, and the tile's take its supply pins as ideal. The chip may therefore count on at most 1.40% (VDD) and 0.87% (VSS) of drop
 from a bump to any cell of the block at 1.25 times the virus power. It must hold
 every bump at the nominal supply itself, since the drop of the package, the bumps
 and the chip's own grid above M9 is not in these figures.
