@@ -83,9 +83,16 @@ set_load $core_load $core_outputs
 set_load 15 $mesh_outputs
 set_load 10 [concat $axi_outputs $phase_output $scan_outputs]
 
-# port budgets, from the mean clock arrival at the registers
+# port budgets, from the mean clock arrival at the top's own registers
+# The top's tree brings each tile's registers to that mean. Where the tiles are read as netlists,
+# as in the flat timing across the hierarchy, that session provides top_register_arrival, which
+# takes the reference among the top's own registers just as a session with the tiles as macros does.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+if {[info commands top_register_arrival] ne ""} {
+    set outside [top_register_arrival clk]
+} else {
+    set outside [at_mean_arrival clk]
+}
 
 # cores abut the block
 set_input_delay {*}$outside -max $core_budget $core_inputs
@@ -109,7 +116,11 @@ set_output_delay {*}$outside -min 0 $phase_output
 if {$mode eq "shift"} {
     set axi_outside $outside
 } else {
-    set axi_outside [at_mean_arrival cfg_clk]
+    if {[info commands top_register_arrival] ne ""} {
+        set axi_outside [top_register_arrival cfg_clk]
+    } else {
+        set axi_outside [at_mean_arrival cfg_clk]
+    }
 }
 set_input_delay {*}$axi_outside -max 850 $axi_inputs
 set_input_delay {*}$axi_outside -min 0 $axi_inputs

@@ -114,6 +114,47 @@ if {[catch {
         }
     }
 
+    # latency by region: the top's registers, each tile's clock pin and each tile's registers
+    if {$level eq "flat"} {
+        lassign [::clock_arrival::measure clk] name pins means
+        if {![dict size $pins]} {
+            fail "no register latency for clk"
+        }
+        set regions [dict create]
+        dict for {pin corners} $pins {
+            set label [sta::get_full_name $pin]
+            set region top
+            if {[regexp {^(u_tile\d+)/} $label -> copy]} {
+                set region $copy
+            }
+            dict lappend regions $region [expr {[lindex [dict values $corners] 0] * 1e12}]
+        }
+        foreach region [lsort [dict keys $regions]] {
+            set times [dict get $regions $region]
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            set line [format "clock_latency region=%s registers=%d min_ps=%.1f mean_ps=%.1f max_ps=%.1f" $region \
+                [llength $times] [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+            if {$region ne "top"} {
+                set entry ""
+                foreach pin [get_pins -of_objects [get_nets $region/clk] -filter "direction == input"] {
+                    if {![get_property $pin is_hierarchical]} {
+                        set entry $pin
+                        break
+                    }
+                }
+                if {$entry eq ""} {
+                    fail "no cell behind $region/clk"
+                }
+                set at [::clock_arrival::at_vertex [lindex [$entry vertices] 0] rise 1]
+                if {![dict exists $at clk]} {
+                    fail "no clk arrival at [get_full_name $entry]"
+                }
+                append line [format " pin_ps=%.1f" [expr {[lindex [dict values [dict get $at clk]] 0] * 1e12}]]
+            }
+            puts $line
+        }
+    }
+
     set skew [expr {[lindex $late 0] - [lindex $early 0]}]
     puts [format "clock_skew level=%s corner=%s clock_pins=%d skew_ps=%.1f limit_ps=%s min_ps=%.1f min_pin=%s max_ps=%.1f max_pin=%s" \
         $level $corner [llength [all_registers -clock_pins]] $skew $limit \

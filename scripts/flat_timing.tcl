@@ -348,6 +348,49 @@ proc load_flat_design {corner work} {
     return $copies
 }
 
+# Port budgets' reference in the flat session: the register of the top's own nearest the mean
+# arrival at the top's own registers at every corner, as in a session that reads the tiles as
+# macros. The constraints call this in place of at_mean_arrival where it exists. The mean over
+# every register, the tiles' too, is kept for the report.
+proc top_register_arrival {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $pins]} {
+        return [list -clock $name]
+    }
+    set top {}
+    set top_means {}
+    dict for {pin corners} $pins {
+        if {[string match u_tile*/* [sta::get_full_name $pin]]} continue
+        dict set top $pin $corners
+        dict for {corner time} $corners {
+            dict lappend top_means $corner $time
+        }
+    }
+    if {![dict size $top]} {
+        error "top_register_arrival: $name reaches no register of the top's own"
+    }
+    set top_means [dict map {corner times} $top_means { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }]
+    set ranked {}
+    dict for {pin corners} $top {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $name]} continue
+        set off 0
+        dict for {corner time} [dict get $rising $name] {
+            set off [expr {max($off, abs($time - [dict get $top_means $corner]))}]
+        }
+        lappend ranked [list $off [sta::get_full_name $pin] $pin]
+    }
+    if {![llength $ranked]} {
+        error "top_register_arrival: $name reaches every register of the top's own inverted"
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+    dict for {corner time} $top_means {
+        puts [format "flat_timing: %s reference %s, top's registers %.1f ps, all registers %.1f ps at %s" $name $label \
+            [sta::time_sta_ui $time] [sta::time_sta_ui [dict get $means $corner]] $corner]
+    }
+    return [list -clock $name -reference_pin $pin]
+}
+
 if {[info exists flat_procs_only]} {
     return
 }
@@ -427,6 +470,42 @@ if {[catch {
         }
     }
     lap "paths found"
+
+    # the ten worst paths across a tile edge, each split where it crosses: the arrival at the
+    # start (clock latency and clock to output at a register, the input delay at a port), the part
+    # on each side, the net across the edge and the required time
+    foreach check {max min} {
+        set shown 0
+        foreach end [find_timing_paths -path_delay $check -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
+            set from [region [get_property $end startpoint]]
+            set to [region [get_property $end endpoint]]
+            if {$from eq $to} continue
+            set points [get_property $end points]
+            set first [get_property [lindex $points 0] arrival]
+            set parts {}
+            set previous_region $from
+            set previous_arrival $first
+            set part_start $first
+            foreach point [lrange $points 1 end] {
+                set arrival [get_property $point arrival]
+                set here [region [get_property $point pin]]
+                if {$here ne $previous_region} {
+                    lappend parts [format "%s %.1f" $previous_region [expr {$previous_arrival - $part_start}]]
+                    lappend parts [format "edge %.1f" [expr {$arrival - $previous_arrival}]]
+                    set part_start $arrival
+                    set previous_region $here
+                }
+                set previous_arrival $arrival
+            }
+            lappend parts [format "%s %.1f" $previous_region [expr {$previous_arrival - $part_start}]]
+            set slack [get_property $end slack]
+            puts [format "flat_timing path %s %s -> %s: at the start %.1f, %s, arrival %.1f, required %.1f, slack %.1f ps" \
+                [expr {$check eq "max" ? "setup" : "hold"}] [get_full_name [get_property $end startpoint]] \
+                [get_full_name [get_property $end endpoint]] $first [join $parts {, }] $previous_arrival \
+                [expr {$check eq "max" ? $previous_arrival + $slack : $previous_arrival - $slack}] $slack]
+            if {[incr shown] == 10} break
+        }
+    }
 
     set failed {}
     foreach group {inside top across} {
