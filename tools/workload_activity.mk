@@ -1,0 +1,21 @@
+# Workload activity of the routed netlists in Poppy, for the workload-power target of flow/workloads.mk
+
+WORKLOAD_TIMEOUT ?= 1800
+WORKLOAD_THREADS ?= 3
+
+# The same simulator settings as the virus activity of flow/ir.mk, so that the virus window here
+# gives the same file: no timing checks, and every flop from a seeded random state.
+WORKLOAD_SEED ?= 1
+WORKLOAD_SIM = timeout $(WORKLOAD_TIMEOUT) poppy sim --timescale 1ns/1ps --threads $(WORKLOAD_THREADS) -nospecify \
+	-initreg random:$(WORKLOAD_SEED)
+
+# $(call workload_run,FILE_LIST,TEST,FROM_PS,CYCLES,SAIF,LOG)
+# SAIF of the block from FROM_PS until the wrapper ends the run. A run passes only with exit 0,
+# the wrapper's PASS line and a file written. The simulator writes the file even when the wrapper
+# stops on a bad window, so a failed run deletes it.
+workload_run = rm -f $(5); \
+	$(WORKLOAD_SIM) -f $(1) --top amethyst_ni_workload_tb --activity $(5) \
+	    --activity-scope amethyst_ni_workload_tb.bench.dut --activity-from $(3) \
+	    +test=$(2) +window_from_ps=$(3) +window_cycles=$(4) > $(6) 2>&1; status=$$?; \
+	grep -E "^workload|BENCH|rror" $(6); \
+	test $$status -eq 0 && grep -q "^workload: PASS" $(6) && test -s $(5) || { rm -f $(5); exit 1; }
