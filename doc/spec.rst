@@ -259,10 +259,28 @@ their power-up contents.
 
 The tile's clock pin is on its north edge with the link pins. Inside the tile
 the skew limit is 80 ps. The top's tree starts at ``clk`` on the west edge of the
-corner and is balanced against each tile's insertion delay, read from the tile's
-timing view, to stay within 100 ps across the hierarchy. As placed, the clock
-pin of tile 4 is about 540 um of Manhattan distance from the root, so the top's
-tree has to delay the near tiles and the corner to match it.
+corner. As placed, the clock pin of tile 4 is about 540 um of Manhattan distance
+from the root, so the top's tree has to delay the near tiles and the corner to
+match it. The limit across the hierarchy is 100 ps, and we aim at 80 ps so that
+the limit keeps a margin.
+
+A tile's registers arrive at its clock pin's arrival plus its insertion delay.
+The tile's timing views give that delay as a minimum and a maximum clock-tree
+path (201 and 232 ps at the slow corner for a sharp edge, 108 and 124 ps at the
+fast corner), and we take their mean as the arrival of the tile's average
+register. The tree builder balances the top's registers against these delays,
+with its own skew bounded at 30 ps. It works on estimated wires, and once the
+tree is routed some tiles come out 20 to 35 ps ahead of the top's registers at
+the slow corner. The ECO stage of the top therefore measures every tile on the
+extracted wires and puts a BUFx4 before the clock pin of each tile whose
+registers are more than 20 ps ahead of the mean arrival at the top's own
+registers. One such buffer adds about 40 ps at the slow corner and 20 ps at the
+fast one, so a tile ends within about 20 ps of the top at both corners.
+
+The clock nets are routed on M5 to M7. On M2 and M3, the estimate after global
+routing put about 50 ps more on the trunks to the corner's gated registers than
+the routed tree has, and the hold repair at that stage then buffered paths that
+had 60 to 180 ps of hold slack.
 
 Floorplan
 =========
@@ -534,6 +552,21 @@ scan, in shift   ``clk``      2,500 of          7,472 ps     the tester
 In shift the core ports take the tester's 472 ps, driver and load like every
 other port that is not scan. The AXI4-Lite budget counts from the mean arrival
 of ``cfg_clk`` at its registers, the others from that of ``clk``.
+
+Every budget counts from the mean clock arrival at the block's registers, which
+stands for the clock that the cores' and the router's registers see. The top's
+tree brings every tile's registers to the mean of the top's own (see "Clocks and
+modes"), so the top's own registers stand for all of them, and the reference is
+the top register nearest their mean at every corner. Sign-off reads each tile
+as a macro and sees only the top's registers, and the constraints take the
+reference from its ``at_mean_arrival``. The flat timing across the hierarchy
+has every tile register in its netlist, and there the constraints take the
+reference among the top's own registers in the same way, so that both analyses
+time a path against the same required time. Before the tiles were balanced, the
+mean over all 57,000 registers lay 29 ps ahead of the top's own at the slow
+corner (578 against 607 ps in release run ``release_2``). The flat run then
+counted from the earlier mean and read -21.7 ps on an output path where
+sign-off read +15.4 ps.
 
 Tile
 ----
