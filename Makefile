@@ -6,6 +6,7 @@ include flow/top_scan.mk
 include flow/hierarchy.mk
 include flow/ir.mk
 include flow/eco.mk
+include flow/handoff.mk
 -include flow/amethyst_ni/rules.mk
 
 .PHONY: synth floorplan place equivalence views ci ci-tile tile-early tile-check-layout model
@@ -78,21 +79,10 @@ signoff:
 	    || status=1; \
 	exit $$status
 
-# Hand-off to the chip: the block's GDS, abstract, timing views, netlist, parasitics and
-# constraints, the tile's abstract and views, and the virus activity
-HANDOFF := build/handoff
-
-handoff: top-views virus-activity
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/amethyst_ni $(HANDOFF)/ni_tile
-	cp build/amethyst_ni/final/amethyst_ni.gds build/amethyst_ni/final/amethyst_ni.v $(HANDOFF)/amethyst_ni/
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/amethyst_ni/amethyst_ni.spef
-	cp $(TOP_VIEWS)/amethyst_ni.lef $(TOP_VIEWS)/amethyst_ni.sdc $(TOP_VIEWS)/amethyst_ni_*.lib $(HANDOFF)/amethyst_ni/
-	cp views/ni_tile/ni_tile.lef views/ni_tile/ni_tile_*.lib $(HANDOFF)/ni_tile/
-	cp build/ni_tile/final/ni_tile.gds build/ni_tile/final/ni_tile.v $(HANDOFF)/ni_tile/
-	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/ni_tile/ni_tile.spef
-	cp constraints/amethyst_ni.sdc $(HANDOFF)/amethyst_ni/amethyst_ni_modes.sdc
-	cp $(VIRUS_ACTIVITY) $(HANDOFF)/
-	ls -lR $(HANDOFF)
+# Hand-off to the chip: every file that the chip lead needs (flow/handoff.mk), then the same
+# files read back as the chip would read them
+handoff:
+	$(MAKE) handoff-files
+	$(MAKE) handoff-check
 
 .PHONY: signoff handoff
