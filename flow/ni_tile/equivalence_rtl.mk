@@ -21,8 +21,9 @@ tile-equivalence-rtl:
 	RTL_JSON=$(RTL_EQ_DIR)/rtl.json NETLIST_JSON=$(RTL_EQ_DIR)/netlist.json OUT=$(RTL_EQ_DIR)/miter \
 	    yosys -q -l $(RTL_EQ_DIR)/miter.log -c flow/ni_tile/equivalence_miter.tcl > /dev/null
 	grep -h -E '^ +[0-9]+ +[$$]_DFF' $(RTL_EQ_DIR)/rtl_cells.stat $(RTL_EQ_DIR)/netlist_cells.stat
-	TMPDIR=/tmp timeout $(RTL_EQ_TIMEOUT) yosys-abc -c "read_aiger $(RTL_EQ_DIR)/miter.aig; print_stats; dprove -v" \
-	    > $(RTL_EQ_DIR)/proof.log 2>&1; echo "exit $$?" >> $(RTL_EQ_DIR)/proof.log
+	@# An undecided proof leaves its reduced miter in the working folder, so ABC runs in the run's own.
+	cd $(RTL_EQ_DIR) && { TMPDIR=/tmp timeout $(RTL_EQ_TIMEOUT) yosys-abc -c "read_aiger miter.aig; print_stats; dprove -v" \
+	    > proof.log 2>&1; echo "exit $$?" >> proof.log; }
 	tail -3 $(RTL_EQ_DIR)/proof.log
 	grep -q -x "Networks are equivalent.  Time = .*" $(RTL_EQ_DIR)/proof.log
 
