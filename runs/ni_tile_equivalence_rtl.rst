@@ -45,7 +45,7 @@ gates. The miter had 12,434 latches and 146,478 AND nodes. The proof spent 67 s 
 
 The changed AND gate drives the D input of ``u_thread_counters.load_count[0][0]``. Its run ended
 with ``Output 0 of miter ... was asserted in frame 5`` and ``Networks are not equivalent.``, and
-make failed. The words job (words_1) passes on the same netlist, in the same build, with one
+make failed. The words job (words_1) passed on the same netlist, in the same build, with one
 thread.
 
 eq_rtl_bad_gate failed too, but only because the proof gave up. BMC found nothing in 4 frames,
@@ -53,8 +53,8 @@ induction left 11,793 latches unproved, and interpolation ended undecided. A sep
 reduced miter reached 8 frames in 210 s without a counterexample. So the check does not let such
 a netlist pass, but it was never seen to name the fault. ABC wrote that reduced miter
 (``sm01.aig``) into the folder it ran in, which was the checkout's root, and eq_rtl_2 is the
-first run with ABC started in the run's own folder. eq_rtl_2 ran beside that BMC, which explains
-the extra minute.
+first run with ABC started in the run's own folder. eq_rtl_2 ran beside that BMC, which may explain
+its extra minute.
 
 What it leaves out
 ------------------
@@ -68,4 +68,4 @@ What it leaves out
   fail on a don't-care that synthesis used.
 * Scan is held off, so the chains are not checked here. Timing, glitches on gated clocks and the
   routed netlist are not checked either.
-* The target is not part of ``ci-tile`` and adds about 4.5 minutes where it runs.
+* The target is not part of ``ci-tile`` and adds 4.5 to 5.5 minutes where it runs.
