@@ -53,8 +53,8 @@ induction left 11,793 latches unproved, and interpolation ended undecided. A sep
 reduced miter (``bmc3 -F 40 -T 800``) found no difference in 9 frames and ran out of time on the
 tenth. So the check does not let such a netlist pass, but it was never seen to name the fault.
 ABC wrote that reduced miter (``sm01.aig``) into the folder it ran in, which was the checkout's
-root, and eq_rtl_2 is the first run with ABC started in the run's own folder. eq_rtl_2 ran beside that BMC, which may explain
-its extra minute.
+root, and eq_rtl_2 is the first run with ABC started in the run's own folder. eq_rtl_2 ran
+beside that BMC, which may explain its extra minute.
 
 What it leaves out
 ------------------
