@@ -29,6 +29,7 @@ ci-tile:
 	$(MAKE) tile-place
 	status=0; \
 	$(MAKE) tile-equivalence || status=1; \
+	$(MAKE) tile-equivalence-rtl || status=1; \
 	$(MAKE) tile-early || status=1; \
 	$(MAKE) tile-check-layout || status=1; \
 	exit $$status
