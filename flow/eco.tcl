@@ -10,11 +10,11 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
-# A level that misses a margin is repaired to 5 ps beyond it, so that the next run of the stage on
+# A level that misses a margin is repaired to 2 ps beyond it, so that the next run of the stage on
 # the repaired database finds nothing to do.
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
-set headroom 5.0
+set headroom 2.0
 set status_file $::env(ECO_STATUS)
 file delete $status_file
 
@@ -35,9 +35,18 @@ proc eco_report {label} {
     report_tns
 }
 
+# A level may add clock checks of its own through ECO_CLOCK_TCL, which defines eco_clock_misses
+# and eco_clock_repair.
+set clock_misses 0
+if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
+    source $::env(ECO_CLOCK_TCL)
+    set clock_misses [eco_clock_misses]
+}
+
 eco_report before
 lassign [eco_findings] setup hold slew capacitance fanout
-if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $capacitance == 0 && $fanout == 0} {
+if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $capacitance == 0 && $fanout == 0
+        && $clock_misses == 0} {
     puts "ECO: nothing to repair (setup margin $setup_margin ps, hold margin $hold_margin ps)"
     set handle [open $status_file w]
     puts $handle unchanged
@@ -55,10 +64,27 @@ foreach inst [$block getInsts] {
 # repair on the extracted wires
 remove_fillers
 global_route -start_incremental
+if {$clock_misses > 0} {
+    eco_clock_repair
+}
 repair_design -verbose
 repair_timing -setup -setup_margin [expr {$setup_margin + $headroom}] -verbose
 repair_timing -hold -setup_margin 0 -hold_margin [expr {$hold_margin + $headroom}] -verbose
+
+# Only new and resized cells move in legalization. Every other cell, the clock tree's among them,
+# keeps its place and its wires.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Wires of every net at a new, resized or moved cell are taken up, so that the router connects
@@ -97,9 +123,10 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-# timing on estimated wires for the changed nets; the final report extracts them again
+# Timing after the repair is on estimated wires, which read some ps worse than extracted ones; the
+# final report extracts the layout again.
 estimate_parasitics -global_routing
-eco_report after
+eco_report "after, estimated"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 set handle [open $status_file w]
 puts $handle changed

@@ -49,13 +49,20 @@ export MAX_ROUTING_LAYER = M7
 # clock tree
 # The tree builder balances the top's registers against each tile's insertion delay from its
 # timing view. A BUFx12 tree with its skew bounded, because the port budgets count from the mean
-# arrival and the tree builder otherwise spends skew on setup.
+# arrival and the tree builder otherwise spends skew on setup. Leaf clusters of at most 12
+# registers within 25 um keep the gated groups' leaves light: with the default clusters of about 20
+# the routed groups behind the queue entries' clock gates came 50 to 60 ps after the rest.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_wire.tcl
-export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R -max_skew 60
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R -max_skew 30 \
+	-sink_clustering_size 12 -sink_clustering_max_diameter 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export TOP_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+export CORE_HOLD_MARGIN = 0
+
+# ECO: tile clock pins balanced on the extracted wires
+export ECO_CLOCK_TCL = $(FLOW_DIR)/tile_clocks.tcl
 
 # routing: M2 to M7 for signals, M8 and M9 carry only the grid
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
