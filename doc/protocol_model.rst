@@ -180,9 +180,11 @@ What it leaves out
   kind the same way.
 * Eight threads, the 32 entries of the tile and its eight queue slots. A queue of four cannot let
   any request in under the ready rule, so the model uses six.
-* The ejection queue beyond its head. Nothing after the queue can stall, so a
-  flit is processed in the cycle after it arrives and the queue never holds
-  more than one. The tile's ejection credits are therefore not modelled.
+* The ejection queue beyond its head, and the tile's ejection credits. In the
+  RTL the head stalls while an acquire result waits for the core port behind
+  the same thread's earlier result, and the queue then fills behind it (see
+  "Ejection queue" in "Amethyst-NI specification"). The model processes every
+  flit in the cycle after it arrives, so it does not cover that wait.
 * Reset and scan.
 
 Size

@@ -126,6 +126,42 @@ requests and receive only responses. The handler receives only requests and
 sends only responses. Every response already owns a tracking entry and the core
 response port has no backpressure, so every response that arrives is consumed.
 
+Ejection queue
+--------------
+
+A response goes into the ejection queue only while the head is held, and the
+head is held only by an acquire result for a thread whose previous acquire
+result is still waiting for the core port. Every other response is used in the
+cycle it reaches the head: acknowledgments update the counters and free their
+entries, and load data is written into its tracking entry, where it waits for
+the core. A release completion that takes the core port as load data arrives,
+or a run of load data while the port is busy, therefore leaves the queue empty.
+
+An acquire result can wait because the core port serves release completions
+first and then acquire results from the lowest thread up. A thread meets its
+own earlier result only when its second acquire was taken in the cycle after
+the first, waited in the hold register, and was sent as soon as the first
+result came back. For example, thread 7 acquires two locks back to back while
+threads 0 to 6 each acquire a lock and release it. The handlers answer in
+request order, and from the cycle after thread 7's first result, release
+completions and the lower threads' results keep the core port busy for 12
+cycles. At the tile's ports the second result can reach the head six cycles
+after the first. It then waits eight cycles, and the load data behind it fills
+all eight entries. The tile testbench plays this case
+(``tests/cases/tile_ejection_full.case``) and fails unless the queue reaches 8.
+
+The wait is bounded. While the head waits nothing behind it is used, so only
+results already waiting and releases whose counts are already zero can keep the
+port busy. There is at most one of each for every other thread, so the head
+waits at most 15 cycles. This bound is reasoned from the port's order, not
+simulated. The queue never overflows, because the top sends a tile only as many
+flits as it holds credits, one per entry. In the block the second acquire also
+crosses the corner buffer, the mesh port and the router, so it comes back later
+and the wait is shorter: with a handler that answers in the cycle the request
+leaves the block, the same traffic put five flits in the queue, and one fewer
+for each cycle of router and handler latency. The top testbench has no cover
+on the queue, which its ports cannot see.
+
 The protocol was checked in Murphi before the RTL, in a message model and a
 model of the tile's pipeline. "Amethyst-NI protocol models" describes both, what
 they check, what they leave out and the decisions they forced.
