@@ -126,6 +126,10 @@ requests and receive only responses. The handler receives only requests and
 sends only responses. Every response already owns a tracking entry and the core
 response port has no backpressure, so every response that arrives is consumed.
 
+The protocol was checked in Murphi before the RTL, in a message model and a
+model of the tile's pipeline. "Amethyst-NI protocol models" describes both, what
+they check, what they leave out and the decisions they forced.
+
 Ejection queue
 --------------
 
@@ -161,10 +165,6 @@ and the wait is shorter: with a handler that answers in the cycle the request
 leaves the block, the same traffic put five flits in the queue, and one fewer
 for each cycle of router and handler latency. The top testbench has no cover
 on the queue, which its ports cannot see.
-
-The protocol was checked in Murphi before the RTL, in a message model and a
-model of the tile's pipeline. "Amethyst-NI protocol models" describes both, what
-they check, what they leave out and the decisions they forced.
 
 Pipelines
 =========
