@@ -10,7 +10,7 @@ column names the runs that cover the fix. Bench runs are named by their level
 and plusargs, and every one named here runs in the benches' sign-off
 configurations and passes on the current RTL. The message model and the
 pipeline model are those of "Amethyst-NI protocol models", and both pass.
-Entries marked planned have not been run yet.
+Layout and power entries name the release run that covers them.
 
 First review
 ============
@@ -95,8 +95,10 @@ First review
      - Every clock-gate enable, the divider's too, is forced on during reset.
      - tile ``+test=reset`` from a random start state (seed 5), and top
        ``+test=reset`` after arbitrary state and a scan load, which then
-       acquires every lock. Four-state simulation after reset and gate-level
-       runs from random and all-ones starts (planned)
+       acquires every lock. The four-state reset simulation (``make xcheck``)
+       and sign-off's gate-level runs of both benches on the synthesized and
+       routed netlists, from three random starts and from all ones, pass in
+       release run ``release_2``
    * - DR-8
      - A one-cycle reset at an edge that is not a ``cfg_clk`` edge resets no
        ``cfg_clk`` flop. A tile that registers ``rst_n`` one edge after the top
@@ -124,20 +126,22 @@ First review
        corridor carries five links (1,500 wires). A 32 um corridor holds 1,216.
      - major
      - Corridor about 40 um at its west end, south leg about 114 um tall.
-     - global route of the routed top with the links, no overflow in the
-       corridor (planned). The trial global route of the placed top in run
-       ``top_place_10``, with a 40.2 um corridor, ends with 80 gcell edges over
-       capacity by 80 tracks in all, every one with free tracks nearby
+     - the routed top of release run ``release_2``, with a 40.2 um
+       corridor: global routing ends with every gcell edge within its tracks
+       (two edges use one track of the reserve that the layer adjustment
+       keeps), detailed routing with no violation, and sign-off's routing and
+       DRC checks pass
    * - DR-11
      - With bump centres at 25 um plus 50 um steps, the 74 um west leg gets one
        column. Tile 7 has no VSS bump and one VSS bump feeds about 10,300 um2.
      - major
      - Bump centres at 12 um plus 50 um steps, and leg widths chosen so that
        each leg holds two columns or rows.
-     - IR analysis of the top with the bump sources, and the combined map at
-       1.25 times the virus power (planned). The floorplan of run
-       ``top_place_10`` places 43 bumps, two columns of them over the west
-       leg
+     - sign-off's IR check of the top with the 43 bumps as sources, two
+       columns of them over the west leg (1.19% on VDD and 0.71% on VSS at the
+       virus power, limit 1.9%), and the combined map of both levels at 1.25
+       times the virus power (1.40% and 0.87%, limit 3%), release run
+       ``release_2``
 
 The reviewers also checked these and found them sound: the six-edge
 acknowledgment path within 7 cycles, a 5-bit tag for 16 to 32 entries, the
@@ -234,3 +238,86 @@ All five cases are closed on the design as built:
 * R2-5 is fixed in the synchronization handler, which answers every request
   with the response type that it expects, and top ``+test=locks`` and the
   message model cover it.
+
+Closure findings
+================
+
+The runs that closed timing and the hand-off found the faults below. None of
+them changed the architecture. Each was shown by a failing figure in a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CL-1
+     - Flat timing took the budgets' mean clock arrival over all 57,458
+       registers, sign-off over the top's 7,496, because it reads the tiles as
+       macros. The tiles' registers arrived 25 to 43 ps ahead of the top's, so
+       one output path read -21.7 ps flat and +15.4 ps at sign-off.
+     - major
+     - The budgets count from the mean arrival at the top's own registers, the
+       tiles' registers are balanced to it, and the flat run takes its
+       reference among the top's registers as sign-off does.
+     - ``make flat-timing`` and ``make skew`` (the two means 0.5 ps apart at
+       SS), run record ``amethyst_ni_closure_1``
+   * - CL-2
+     - After global routing the estimate put about 50 ps more on the clock
+       trunks to the corner's gated registers than the routed tree has. Hold
+       repair there buffered paths with 60 to 180 ps of hold slack, eight
+       buffers (325 ps) on each of some core output paths.
+     - major
+     - Clock nets route on M4 to M7, where the estimate follows the routed
+       tree.
+     - sign-off's slack check of the routed top, run record
+       ``amethyst_ni_closure_1``
+   * - CL-3
+     - Skew across the hierarchy was 95.8 ps at SS against 100 ps. The routed
+       tiles came 25 to 45 ps ahead of the top, and the groups behind the
+       queue entries' clock gates 50 to 60 ps after the rest of the top.
+     - major
+     - The ECO stage buffers each tile clock pin whose registers are over
+       20 ps early on the extracted wires, and the tree's leaf clusters hold
+       at most 12 registers within 25 um.
+     - ``make skew`` (77.8 ps at SS, 45.0 ps at FF), run record
+       ``amethyst_ni_closure_1``
+   * - CL-4
+     - Hold slack was +6.6 ps in the tile and +6.2 ps in the top, and the last
+       misses had to be fixed by rebuilding from an earlier stage.
+     - minor
+     - An ECO stage on the routed database of each level repairs setup under
+       5 ps and hold under 10 ps on the extracted wires and routes only what it
+       changed.
+     - ``make tile-eco`` and ``make top-eco`` in ``make signoff``, sign-off's
+       slack check (hold +10.1 ps in the tile, +14.3 ps in the top)
+   * - CL-5
+     - The ready-entries case no longer caught its bug at 32 entries, and no
+       bench filled the tile's ejection queue.
+     - minor
+     - The case was written again for 32 entries. A tile case fills the queue
+       with legal traffic, and the tile bench fails if it does not reach 8.
+     - tile ``+test=sync`` with ``tests/cases/tile_ready_entries.case`` (fails
+       on an RTL copy with the rule one entry short) and
+       ``tests/cases/tile_ejection_full.case``
+   * - CL-6
+     - The hand-off constraints read the sign-off command's helper for the
+       mean clock arrival, and named internal pins. The block's views, read
+       with them by a new user, were up to 54 ps more optimistic than the
+       block's sign-off at SS.
+     - major
+     - Each mode's constraints are written per corner with plain delays, the
+       views are written on the platform's extraction, and the port drivers and
+       derates stay in the constraints.
+     - ``make handoff-check`` (every port group within 5 ps of sign-off), run
+       record ``amethyst_ni_handoff``
+   * - CL-7
+     - CI proved the placed tile only against synthesis's reading of the RTL,
+       and the equivalence tool cannot read SystemVerilog.
+     - minor
+     - A second proof of the placed tile against the SystemVerilog RTL, read
+       by Yosys, runs in CI.
+     - ``make tile-equivalence-rtl``, run record ``ni_tile_equivalence_rtl``
