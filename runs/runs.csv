@@ -32,3 +32,7 @@ top_hold_e3,amethyst_ni,routed (sign-off slack),17320,,,18.5,0.0,-2.5,0,not run,
 top_hold_e4,amethyst_ni,routed (sign-off slack),17320,,,13.3,0.0,-3.8,0,not run,,amethyst_ni_core_hold.rst
 top_hold_e6,amethyst_ni,routed (sign-off slack),17320,,,15.4,0.0,6.2,0,not run,,amethyst_ni_core_hold.rst
 release_2_top,amethyst_ni,routed (sign-off figures),17312,39555,,15.4,0.0,6.2,0,0 (sign-off drc),96927,release_2.rst
+top_e7,amethyst_ni,routed (sign-off slack),17312,,,12.5,0.0,7.7,0,not run,,amethyst_ni_closure_1.rst
+top_e9,amethyst_ni,routed and ECO (sign-off slack),17312,,,20.2,0.0,13.7,0,not run,,amethyst_ni_closure_1.rst
+tile_eco_1,ni_tile,routed and ECO (sign-off figures),16691,23500,,21.1,0.0,10.1,0,0,3947,amethyst_ni_closure_1.rst
+top_e11,amethyst_ni,routed and ECO (sign-off slack),17312,,,38.4,0.0,14.3,0,not run,,amethyst_ni_closure_1.rst
