@@ -22,6 +22,14 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 3.0
 
+# Pad straps in the western columns
+# The bumps feed the grid only through the M9 straps under their pads. In the three pad columns at
+# x = 12, 62 and 112 um, which serve the corner, the west leg and the inner corner beside the lost
+# bump, a narrow strap of each net in each gap doubles the straps under a pad to four a net. The
+# grid generator drops any strap wider than 0.5 um from these gaps.
+add_pdn_stripe -grid core -layer M9 -width 0.5 -spacing 4.5 -pitch 50.0 -offset 5.5 -number_of_straps 3 -nets {VSS VDD}
+add_pdn_stripe -grid core -layer M9 -width 0.5 -spacing 4.5 -pitch 50.0 -offset 15.5 -number_of_straps 3 -nets {VSS VDD}
+
 # Vias between M6 and M7 and between M8 and M9 are spread out, since the default arrays break the
 # kit's cut spacing there.
 add_pdn_connect -grid core -layers {M1 M2}
