@@ -7,6 +7,8 @@ include flow/hierarchy.mk
 include flow/ir.mk
 include flow/eco.mk
 include flow/handoff.mk
+include flow/invariants.mk
+include flow/workloads.mk
 -include flow/amethyst_ni/rules.mk
 
 .PHONY: synth floorplan place equivalence views ci ci-tile tile-early tile-check-layout model
@@ -57,13 +59,15 @@ ci:
 
 # Sign-off of every level from a clean checkout: the tile to GDS and its ECO with its whole run,
 # scan shift and views, then the top to GDS and its ECO with its whole run, and the project's own
-# scripts on the routed levels. Every step runs even after one fails. Only a SIGNOFF PASS of both runs and passing
-# scripts make the target pass. After a change that moves the figures, SIGNOFF_OPTIONS=--record
-# writes them to runs/signoff.csv.
+# scripts on the routed levels, three at a time. Every step runs even after one fails. Only a
+# SIGNOFF PASS of both runs and passing scripts make the target pass. After a change that moves
+# the figures, SIGNOFF_OPTIONS=--record writes them to runs/signoff.csv. The joined boundary
+# parasitics are made first, because flat timing and skew both read them.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OPTIONS ?=
 SIGNOFF_LOGS := build/signoff-logs
-FINAL_CHECKS := top-scan flat-timing skew ir-map xcheck vt-share channels
+FINAL_CHECKS := top-scan flat-timing skew ir-map xcheck vt-share channels invariants workload-power
+FINAL_JOBS ?= 3
 
 signoff:
 	mkdir -p $(SIGNOFF_LOGS)
@@ -75,7 +79,8 @@ signoff:
 	$(MAKE) top-eco || status=1; \
 	signoff run signoff/amethyst_ni.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) | tee $(SIGNOFF_LOGS)/amethyst_ni.log; \
 	tail -1 $(SIGNOFF_LOGS)/amethyst_ni.log | grep -q "^SIGNOFF PASS" || status=1; \
-	$(MAKE) -k $(FINAL_CHECKS) VT_TILE_DEF=build/ni_tile/final/ni_tile.def \
+	$(MAKE) $(HIER_DIR)/boundary_SS.spef $(HIER_DIR)/boundary_FF.spef || status=1; \
+	$(MAKE) -k -j $(FINAL_JOBS) $(FINAL_CHECKS) WORKLOAD_JOBS=4 VT_TILE_DEF=build/ni_tile/final/ni_tile.def \
 	    VT_TOP_DEF=build/amethyst_ni/final/amethyst_ni.def CHANNELS_DEF=build/amethyst_ni/final/amethyst_ni.def \
 	    || status=1; \
 	exit $$status
