@@ -563,6 +563,163 @@ flit in four cycles (two per cycle over eight tiles) and one acknowledgment in
 eight cycles, one for each store sent. Every tile placement at the top is
 counted with that run's power.
 
+Heaviest load
+-------------
+
+The virus has to be the heaviest load of the block, so we measure it against
+every top bench workload that moves data. Each test runs on the routed netlists
+of both levels, in a window where its own generator keeps every tile busy, or
+for the directed ``locks`` and ``latency`` in their busiest stretch without a
+reset. One flat session per workload then gives the power of the block at the
+typical corner, with the parasitics of both levels and the activity of the
+window on every net. ``make workload-power`` does all of it and fails unless the
+virus draws the most. The ``reset_cdc`` test is left out, because it resets the
+block every few dozen cycles and moves single loads in between.
+
+A virus of stores alone drew 53.6 mW, less than six of these workloads and
+7.9 mW less than the busiest window of ``credits``. A store sends two flits and
+gets a one-flit acknowledgment, so the ejection ports carried only one flit a
+cycle, and stores never write the tracking table's load words or the core
+response data. The virus therefore also loads. In every tile thread 0 keeps
+stores with alternating data queued into two words, one pattern in each, and
+threads 1 to 7 load those words by turns. The addresses of the two words are
+complements, and each word holds the complement of its address. Both mesh ports
+still inject a flit every cycle, and 1.78 flits a cycle come back, 0.22 store
+acknowledgments and 1.56 load data. The requirement of an acknowledgment every
+cycle is met only if load data count as acknowledgments.
+
+Note that the testbench drives random values on idle core request inputs and
+idle ejection flits, which the input registers of the block take every cycle.
+Even ``latency``, with 0.06 flits a cycle, draws 58.6 mW.
+
+The table comes from run ``workloads_1`` (written by ``make workload-power``).
+Traffic is in flits per cycle summed over both mesh ports, and toggle rates are
+toggles per bit and cycle on the block's ports over the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - window (cycles)
+     - injected per cycle
+     - ejected per cycle
+     - inj flit toggles
+     - ej flit toggles
+     - req data toggles
+     - rsp data toggles
+     - internal mW
+     - switching mW
+     - leakage mW
+     - total mW
+   * - ``virus``
+     - 4000 from 943 ns
+     - 2.00
+     - 1.78
+     - 0.331
+     - 0.438
+     - 0.500
+     - 0.195
+     - 41.97
+     - 24.14
+     - 0.10
+     - 66.21
+   * - ``throughput``
+     - 1600 from 188 ns
+     - 2.00
+     - 2.00
+     - 0.187
+     - 0.240
+     - 0.499
+     - 0.236
+     - 38.93
+     - 21.19
+     - 0.10
+     - 60.22
+   * - ``random``
+     - 2600 from 188 ns
+     - 1.91
+     - 1.47
+     - 0.279
+     - 0.373
+     - 0.305
+     - 0.063
+     - 32.31
+     - 16.66
+     - 0.10
+     - 49.07
+   * - ``credits``
+     - 300 from 5941 ns
+     - 2.00
+     - 1.97
+     - 0.184
+     - 0.309
+     - 0.498
+     - 0.197
+     - 39.71
+     - 21.68
+     - 0.10
+     - 61.49
+   * - ``reset``
+     - 160 from 1617 ns
+     - 2.00
+     - 2.00
+     - 0.179
+     - 0.283
+     - 0.231
+     - 0.246
+     - 32.84
+     - 17.62
+     - 0.10
+     - 50.57
+   * - ``ordering``
+     - 180 from 1636 ns
+     - 2.00
+     - 1.51
+     - 0.278
+     - 0.350
+     - 0.495
+     - 0.062
+     - 37.12
+     - 19.57
+     - 0.10
+     - 56.78
+   * - ``registers``
+     - 110 from 1617 ns
+     - 2.00
+     - 1.43
+     - 0.274
+     - 0.354
+     - 0.488
+     - 0.064
+     - 36.90
+     - 19.36
+     - 0.10
+     - 56.37
+   * - ``locks``
+     - 80 from 179 ns
+     - 0.61
+     - 0.61
+     - 0.070
+     - 0.393
+     - 0.486
+     - 0.000
+     - 38.25
+     - 20.86
+     - 0.10
+     - 59.21
+   * - ``latency``
+     - 640 from 38 ns
+     - 0.06
+     - 0.05
+     - 0.009
+     - 0.498
+     - 0.498
+     - 0.000
+     - 37.98
+     - 20.50
+     - 0.10
+     - 58.58
+
 Port budgets
 ============
 
