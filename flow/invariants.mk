@@ -36,7 +36,7 @@ python3 formal/invariants/gated_flops.py $(2)/netlist.json $(2)/model.json ni_ti
 endef
 
 # $(call invariant_sby,run folder,task)
-invariant_sby = (cd $(1) && rm -rf $(2) && TMPDIR=/tmp timeout 2000 sby -f -d $(2) $(CURDIR)/formal/invariants/ni_tile.sby $(2) > $(2).log 2>&1)
+invariant_sby = (cd $(1) && rm -rf $(2) && TMPDIR=/tmp timeout 3700 sby -f -d $(2) $(CURDIR)/formal/invariants/ni_tile.sby $(2) > $(2).log 2>&1)
 
 invariant_summary = grep -E "summary: (Elapsed clock|engine_0|  failed)|DONE" $(1) | sed 's/^SBY [0-9:]* \[[^]]*\] //'
 

@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
-"""Moves every flop behind an ni_clock_gate cell onto the root clock with the gate's enable.
+"""Moves every flop behind an ni_clock_gate cell onto the root clock, with the gate's enable.
 
-The proofs take one step per rising edge of clk, so a flop on a gated clock would otherwise load
-in every step. A latch-based gate passes the enable that was set up before the edge, which is
-what a flop enable does. Works on the word-level netlist and stops on anything it can't map.
+The proofs take one step per rising edge and would load a gated flop in every step. A latch-based
+gate passes the enable set up before the edge, as a flop enable does.
 """
 
 import json
