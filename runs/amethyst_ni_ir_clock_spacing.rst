@@ -30,30 +30,30 @@ legalization after the tree builder honours. BUFx12 is the only buffer of either
 were given to the flow as copies in our work folders, so the committed hooks never held the
 change.
 
-=========  =====================================================
-run        hooks
-=========  =====================================================
-ir_fix_1   neither level padded (pad straps in the grid)
-ir_fix_2   tile and top padded
-ir_fix_3   top padded, tile as in ``ir_fix_1``
-ir_fix_4   top padded by 20 sites a side, tile as in ``ir_fix_1``
-=========  =====================================================
+========  ======================================================
+run       hooks
+========  ======================================================
+ir_fix_1  neither level padded (pad straps in the grid)
+ir_fix_2  tile and top padded
+ir_fix_3  top padded, tile as in ``ir_fix_1``
+ir_fix_4  top padded by 20 sites a side, tile as in ``ir_fix_1``
+========  ======================================================
 
 Results
 -------
 
 Percentages of 0.7 V at 1.25 times the virus power, from each run's ``make ir-map``:
 
-=========================================== ========== ========== ========== ==========
-figure                                       ir_fix_1   ir_fix_2   ir_fix_3   ir_fix_4
-=========================================== ========== ========== ========== ==========
-tile alone, worst VDD                        0.155%     0.154%     0.155%     0.155%
-tile alone, worst VSS                        0.149%     0.151%     0.149%     0.149%
-block worst VDD                              1.296%     1.306%     1.246%     1.273%
-block worst VSS                              1.026%     0.951%     0.994%     1.048%
-inner corner worst VDD                       1.296%     1.306%     1.246%     1.273%
-inner corner worst VSS                       1.026%     0.871%     0.946%     1.008%
-=========================================== ========== ========== ========== ==========
+======================  ========  ========  ========  ========
+figure                  ir_fix_1  ir_fix_2  ir_fix_3  ir_fix_4
+======================  ========  ========  ========  ========
+tile alone, worst VDD   0.155%    0.154%    0.155%    0.155%
+tile alone, worst VSS   0.149%    0.151%    0.149%    0.149%
+block worst VDD         1.296%    1.306%    1.246%    1.273%
+block worst VSS         1.026%    0.951%    0.994%    1.048%
+inner corner worst VDD  1.296%    1.306%    1.246%    1.273%
+inner corner worst VSS  1.026%    0.871%    0.946%    1.008%
+======================  ========  ========  ========  ========
 
 The padding hardly opened the clumps. The tile's densest clump went from 26 to 23 buffers within
 3 um, and the top's from 17 to 16 in ``ir_fix_3`` and to 13 at 20 sites in ``ir_fix_4``. The tile's
@@ -63,16 +63,16 @@ their drop in the time we had.
 
 Timing, the flow's own figures in ps:
 
-=================================== ========== ========== ========== ==========
-figure                               ir_fix_1   ir_fix_2   ir_fix_3   ir_fix_4
-=================================== ========== ========== ========== ==========
-tile final report, worst setup       +14.34     +17.93     +14.34     +14.34
-tile final report, worst hold        +12.17     +12.28     +12.17     +12.17
-tile ECO, setup / hold after         +11.8/10.0 +13.0/10.2 +11.8/10.0 +11.8/10.0
-top final report, worst setup        +43.44     +8.75      +61.77     +42.12
-top final report, worst hold         +14.50     +13.76     +14.76     +14.32
-top ECO, setup / hold after          +32.1/6.7  -37.3/8.7  +32.0/7.2  +25.1/7.0
-=================================== ========== ========== ========== ==========
+==============================  ==========  ==========  ==========  ==========
+figure                          ir_fix_1    ir_fix_2    ir_fix_3    ir_fix_4
+==============================  ==========  ==========  ==========  ==========
+tile final report, worst setup  +14.34      +17.93      +14.34      +14.34
+tile final report, worst hold   +12.17      +12.28      +12.17      +12.17
+tile ECO, setup / hold after    +11.8/10.0  +13.0/10.2  +11.8/10.0  +11.8/10.0
+top final report, worst setup   +43.44      +8.75       +61.77      +42.12
+top final report, worst hold    +14.50      +13.76      +14.76      +14.32
+top ECO, setup / hold after     +32.1/6.7   -37.3/8.7   +32.0/7.2   +25.1/7.0
+==============================  ==========  ==========  ==========  ==========
 
 In ``ir_fix_2`` the padded tile gave new timing views, the top was synthesized again against them,
 and its tree came out with 922 buffers. Its VSS drop fell, but the ECO stage ended at -37.3 ps of

@@ -58,31 +58,31 @@ Results
 Run ``ir_fix_1`` is the top rebuilt from the same netlist with the new grid (the tile unchanged),
 mapped in the same way. The figures are percentages of 0.7 V at 1.25 times the virus power.
 
-========================================= ========== ========== ========== ==========
-place                                      VDD before VDD after  VSS before VSS after
-========================================= ========== ========== ========== ==========
-inner corner, ``clkbuf_8_4__f_clk``        1.62%      1.29%      0.90%      0.82%
-inner corner, ``rebuffer8989``             1.52%      1.21%      1.10%      1.03%
-west leg, tile 7 ``clkbuf_leaf_4_clk``     1.34%      0.98%      0.83%      0.76%
-top's M7 over tiles 5 to 7, worst          1.25%      0.87%      0.74%      0.66%
-block, worst instance                      1.62%      1.30%      1.10%      1.03%
-========================================= ========== ========== ========== ==========
+======================================  ==========  =========  ==========  =========
+place                                   VDD before  VDD after  VSS before  VSS after
+======================================  ==========  =========  ==========  =========
+inner corner, ``clkbuf_8_4__f_clk``     1.62%       1.29%      0.90%       0.82%
+inner corner, ``rebuffer8989``          1.52%       1.21%      1.10%       1.03%
+west leg, tile 7 ``clkbuf_leaf_4_clk``  1.34%       0.98%      0.83%       0.76%
+top's M7 over tiles 5 to 7, worst       1.25%       0.87%      0.74%       0.66%
+block, worst instance                   1.62%       1.30%      1.10%       1.03%
+======================================  ==========  =========  ==========  =========
 
-After the change the worst instance is ``rebuffer6862`` at (83.6, 100.7) um on VDD (1.30%) and ``rebuffer8989`` on
-VSS (1.03%), both still at the inner corner, where the lost bump leaves nothing to add. The west leg
-now runs cooler than the south leg (M7 over tiles 5 to 7 at 0.85 to 0.87% VDD, over the south tiles
-0.93 to 0.98%).
+After the change the worst instance is ``rebuffer6862`` at (83.6, 100.7) um on VDD (1.30%) and
+``rebuffer8989`` on VSS (1.03%), both still at the inner corner, where the lost bump at (112, 162)
+um cannot be replaced. The west leg now runs cooler than the south leg (M7 over tiles 5 to 7 at 0.85
+to 0.87% VDD, over the south tiles 0.93 to 0.98%).
 
 The top's own timing did not move, because only M9 changed:
 
-================================ ============ ============
-top, flow's own figures (ps)      before       after
-================================ ============ ============
-final report, worst setup         +43.51       +43.44
-final report, worst hold          +14.50       +14.50
-ECO stage, setup after repair     +32.1        +32.1
-ECO stage, hold after repair      +6.5         +6.7
-================================ ============ ============
+=============================  ======  ======
+top, flow's own figures (ps)   before  after
+=============================  ======  ======
+final report, worst setup      +43.51  +43.44
+final report, worst hold       +14.50  +14.50
+ECO stage, setup after repair  +32.1   +32.1
+ECO stage, hold after repair   +6.5    +6.7
+=============================  ======  ======
 
 Grid trials on the same netlist and activity, with only the grid replaced, gave the same figures as
 the full run (1.296% VDD, 1.025% VSS). In the earlier rebuild, straps under every pad column gave
