@@ -10,11 +10,11 @@ Hot spots
 ---------
 
 In the tile, the worst instances of the tile's own map (fed at its supply pins) are BUFx12 leaf
-buffers of the clock tree. In run ``ir_fix_1`` they are ``clkbuf_leaf_15_clk`` at (5.7, 76.4) um
-and ``clkbuf_leaf_38_clk`` at (62.2, 68.9) um at 0.87 and 0.84 mV (0.16% at 1.25 times the virus),
-and the 469 clock buffers average 0.18 mV against 0.12 mV for all cells. The placed tile has its clock buffers in
-clumps: 26 lie within 3 um of ``clkbuf_0__06225_`` at (40.6, 14.9) um, beside the clock gates, and
-126 of the 469 stand in one 5.4 um band of rows (y = 10.8 to 16.2 um).
+buffers of the clock tree. In run ``ir_fix_1`` they are ``clkbuf_leaf_15_clk`` at (5.7, 76.4) um and
+``clkbuf_leaf_38_clk`` at (62.2, 68.9) um at 0.87 and 0.84 mV (0.16% at 1.25 times the virus), and
+the 469 clock buffers average 0.18 mV against 0.12 mV for all cells. The placed tile has its clock
+buffers in clumps: 26 lie within 3 um of ``clkbuf_0__06225_`` at (40.6, 14.9) um, beside the clock
+gates, and 126 of the 469 stand in one 5.4 um band of rows (y = 10.8 to 16.2 um).
 
 In the top, the tree has 1,014 BUFx12 buffers, and the densest clump, 17 within 3 um, lies at
 (59.4, 120.7) um beside the corner block's clock gates at the inner corner. The worst VDD instance
