@@ -140,5 +140,6 @@ Open and unchecked
   ``make ir-map`` on the same layouts with the new virus passes: the top's own cells draw
   16.6 mW, and the worst combined drop at 1.25 times the power is 1.63% on VDD and 0.98% on VSS
   (limit 3%). Sign-off's own ir check was not rerun with the new virus.
-* Since the bench changed, only sign-off's bench check was rerun (15 of 15 items pass). Its
-  coverage and mutant checks were not.
+* After the bench change, sign-off's bench check (15 of 15 items) and mutants check (29 of 30
+  and 19 of 20, the same two survivors as in release_2) were rerun at the top and pass. Its
+  coverage check was not rerun.
