@@ -66,7 +66,8 @@ ci:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OPTIONS ?=
 SIGNOFF_LOGS := build/signoff-logs
-FINAL_CHECKS := top-scan flat-timing skew ir-map xcheck vt-share channels invariants workload-power
+FINAL_CHECKS := top-scan flat-timing skew ir-map xcheck vt-share channels invariants invariants-bad \
+	workload-power
 FINAL_JOBS ?= 3
 
 signoff:

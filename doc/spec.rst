@@ -539,10 +539,17 @@ Grid
 ----
 
 The tile has M1 and M2 rails, M5 and M6 straps, and its supply pins on M6. The
-top adds M7 straps over everything and M8 and M9 for power only. Each bump feeds
-the M9 straps under its pad, and those points are the sources for the IR
-analysis. Hot spots are cleared with added straps and vias and by spreading
-clock buffers, and timing is closed again after every grid change.
+top adds M7 straps over everything and M8 and M9 for power only, 1.6 um straps
+at a 10 um pitch for each net. Each bump feeds the M9 straps under its pad, and
+those points are the sources for the IR analysis. Under the pads of the three
+western pad columns (x = 12, 62 and 112 um), which serve the corner block, the
+west leg and the inner corner beside the lost bump, a 0.5 um M9 strap of each
+net fills each gap, so that each of those bumps feeds four straps of its net.
+This gives 64 VDD and 60 VSS feed points in all. Hot spots are cleared with
+added straps and vias, and timing is closed again after every grid change. The
+run records ``amethyst_ni_ir_pad_straps`` and ``amethyst_ni_ir_clock_spacing``
+give the fix that was kept and the clock-buffer spacing that was tried and
+dropped.
 
 IR budget
 ---------
@@ -556,8 +563,9 @@ levels hold these shares, and our own map adds the tile's and the top's drop
 for every instance and scales the sum to 1.25 times the power.
 
 The virus keeps stores with alternating data queued in every tile, so both mesh
-ports inject a flit every cycle and an acknowledgment returns every cycle. The
-top testbench makes it in under 50,000 cycles. The tile testbench's virus run
+ports inject a flit every cycle, and loads the stored words back, so that 1.78
+response flits return every cycle (see "Heaviest load" below). The top
+testbench makes it in under 50,000 cycles. The tile testbench's virus run
 gives the tile its share of the block's traffic, with injection credits at one
 flit in four cycles (two per cycle over eight tiles) and one acknowledgment in
 eight cycles, one for each store sent. Every tile placement at the top is

@@ -40,13 +40,13 @@ invariant_sby = (cd $(1) && rm -rf $(2) && TMPDIR=/tmp timeout 3700 sby -f -d $(
 
 invariant_summary = grep -E "summary: (Elapsed clock|engine_0|  failed)|DONE" $(1) | sed 's/^SBY [0-9:]* \[[^]]*\] //'
 
-# Every proof runs even after one fails.
+# Every proof runs even after one fails, side by side, since the longest take up to an hour on
+# one core each.
+INVARIANT_JOBS ?= 9
+
 invariants:
-	status=0; \
-	for proof in $(INVARIANT_PROOFS); do \
-	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) invariant-$$proof || status=1; \
-	done; \
-	exit $$status
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(INVARIANT_JOBS) \
+	    $(addprefix invariant-,$(INVARIANT_PROOFS))
 
 invariants-bad:
 	status=0; \
