@@ -36,3 +36,9 @@ top_e7,amethyst_ni,routed (sign-off slack),17312,,,12.5,0.0,7.7,0,not run,,ameth
 top_e9,amethyst_ni,routed and ECO (sign-off slack),17312,,,20.2,0.0,13.7,0,not run,,amethyst_ni_closure_1.rst
 tile_eco_1,ni_tile,routed and ECO (sign-off figures),16691,23500,,21.1,0.0,10.1,0,0,3947,amethyst_ni_closure_1.rst
 top_e11,amethyst_ni,routed and ECO (sign-off slack),17312,,,38.4,0.0,14.3,0,not run,,amethyst_ni_closure_1.rst
+top_e12,amethyst_ni,routed and ECO with the pad straps (sign-off slack),17312,,,38.6,0.0,14.3,0,not run,,amethyst_ni_ir_pad_straps.rst
+ir_fix_0,amethyst_ni,routed and ECO (flow's final report),17312,,,43.5,0.0,14.5,0,0 (router),,amethyst_ni_ir_pad_straps.rst
+ir_fix_1,amethyst_ni,routed and ECO with the pad straps (flow's final report),17312,,,43.4,0.0,14.5,0,0 (router),,amethyst_ni_ir_pad_straps.rst
+ir_fix_2,amethyst_ni,routed with tile and top clock buffers padded (flow's final report),17312,,,8.8,,,0,0 (router),,amethyst_ni_ir_clock_spacing.rst
+ir_fix_3,amethyst_ni,routed with top clock buffers padded at 8 sites (flow's final report),17312,,,61.8,0.0,14.8,0,0 (router),,amethyst_ni_ir_clock_spacing.rst
+ir_fix_4,amethyst_ni,routed with top clock buffers padded at 20 sites (flow's final report),17312,,,42.1,0.0,14.3,0,0 (router),,amethyst_ni_ir_clock_spacing.rst
