@@ -42,3 +42,5 @@ ir_fix_1,amethyst_ni,routed and ECO with the pad straps (flow's final report),17
 ir_fix_2,amethyst_ni,routed with tile and top clock buffers padded (flow's final report),17312,,,8.8,,,0,0 (router),,amethyst_ni_ir_clock_spacing.rst
 ir_fix_3,amethyst_ni,routed with top clock buffers padded at 8 sites (flow's final report),17312,,,61.8,0.0,14.8,0,0 (router),,amethyst_ni_ir_clock_spacing.rst
 ir_fix_4,amethyst_ni,routed with top clock buffers padded at 20 sites (flow's final report),17312,,,42.1,0.0,14.3,0,0 (router),,amethyst_ni_ir_clock_spacing.rst
+release_3_tile,ni_tile,routed and ECO (sign-off figures),16691,24195,66.3,21.1,0.0,10.1,0,0,3947,release_3.rst
+release_3_top,amethyst_ni,routed and ECO (sign-off figures),17321,46127,,38.6,0.0,14.3,0,0 (sign-off drc),5406,release_3.rst
