@@ -14,7 +14,7 @@ Placement and pins
 ==================
 
 The coordinates below are in um from the block's origin, its southwest corner.
-They are read from the routed top of run ``release_2``, whose outline is the
+They are read from the routed top of run ``release_3``, whose outline is the
 frozen one of the specification's limits.
 
 The outline of the L runs through (0, 0), (552.42, 0), (552.42, 127.17),
@@ -122,7 +122,7 @@ Supply
 The block has one supply, VDD at 0.7 V nominal, with VSS. Bumps are on a 50 um
 grid with centres at 12 um plus multiples of 50 um from the block origin, VDD
 and VSS in a checkerboard with VDD at (12, 12), and only where a 20 um pad lies
-wholly inside the outline. The routed top of run ``release_2`` has 43 of them,
+wholly inside the outline. The routed top of run ``release_3`` has 43 of them,
 22 VDD and 21 VSS, and none over the notch. The chip's bump plan must line up
 with this grid.
 
@@ -134,10 +134,12 @@ rows (y)              columns (x)                     bumps
 162 to 362, every 50  12 and 62                       10, over the west leg
 ====================  ==============================  ===========================
 
-Each bump feeds the two M9 straps of its net under its pad. The power virus
-keeps both mesh ports injecting and an acknowledgment returning every cycle
-("Amethyst-NI specification", Power). Its figures, with the current taken at
-0.7 V, are:
+Each bump feeds the M9 straps of its net under its pad: two, and four under the
+pads of the three western columns (x = 12, 62 and 112 um), 64 VDD and 60 VSS
+feed points in all. The power virus keeps both mesh ports injecting every cycle
+and loads back the words that its stores write, so that 1.78 response flits
+return every cycle ("Amethyst-NI specification", Power). Its figures, with the
+current taken at 0.7 V, are:
 
 .. list-table::
    :header-rows: 1
@@ -148,25 +150,25 @@ keeps both mesh ports injecting and an acknowledgment returning every cycle
      - at 1.25 times
      - from
    * - block power
-     - 64.2 mW
-     - 80.3 mW
-     - sign-off power check at TT, ``release_2``
+     - 68.6 mW
+     - 85.8 mW
+     - sign-off power check at TT, ``release_3``
    * - current per rail (VDD in, VSS out)
-     - 91.7 mA
-     - 114.7 mA
+     - 98.1 mA
+     - 122.6 mA
      - the same, divided by 0.7 V
    * - mean current per bump
-     - 4.2 mA VDD, 4.4 mA VSS
-     - 5.2 mA VDD, 5.5 mA VSS
+     - 4.5 mA VDD, 4.7 mA VSS
+     - 5.6 mA VDD, 5.8 mA VSS
      - the same, over 22 and 21 bumps
    * - one tile's power, in its own virus run
-     - 6.37 mW
-     - 7.96 mW
-     - tile sign-off, ``release_2``
+     - 6.35 mW
+     - 7.94 mW
+     - tile sign-off, ``release_3``
 
-``make ir-map`` of ``release_2`` counts the block at 64.4 mW (each tile at the
-6.54 mW of its own activity run, the top's cells at 12.1 mW), 0.2 mW above the
-sign-off figure. No run measures the current of a single bump.
+``make ir-map`` of ``release_3`` counts the block at 69.0 mW (each tile at the
+6.52 mW of its own activity run, the top's cells at 16.8 mW), 0.3 mW above the
+sign-off figure. The tile copies draw 6.01 to 6.02 mW in the top's virus run. No run measures the current of a single bump.
 
 The specification shares the 3% drop limit at 1.25 times the virus power out
 between the levels as 0.5% in the tile and 1.9% in the top, taken at the virus
@@ -175,15 +177,16 @@ power (0.5 + 1.9 = 2.4 = 3 / 1.25), because the drops of the two grids add.
 =================================  =====  ===============  ===============  ==============================
 level                              share  VDD              VSS              from
 =================================  =====  ===============  ===============  ==============================
-tile, at the virus                 0.5%   0.12%            0.12%            tile sign-off, ``release_2``
-top, at the virus                  1.9%   1.19% (8.3 mV)   0.71% (5.0 mV)   sign-off, ``release_2``
-tile and top added, at 1.25 times  3%     1.40% (9.8 mV)   0.87% (6.1 mV)   ``make ir-map``, ``release_2``
+tile, at the virus                 0.5%   0.12%            0.11%            tile sign-off, ``release_3``
+top, at the virus                  1.9%   1.03% (7.2 mV)   0.83% (5.8 mV)   sign-off, ``release_3``
+tile and top added, at 1.25 times  3%     1.30% (9.1 mV)   1.03% (7.2 mV)   ``make ir-map``, ``release_3``
 =================================  =====  ===============  ===============  ==============================
 
-The worst VDD instance is ``clkbuf_leaf_12_clk`` at (61.29, 115.29), a clock
-buffer in the corner block, and the worst VSS instance is ``output2521`` at (67.37,
-66.96). The top's figures take each bump as an ideal source at the straps under
-its pad, and the tile's take its supply pins as ideal. The chip may therefore count on at most 1.40% (VDD) and 0.87% (VSS) of drop
+The worst VDD instance is ``rebuffer6862`` at (83.62, 100.71) and the worst VSS
+instance ``rebuffer8989`` at (84.05, 100.44), both in the corner block beside the
+inner corner of the L. The top's figures take each bump as an ideal source at the straps under
+its pad, and the tile's take its supply pins as ideal. The chip may therefore
+count on at most 1.30% (VDD) and 1.03% (VSS) of drop
 from a bump to any cell of the block at 1.25 times the virus power. It must hold
 every bump at the nominal supply itself, since the drop of the package, the bumps
 and the chip's own grid above M9 is not in these figures.
@@ -194,7 +197,8 @@ Clocks
 The chip supplies one clock, ``clk``, at 943 ps. The block makes ``cfg_clk`` (1,886
 ps) from it with a clock gate and needs no second clock. The block's insertion
 delay is in its Liberty views. The mean arrival of ``clk`` at the block's
-registers is 621.7 ps at SS and 345.0 ps at FF (sign-off, ``release_2``), and
+registers is 618.1 ps at SS and 336.4 ps at FF, midway between the early and
+the late arrival of the reference register (hand-off of ``release_3``), and
 the port budgets count from it. The chip's tree balances the block's ``clk`` pin
 against the cores and the router, whose port budgets (377 ps for the cores,
 472 ps for the router) already include the skew between them and the block.
@@ -269,10 +273,11 @@ Views handed off
 The ``handoff-files`` target (``flow/handoff.mk``) collects the hand-off in
 ``build/handoff`` from the routed levels, with the block's files in
 ``amethyst_ni/`` and the tile's in ``ni_tile/``, and writes ``manifest.txt``
-with the commit and a checksum for each file. The hand-off of run ``handoff_1``
-was made from the routed levels of run ``release_2`` (tile at commit 0ed7ff1,
-top at e2061b2) and its virus activity, with the views and constraints written
-at commit 61686dc.
+with the commit and a checksum for each file. The hand-off of run ``handoff_2``
+was made by ``make handoff`` on the clone of run ``release_3`` (commit 41da687),
+from its routed levels and its virus activity. Its manifest notes changes not
+committed, which are the figures that the sign-off runs recorded in
+``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -285,51 +290,51 @@ at commit 61686dc.
    * - ``amethyst_ni.gds``
      - the block with the eight tiles merged
      - ``make top-final``
-     - ``release_2``, e2061b2
+     - ``release_3``, 41da687
    * - ``amethyst_ni.v``
      - the routed netlist with the scan chains stitched
      - ``make top-final``
-     - ``release_2``, e2061b2
+     - ``release_3``, 41da687
    * - ``amethyst_ni.spef``
      - parasitics of the routed top, extracted by OpenROAD with the platform's
        rules, as sign-off extracts them
      - ``make top-views``
-     - ``handoff_1``, 61686dc
+     - ``handoff_2``, 41da687
    * - ``amethyst_ni.lef``
      - block abstract (L outline, pins, blockages up to M9)
      - ``make top-views``
-     - ``handoff_1``, 61686dc
+     - ``handoff_2``, 41da687
    * - ``amethyst_ni_{slow,typical,fast}.lib``
      - timing views of the block in functional mode, one corner a session, for
        ``func`` and ``capture``
      - ``make top-views``
-     - ``handoff_1``, 61686dc
+     - ``handoff_2``, 41da687
    * - ``amethyst_ni_shift_{slow,typical,fast}.lib``
      - timing views of the block in shift mode
      - ``make top-views``
-     - ``handoff_1``, 61686dc
+     - ``handoff_2``, 41da687
    * - ``amethyst_ni_{func,capture,shift}_{slow,typical,fast}.sdc``
      - the block's constraints for one mode at one corner, with plain delays
      - ``make top-views``
-     - ``handoff_1``, 61686dc
+     - ``handoff_2``, 41da687
    * - ``ni_tile.lef``, ``ni_tile_{slow,typical,fast}.lib``
      - tile abstract and timing views, as committed in ``views/ni_tile``
      - ``make tile-views``
-     - ``release_2``, 0ed7ff1 (committed at c816f2d)
+     - ``release_3``, 41da687 (committed at 4b96b86)
    * - ``ni_tile.gds``, ``ni_tile.v``, ``ni_tile.spef``
      - the routed tile and the router's parasitics of it
      - ``make tile-final``
-     - ``release_2``, 0ed7ff1
+     - ``release_3``, 41da687
    * - ``amethyst_ni_virus.saif``
      - switching activity of the routed block in the power virus, cycles 1,000
        to 5,000 of the top testbench's virus run
      - ``make virus-activity``
-     - ``release_2``, e2061b2
+     - ``release_3``, 41da687
    * - ``ni_tile_virus.saif``
      - switching activity of the routed tile in the tile testbench's virus run,
        cycles 2,000 to 6,000
      - ``make virus-activity``
-     - ``release_2``, e2061b2
+     - ``release_3``, 41da687
 
 Timing the block by its views
 -----------------------------
@@ -341,8 +346,8 @@ constraint file gives the port budgets as plain delays from the ``clk`` edge at
 the block's pin. A budget counts from the clock arrival at the register nearest
 the mean arrival, and the file adds that register's late arrival to a maximum
 delay and its early arrival to a minimum, for inputs, and subtracts them for
-outputs. At SS the arrivals are 579.0 and 664.6 ps, so a core input's maximum
-delay is 377 + 664.6 = 1,041.6 ps and its minimum is 579.0 ps. The files of
+outputs. At SS in ``handoff_2`` the arrivals are 573.8 and 662.4 ps, so a core
+input's maximum delay is 377 + 662.4 = 1,039.4 ps and its minimum is 573.8 ps. The files of
 another corner hold that corner's arrivals, so they must not be mixed.
 
 The files also keep the port drivers and loads of the budgets and the 5%
@@ -352,9 +357,10 @@ pin, so the AXI4-Lite ports are timed on ``clk`` with two cycles for setup and
 none added for hold, as the master sees them through ``cfg_phase``. ``make
 handoff-check`` reads the hand-off in this way with a wrapper that gives every
 pin a port, and compares every port group's worst slack with sign-off's at SS
-and FF. In run ``handoff_1`` every group was within 1.6 ps of sign-off or
-below it in ``func`` and ``capture``, and within 3.1 ps in ``shift``. The
-AXI4-Lite inputs read up to 96 ps pessimistic.
+and FF. In run ``handoff_2`` every group was within 4.2 ps of sign-off or below
+it in every mode, the most at the core outputs' hold at SS. In the earlier run
+``handoff_1`` the figure was 1.6 ps in ``func`` and ``capture`` and 3.1 ps in
+``shift``. The AXI4-Lite inputs read up to 96 ps pessimistic.
 
 The files are written for the views. A chip that times the routed netlist
 flat must declare ``cfg_clk`` itself, on the output of

@@ -139,3 +139,14 @@ Not checked
   declare it (integration notes). No flat session with them was run.
 * The wrapper has no wire between its ports and the block's pins, and OpenROAD warns that it
   ignores the constraints' ``current_design``.
+
+Run handoff_2
+-------------
+
+``make handoff`` on the clone of release run ``release_3`` (commit 41da687), after its
+``make signoff``, wrote the hand-off from those routed levels and read it back. Every port group
+at SS and FF in every mode was within the 5 ps tolerance of the block's sign-off or below it. The
+most optimistic figure was the core outputs' hold at SS, 180.4 ps against sign-off's 176.2 ps
+(+4.2 ps), then the phase output's (+4.1 ps) and the mesh outputs' (+3.8 ps). The manifest notes
+changes not committed in the clone, which are the figures that sign-off recorded in
+``runs/signoff.csv``.
