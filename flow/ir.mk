@@ -20,12 +20,14 @@ IR_TOP_SPEF ?= build/amethyst_ni/results/asap7/amethyst_ni/base/6_final.spef
 IR_SOURCES ?= signoff/amethyst_ni.toml
 
 # Virus windows, inside the steady traffic of each testbench's virus run. The top's generators
-# start at cycle 18 and its bench measures from cycle 218 to 5218, so the window takes cycles
-# 1000 to 5000. The tile's virus runs from reset to cycle 40,000 at an even rate, and its window
-# takes cycles 2000 to 6000.
-IR_TOP_FROM_PS ?= 943000
+# start at cycle 18 and its bench measures from cycle 218 to 5218. The wrappers sample on falling
+# edges, the Nth at N x 943 ps, from the first at or after the start. The starts are those of
+# release 1.0 times 943 / 940, because its simulations ran the clock at 940 ps, so the windows
+# take the same cycles as there: 1004 to 5003 at the top, and 2007 to 6006 in the tile, whose
+# virus runs from reset to cycle 40,000 at an even rate.
+IR_TOP_FROM_PS ?= 946010
 IR_TOP_CYCLES ?= 4000
-IR_TILE_FROM_PS ?= 1886000
+IR_TILE_FROM_PS ?= 1892019
 IR_TILE_CYCLES ?= 4000
 
 # The combined drop of every instance is judged at 1.25 times the virus power against the

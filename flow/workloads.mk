@@ -20,19 +20,20 @@ WORKLOAD_SDC ?= constraints/amethyst_ni.sdc
 # Windows as their start in ps of simulated time and their length in cycles. Each lies where its
 # test keeps every tile busy with its own generator, or for a directed test in its busiest stretch,
 # under the bench's default seed, and the wrapper fails the run when it does not (its rule for
-# each test). The virus takes the window of the virus activity file. Note that the bench's clock
-# runs at 940 ps in simulation, because its half period is rounded to the 10 ps precision that the
-# cell models' timescale leaves in force, so cycle N starts near N x 940 ps.
+# each test). The virus takes the window of the virus activity file. The wrapper samples on falling
+# edges, the Nth at N x 943 ps, from the first edge at or after the start.
+# The starts are those of release 1.0 times 943 / 940, because its simulations ran the clock at
+# 940 ps, so every window takes the same cycles as there (the virus 1004 to 5003).
 WORKLOAD_PERIOD_PS := 943
-WINDOW_virus      := 943000 4000
-WINDOW_throughput := 188000 1600
-WINDOW_random     := 188000 2600
-WINDOW_credits    := 5940800 300
-WINDOW_reset      := 1616800 160
-WINDOW_ordering   := 1635600 180
-WINDOW_registers  := 1616800 110
-WINDOW_locks      := 178600 80
-WINDOW_latency    := 37600 640
+WINDOW_virus      := 946010 4000
+WINDOW_throughput := 188600 1600
+WINDOW_random     := 188600 2600
+WINDOW_credits    := 5959760 300
+WINDOW_reset      := 1621960 160
+WINDOW_ordering   := 1640820 180
+WINDOW_registers  := 1621960 110
+WINDOW_locks      := 179170 80
+WINDOW_latency    := 37720 640
 WORKLOADS := virus throughput random credits reset ordering registers locks latency
 
 .PHONY: workload-power workload-activity
