@@ -321,3 +321,101 @@ them changed the architecture. Each was shown by a failing figure in a run.
      - A second proof of the placed tile against the SystemVerilog RTL, read
        by Yosys, runs in CI.
      - ``make tile-equivalence-rtl``, run record ``ni_tile_equivalence_rtl``
+
+Power review
+============
+
+Release 1.0 draws 68.6 mW at the virus and 57.0 mW under ``latency``, which
+moves 0.06 flits a cycle. Most of that is registers that load when nothing is
+valid and the logic behind them, because the testbench drives random values on
+idle core request inputs and on idle flits. The changes below come after the
+RTL freeze and have the power report of release 1.0 as their reason. The ports
+keep their protocol: every valid transfer is the same, cycle for cycle. What
+changes is what a payload register and the port behind it hold while idle, and
+the specification gives that for each one.
+
+Plan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 30 20 20
+
+   * - id
+     - register
+     - change
+     - idle value
+     - reason
+   * - PW-1
+     - tile request port input payload (``input_tid``, ``input_op``,
+       ``input_addr``, ``input_data``, ``input_be``, 125 bits)
+     - clocked through its own clock gate, enabled by ``core_req_valid`` or
+       reset; ``input_valid`` stays on the free clock
+     - the last request taken, or whatever the core drove during reset
+     - loads every cycle today, and its fields reach the issue ports and the
+       packetizer's output register
+   * - PW-2
+     - tile depacketizer link register payload (tag, message, status, data,
+       74 bits)
+     - clock gate enabled by ``ej_valid`` or reset; ``link_valid`` stays free
+     - the last response flit
+     - loads every idle flit today
+   * - PW-3
+     - tile depacketizer head register fields (``head_tag``, ``head_status``,
+       ``head_payload``)
+     - load only when the head is free and a response comes in (bypass or
+       queue pop), where they load whenever the head is free today
+     - the last response
+     - ``head_payload`` is the tracking table's shared write data, which
+       reaches all 32 entries' D pins
+   * - PW-4
+     - tile packetizer output register (``link_flit``)
+     - loads only when a flit leaves (queue pop or bypass); its reset stays
+     - ``inj_flit`` holds the last flit sent (zero after reset)
+     - today it takes the queue head or the issue ports' fields every cycle
+   * - PW-5
+     - tile tracking table ``append_tid`` and ``append_tag``
+     - load only with a load issue on the main port
+     - the last load's thread and tag
+     - they follow the issue ports every cycle today
+   * - PW-6
+     - top ejection port arrival register (``arrival_flit``, 128 bits, two
+       ports)
+     - clock gate enabled by ``mesh_valid`` or reset; ``arrival_valid`` stays
+       free
+     - the last flit from the router
+     - loads every idle flit today
+   * - PW-7
+     - top class flit buffers (response and request classes) and the
+       injection buffers
+     - each entry's clock gate is enabled by the write itself
+       (``write & write_slot[i] & !full``), where today the entry at the
+       write slot is clocked every cycle while the buffer is not full
+     - entries keep what was last written
+     - the gate is on without a write
+   * - PW-8
+     - top link register output and spare registers
+     - the output gate is enabled by ``output_load``, the spare gate by
+       ``spare_load``, where today both open on any offer
+     - unchanged
+     - an offer without a credit clocks both registers
+   * - PW-9
+     - top injection port output register (``mesh_flit``)
+     - loads only when a flit is sent (``send_request | send_response``)
+     - ``mesh_inj*_flit`` holds the last flit sent
+     - loads the round-robin candidate every cycle today
+
+Every new clock gate is the design's own ``ni_clock_gate``, with ``scan_en``
+on its test enable, so that shift and capture clock every flop as before. Every
+gate that is added opens during reset, as the design's other gates do, so that
+no payload register leaves reset holding an unknown value in four-state
+simulation. The plain enables (PW-3, PW-4, PW-5, PW-9) are muxes in front of
+free-clocked flops, because each group is narrow or its flops sit on the output
+timing paths. The sync handler's stage register is left as it is, because its
+inputs are buffer heads, which hold while idle after PW-7.
+
+The cases to be worked through for each change are: a gated register meets
+reset (asserted and released in the middle of traffic, and the first cycle
+after release), a scan shift and the capture that follows it, a change of mode
+(``scan_en`` rising and falling, ``test_mode``), and the first valid transfer
+after each of these.
