@@ -417,5 +417,6 @@ inputs are buffer heads, which hold while idle after PW-7.
 The cases to be worked through for each change are: a gated register meets
 reset (asserted and released in the middle of traffic, and the first cycle
 after release), a scan shift and the capture that follows it, a change of mode
-(``scan_en`` rising and falling, ``test_mode``), and the first valid transfer
+(``scan_en`` rising and falling between shift and capture or functional
+operation), and the first valid transfer
 after each of these.
