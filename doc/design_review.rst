@@ -363,14 +363,16 @@ Plan
    * - PW-3
      - tile depacketizer head register fields (``head_tag``, ``head_status``,
        ``head_payload``)
-     - load only when the head is free and a response comes in (bypass or
-       queue pop), where they load whenever the head is free today
+     - clocked through a clock gate enabled when the head is free and a
+       response comes in (bypass or queue pop) or in reset, where they load
+       whenever the head is free today
      - the last response
      - ``head_payload`` is the tracking table's shared write data, which
        reaches all 32 entries' D pins
    * - PW-4
      - tile packetizer output register (``link_flit``)
-     - loads only when a flit leaves (queue pop or bypass); its reset stays
+     - clocked through a clock gate enabled when a flit leaves (queue pop or
+       bypass) or in reset; its reset stays
      - ``inj_flit`` holds the last flit sent (zero after reset)
      - today it takes the queue head or the issue ports' fields every cycle
    * - PW-5
@@ -378,6 +380,26 @@ Plan
      - load only with a load issue on the main port
      - the last load's thread and tag
      - they follow the issue ports every cycle today
+   * - PW-10
+     - tile response port ``core_rsp_data``
+     - clock gate enabled when a response goes out in the next cycle or one
+       went out in this one (``core_rsp_valid``), or in reset
+     - zero, as today: the register only clears after a load's data
+     - loads zero every idle cycle on the free clock today
+   * - PW-11
+     - tile tracking table ``thread``, ``op`` and ``next_tag`` of each entry
+       (10 bits an entry, 320 in all)
+     - a clock gate for each entry's thread and opcode, enabled when the entry
+       is taken by either issue port, and one for its next tag, enabled when a
+       load is linked behind it; each opens in reset
+     - unchanged (they hold between writes today as well)
+     - plain enables on the free clock today, so that 320 flops take the clock
+       every cycle to hold their value
+   * - PW-12
+     - tile tracking table ``list_tail`` of each thread (5 bits a thread)
+     - a clock gate per thread, enabled by the append to that thread or reset
+     - unchanged
+     - as PW-11
    * - PW-6
      - top ejection port arrival register (``arrival_flit``, 128 bits, two
        ports)
@@ -409,9 +431,9 @@ Every new clock gate is the design's own ``ni_clock_gate``, with ``scan_en``
 on its test enable, so that shift and capture clock every flop as before. Every
 gate that is added opens during reset, as the design's other gates do, so that
 no payload register leaves reset holding an unknown value in four-state
-simulation. The plain enables (PW-3, PW-4, PW-5, PW-9) are muxes in front of
-free-clocked flops, because each group is narrow or its flops sit on the output
-timing paths. The sync handler's stage register is left as it is, because its
+simulation. The plain enables (PW-5, PW-9) are muxes in front of free-clocked flops,
+because the group is narrow (PW-5) or its flops drive the router's pins
+directly (PW-9). The sync handler's stage register is left as it is, because its
 inputs are buffer heads, which hold while idle after PW-7.
 
 The cases to be worked through for each change are: a gated register meets
@@ -420,3 +442,138 @@ after release), a scan shift and the capture that follows it, a change of mode
 (``scan_en`` rising and falling between shift and capture or functional
 operation), and the first valid transfer
 after each of these.
+
+Findings
+--------
+
+We read the plan against "Amethyst-NI specification", "Amethyst-NI interface",
+the RTL of both levels and the benches, and worked each change through reset in
+mid-traffic and the first cycles after it, a scan shift and capture with
+``scan_en`` changing, and the first transfer after each. We traced every reader
+of each payload register while its valid is low. Nothing was changed in the RTL.
+One small simulation was run on the unchanged tile (``cfg_tile`` 3, idle inputs
+at 0, 16-cycle reset). The slack figures come from the sign-off timing reports
+of release run ``release_3`` (``func``, SS, setup).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PR-1
+     - PW-4 gives the idle value of ``inj_flit`` as the last flit sent, zero
+       after reset, and the interface gives ``inj_flit`` 0 after reset. But
+       ``src_tile`` and ``src_node`` are added after the link register, from
+       registers that load ``cfg_tile`` and ``cfg_node`` every cycle. In the
+       simulation tile 3 drives ``0000_0600_0000_...`` (``src_tile`` 3) in
+       every idle cycle after reset. After a NODE write the idle flit also
+       changes without a flit being sent.
+     - minor
+     - State the idle value as the last flit sent with ``src_node`` and
+       ``src_tile`` of the present NODE and tile number, all other fields 0
+       after reset, in the plan and in the interface's state after reset.
+       No bench change, because the tile bench reads ``inj_flit`` only with
+       ``inj_valid`` high.
+     - tile ``+test=reset +seed=4`` for the first flit after reset. A check of
+       the idle flit is to be written.
+   * - PR-2
+     - PW-1 gives the idle value of the input payload as the last request
+       taken. The gate opens on ``core_req_valid``, not on a taken request.
+       In the interface's handshake example load B of thread 3 is presented in
+       cycle 2 with ``ready[3]`` low. It is not taken, but its fields are
+       loaded at edge 3 and stay if the core then drops ``core_req_valid``.
+     - minor
+     - Give the idle value as the last request presented (or what the core
+       drove during reset). The function is unaffected, because
+       ``input_taken`` still needs ``ready_seen``.
+     - tile ``+test=sync`` and ``+test=random +seed=1``, which present
+       requests while their ready bit is low
+   * - PR-3
+     - PW-7 gives the entry enable as ``write & write_slot[i] & !full`` and PW-8
+       the link register enables as ``output_load`` and ``spare_load``. Today
+       each of these gates also has ``| !reset_n``, and the specification says
+       that every clock-gate enable is forced on during reset. The plan's note
+       that added gates open during reset does not cover changed gates. Built
+       as written, the corner buffers, class buffers and link registers keep
+       power-up values through reset, and the link register passes them to
+       the tile on ``ej_flit``.
+     - minor
+     - Keep ``| !reset_n`` on every changed enable (PW-7 and PW-8).
+     - ``make xcheck`` only sees control outputs and will not catch it. A
+       four-state check that these entries are known after reset is to be
+       written.
+   * - PR-4
+     - PW-7 and PW-8 move gate enables onto the crossbar's late cone. The
+       response buffer's ``write`` contains ``pop``, which is the OR of the
+       eight link registers' ``take``. ``take`` is decoded from the other
+       buffer's head and the credits. Today that cone ends at flops: response
+       buffer ``count[0]`` at +79.6 ps and link register ``credits[3]`` at
+       +74.1 ps, both starting at a response buffer entry. The link register
+       gates, enabled from ``offer`` alone, have +153.1 ps. An ICG's clock
+       pin is ahead of its flops by the gated branch, so the same cone
+       ending at an enable has less slack than these figures. The RTL
+       comments of both modules say the enables were kept off this cone on
+       purpose.
+     - major
+     - Response buffer enable ``arrival_response & write_slot[i] & !full |
+       !reset_n``, which drops only the ``!(bypass & pop)`` term. The slot
+       is then also clocked in a bypass cycle, which is harmless because the
+       pointer does not move. Link register enables ``spare_valid | (offer[0]
+       | offer[1]) & can_one | !reset_n`` and ``(offer[0] | offer[1]) &
+       can_one & (spare_valid | offer[0] & offer[1]) | !reset_n``. Each of
+       these covers its load and is made from registers and ``offer``.
+     - sign-off's slack check in ``func`` and ``capture`` at SS on the
+       changed top, and top ``+test=throughput`` and ``+test=credits`` for
+       both ports delivering to one tile
+   * - PR-5
+     - The plain enables of PW-3, PW-5 and PW-9 have no reset term, so
+       ``head_tag``, ``head_status``, ``head_payload``, ``append_tid``,
+       ``append_tag`` and ``mesh_flit`` stay unknown in four-state simulation
+       from power-up until the first response, load or flit. Today they load
+       during reset. During reset the 32 tracking data gates are forced on
+       and load ``head_payload``, so every load word becomes unknown, and
+       ``mesh_inj<p>_flit`` is unknown at the block's ports until each port
+       sends. This contradicts the plan's statement that no payload register
+       leaves reset unknown. We traced every reader and each one is qualified
+       by ``head_valid``, ``answer_valid``, ``append`` or ``mesh_inj<p>_valid``.
+     - minor
+     - Also load these registers while reset is asserted (``enable | !rst_n``),
+       or correct the plan's statement and keep "not specified" for
+       ``mesh_inj<p>_flit`` in the interface.
+     - ``make xcheck`` for the control outputs. A four-state check of the
+       payload registers after reset is to be written.
+   * - PR-6
+     - The interface says that every tile input except ``clk``, ``rst_n`` and
+       scan is captured in a flop with no logic between the pin and the flop,
+       and that the mesh inputs are captured in flops at the block edge. With
+       PW-1, PW-2 and PW-6, ``core_req_valid``, ``ej_valid`` and
+       ``mesh_ej<p>_valid`` also drive a clock-gate enable through an OR with
+       the reset. Their budgets then end at an ICG. The valid flops have
+       +273.8, +114.7 and +111.5 ps today.
+     - minor
+     - Name the three valid inputs as exceptions in the interface's
+       conventions, and say in the specification's port budgets that those
+       budgets also hold at the gate enables.
+     - sign-off's slack check of both levels in ``func`` and ``capture`` at
+       SS, and the flat timing across the hierarchy
+
+We also checked these and found them sound. Each load condition equals the next
+valid: ``pop | bypass`` for ``inj_valid`` (PW-4), the ``append`` condition
+(PW-5), ``send_request | send_response`` for ``mesh_valid`` (PW-9) and
+``output_load`` and ``spare_load``, which take at most one response while the
+spare is valid and two only into an empty spare (PW-8). No buffer is written
+while full, because the 4 corner credits and the 6 router credits per class
+cover each buffer. The depacketizer's queue and head read ``link_response`` at
+the edge after ``ej_valid``, and its lookup on the held tag is used only under
+``head_valid``. A request in the first cycle after reset is loaded at edge 1
+and taken at edge 2 as before. With ``scan_en`` on every new test enable each
+flop shifts, and a change of ``scan_en`` while ``clk`` is high waits for the
+latch. The benches read the flits and ``core_rsp_data`` only with their valid
+high, so they see no change. The handler's stage inputs hold while idle. The
+corner buffer enable from ``inj_valid`` has +274.3 ps at its pointer today. The
+specification's workload power table will have to be measured again after the
+change.
