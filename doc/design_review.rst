@@ -453,7 +453,10 @@ mid-traffic and the first cycles after it, a scan shift and capture with
 of each payload register while its valid is low. Nothing was changed in the RTL.
 One small simulation was run on the unchanged tile (``cfg_tile`` 3, idle inputs
 at 0, 16-cycle reset). The slack figures come from the sign-off timing reports
-of release run ``release_3`` (``func``, SS, setup).
+of release run ``release_3`` (``func``, SS, setup). The cases were worked on
+PW-1 to PW-9 as first planned. The later revision, which puts PW-3 and PW-4 on
+gates that open in reset and adds PW-10 to PW-12, was read but not worked
+through, and it still needs the same review.
 
 .. list-table::
    :header-rows: 1
@@ -490,8 +493,8 @@ of release run ``release_3`` (``func``, SS, setup).
      - Give the idle value as the last request presented (or what the core
        drove during reset). The function is unaffected, because
        ``input_taken`` still needs ``ready_seen``.
-     - tile ``+test=sync`` and ``+test=random +seed=1``, which present
-       requests while their ready bit is low
+     - tile ``+test=random +seed=1`` and ``+test=random +seed=2``, which
+       present requests of threads whose ready bit is low
    * - PR-3
      - PW-7 gives the entry enable as ``write & write_slot[i] & !full`` and PW-8
        the link register enables as ``output_load`` and ``spare_load``. Today
@@ -509,8 +512,8 @@ of release run ``release_3`` (``func``, SS, setup).
    * - PR-4
      - PW-7 and PW-8 move gate enables onto the crossbar's late cone. The
        response buffer's ``write`` contains ``pop``, which is the OR of the
-       eight link registers' ``take``. ``take`` is decoded from the other
-       buffer's head and the credits. Today that cone ends at flops: response
+       eight link registers' ``take``. ``take`` is decoded from both ports'
+       heads (``dst_tile``) and the credits. Today that cone ends at flops: response
        buffer ``count[0]`` at +79.6 ps and link register ``credits[3]`` at
        +74.1 ps, both starting at a response buffer entry. The link register
        gates, enabled from ``offer`` alone, have +153.1 ps. An ICG's clock
@@ -530,20 +533,20 @@ of release run ``release_3`` (``func``, SS, setup).
        changed top, and top ``+test=throughput`` and ``+test=credits`` for
        both ports delivering to one tile
    * - PR-5
-     - The plain enables of PW-3, PW-5 and PW-9 have no reset term, so
-       ``head_tag``, ``head_status``, ``head_payload``, ``append_tid``,
-       ``append_tag`` and ``mesh_flit`` stay unknown in four-state simulation
-       from power-up until the first response, load or flit. Today they load
-       during reset. During reset the 32 tracking data gates are forced on
-       and load ``head_payload``, so every load word becomes unknown, and
-       ``mesh_inj<p>_flit`` is unknown at the block's ports until each port
-       sends. This contradicts the plan's statement that no payload register
-       leaves reset unknown. We traced every reader and each one is qualified
-       by ``head_valid``, ``answer_valid``, ``append`` or ``mesh_inj<p>_valid``.
+     - The plain enables of PW-5 and PW-9 have no reset term, so
+       ``append_tid``, ``append_tag`` and ``mesh_flit`` stay unknown in
+       four-state simulation from power-up until the first load or flit.
+       Today they load during reset. ``mesh_inj<p>_flit`` is then unknown at
+       the block's ports until each port sends. This contradicts the plan's
+       statement that no payload register leaves reset unknown. We traced
+       every reader and each one is qualified by ``append`` or
+       ``mesh_inj<p>_valid``. In the first version PW-3 had the same gap,
+       which left all 32 load words unknown after reset, and the revision
+       closes it.
      - minor
-     - Also load these registers while reset is asserted (``enable | !rst_n``),
-       or correct the plan's statement and keep "not specified" for
-       ``mesh_inj<p>_flit`` in the interface.
+     - Also load these registers while reset is asserted, as their gated
+       neighbours do, or correct the plan's statement and keep "not specified"
+       for ``mesh_inj<p>_flit`` in the interface.
      - ``make xcheck`` for the control outputs. A four-state check of the
        payload registers after reset is to be written.
    * - PR-6
