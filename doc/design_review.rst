@@ -456,7 +456,8 @@ at 0, 16-cycle reset). The slack figures come from the sign-off timing reports
 of release run ``release_3`` (``func``, SS, setup). The cases were worked on
 PW-1 to PW-9 as first planned. The later revision, which puts PW-3 and PW-4 on
 gates that open in reset and adds PW-10 to PW-12, was read but not worked
-through, and it still needs the same review.
+through, and it still needs the same review. A second reading then worked the revised PW-3 and
+PW-4 and the new PW-10 to PW-12 through the same cases (PR-7 to PR-9).
 
 .. list-table::
    :header-rows: 1
@@ -563,6 +564,49 @@ through, and it still needs the same review.
        budgets also hold at the gate enables.
      - sign-off's slack check of both levels in ``func`` and ``capture`` at
        SS, and the flat timing across the hierarchy
+   * - PR-7
+     - PW-11 puts the entry's write select (``main_entry[e] | sync_entry[e]``)
+       and ``link_here`` on gate enables. Both come late: today the select
+       reaches ``op[0][0]`` through its mux with +153.3 ps and ``link_here``
+       reaches ``next_tag[0]`` with +181.1 ps. A gate's required time is
+       171 ps earlier than a flop's, because its clock pin sits two tree levels
+       up (109 ps against 220 ps at ``op[0][0]``) and its setup is 71 ps
+       against 21 ps. Without the last mux cell (78 ps) the select cone would
+       keep between -17 and +61 ps at the gate, and ``link_here`` about +10 ps,
+       before 64 more gates and their clock branches are placed.
+     - major
+     - Enable each entry's thread and opcode gate from ``!valid[e]`` (or reset),
+       which is a flop, and keep ``main_entry[e]`` as the data select. A free
+       entry then loads every cycle, and its last load is the take. Only a
+       response for a free entry reads those fields, and it is dropped as an
+       error either way. Keep ``next_tag`` on its plain enable unless the
+       placed tile shows the margin.
+     - sign-off's slack check at SS in ``func`` and ``capture`` on the changed
+       tile
+   * - PR-8
+     - The ``next_tag`` and ``list_tail`` gates of PW-11 and PW-12 open in
+       reset, but their only data is ``append_tag``, which PW-5 loads only on
+       a load issue and leaves unknown from power-up (PR-5). In four-state
+       simulation all 32 next tags and 8 tails then stay unknown after reset,
+       against the plan's reason for the reset term. Every reader is
+       qualified by ``has_next`` or ``list_busy``, which are reset.
+     - minor
+     - Take PR-5's first fix and load ``append_tid`` and ``append_tag`` in
+       reset as well. ``main_tag`` is 0 once ``valid`` is reset, so both
+       fields then leave reset known.
+     - A four-state check of the payload registers after reset is to be
+       written.
+   * - PR-9
+     - The five rows add 75 gates whose enables take ``!rst_n`` (one each for
+       PW-3, PW-4 and PW-10, 64 for PW-11, 8 for PW-12). The reset already
+       has the tile's smallest margins. It reaches ``link_flit[53]`` with
+       +21.1 ps, the tile's worst setup, and today's 64 gate enables with
+       +34.8 ps at the worst (the data gate of entry 7).
+     - minor
+     - No change to the plan. The reset's slack to every gate enable is read
+       on the placed tile before the change is kept, within the
+       specification's 500 ps reset budget.
+     - sign-off's slack check at SS in ``func`` on the changed tile
 
 We also checked these and found them sound. Each load condition equals the next
 valid: ``pop | bypass`` for ``inj_valid`` (PW-4), the ``append`` condition
@@ -580,3 +624,29 @@ high, so they see no change. The handler's stage inputs hold while idle. The
 corner buffer enable from ``inj_valid`` has +274.3 ps at its pointer today. The
 specification's workload power table will have to be measured again after the
 change.
+
+In the revised rows we found these sound. PW-3's enable is the load condition
+of ``head_valid`` (``head_free`` and ``incoming_valid``), and every reader of
+the head fields is qualified by ``head_valid`` or ``head_fire``. PW-4's enable
+is the condition of ``inj_valid``, and with its reset kept and the gate open in
+reset ``inj_flit`` leaves reset as PR-1 gives it. For PW-10, ``load_data`` is 0
+whenever ``load_ready`` is low, because no entry is picked. From the end of a
+reset of two cycles or more, ``core_rsp_data`` is then 0 in every cycle with
+``core_rsp_valid`` low and equals today's value in every cycle. The
+``release_valid`` and ``acquire_pending`` terms of that enable are not needed.
+PW-11's enables are today's write conditions. When both ports issue, they take
+different entries (the RTL asserts it), and each entry keeps the right owner as
+long as its data select stays ``main_entry[e]`` and is not shared on
+``main_valid``. A re-taken entry is written at its take edge. PW-12's enable is
+``append_here``, and an append in the cycle its list empties writes the new
+tail and links the leaving entry, as today. With ``scan_en`` on every test
+enable, shift and capture are unchanged. The enable cones of PW-3, PW-4 and
+PW-10 reach today's flops with +434.7 ps (``head_valid``), +328.0 ps
+(``inj_valid``) and +432.5 ps (``core_rsp_valid``), and ``append_here``
+reaches ``list_tail`` with +423.7 ps, which covers the 171 ps that a gate
+costs. ``load_ready`` is not on the tile's worst path, which goes on through
+``load_tid`` to the data select (``core_rsp_data[62]`` at +27.4 ps). The second
+reading's figures come from our own timing session on the ``release_3`` tile
+database (SS, ``func``, sign-off's written constraints), which gives sign-off's
++153.3 ps at ``op[0][0]`` and +35.2 ps at ``list_busy``. No simulation was run
+for it.
