@@ -91,9 +91,12 @@ $(foreach test,$(WORKLOADS),$(eval $(call workload_steps,$(test))))
 
 workload-activity: $(foreach test,$(WORKLOADS),$(WORKLOAD_DIR)/$(test).saif)
 
-# The table and the verdict, made afresh each time: the virus must draw the most.
+# The table and the verdicts, made afresh each time. The virus must draw the most, and latency,
+# whose traffic is nearly nil, at most this share of it.
+WORKLOAD_LATENCY_SHARE := 0.60
+
 workload-power:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(WORKLOAD_JOBS) \
 	    $(foreach test,$(WORKLOADS),$(WORKLOAD_DIR)/$(test)_power.txt)
 	python3 scripts/workload_table.py --dir $(WORKLOAD_DIR) --period-ps $(WORKLOAD_PERIOD_PS) \
-	    --out $(WORKLOAD_DIR)/workloads.rst $(WORKLOADS)
+	    --latency-share $(WORKLOAD_LATENCY_SHARE) --out $(WORKLOAD_DIR)/workloads.rst $(WORKLOADS)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Traffic, bus toggle rates and power of each workload window, and whether the virus draws the most."""
+"""Traffic, bus toggle rates and power of each workload window, with the virus and latency verdicts."""
 
 import argparse
 import re
@@ -43,7 +43,7 @@ def read_activity_log(path):
     }
 
 
-def read_toggles(path, cycles, period_ps):
+def read_toggles(path, cycles, from_ps, period_ps):
     """Toggles per bit and cycle of each bus at the block's ports, over the wrapper's cycles."""
     path_names = []
     groups = []
@@ -89,9 +89,16 @@ def read_toggles(path, cycles, period_ps):
                         counts[bus][1] += 1
     if not duration or unit is None:
         raise TableError(f"{path} has no duration or time scale")
-    simulated_ps = duration * unit / 1e-12 / cycles
-    if abs(simulated_ps - period_ps) > 0.02 * period_ps:
-        raise TableError(f"{path} covers {simulated_ps:.1f} ps a cycle, not the {period_ps:.0f} ps clock")
+
+    # The file starts at the window's start and ends on the wrapper's last falling edge, and the
+    # Nth falling edge lies at N periods, so a clock of any other period ends it elsewhere.
+    duration_ps = duration * unit / 1e-12
+    last_edge = -(-from_ps // period_ps) + cycles - 1
+    expected_ps = last_edge * period_ps - from_ps
+    if abs(duration_ps - expected_ps) > 1.0:
+        raise TableError(f"{path} lasts {duration_ps:.1f} ps, not the {expected_ps:.1f} ps of {cycles} cycles "
+                         f"of a {period_ps} ps clock from {from_ps} ps")
+    simulated_ps = (from_ps + duration_ps) / last_edge
     rates = {}
     for bus, (toggles, bits) in counts.items():
         if bits != BUS_BITS[bus]:
@@ -119,18 +126,21 @@ def read_power(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
-    parser.add_argument("--period-ps", type=float, required=True)
+    parser.add_argument("--period-ps", type=int, required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--latency-share", type=float, required=True,
+                        help="most power of the latency workload, as a share of the virus's")
     parser.add_argument("workloads", nargs="+")
     args = parser.parse_args()
 
     rows = []
     try:
-        if "virus" not in args.workloads:
-            raise TableError("the virus is not among the workloads")
+        for needed in ("virus", "latency"):
+            if needed not in args.workloads:
+                raise TableError(f"{needed} is not among the workloads")
         for name in args.workloads:
             log = read_activity_log(f"{args.dir}/{name}_activity.log")
-            rates, simulated_ps = read_toggles(f"{args.dir}/{name}.saif", log["cycles"], args.period_ps)
+            rates, simulated_ps = read_toggles(f"{args.dir}/{name}.saif", log["cycles"], log["from_ps"], args.period_ps)
             power = read_power(f"{args.dir}/{name}_power.txt")
             rows.append((name, log, rates, simulated_ps, power))
     except TableError as error:
@@ -154,20 +164,30 @@ def main():
         handle.write("\n".join(lines) + "\n")
 
     for name, log, rates, simulated_ps, power in rows:
-        print(f"workload_table: {name:<10} window {log['cycles']} cycles of {simulated_ps:.1f} ps, "
+        print(f"workload_table: {name:<10} window {log['cycles']} cycles, clock {simulated_ps:.2f} ps, "
               f"injected {log['injected'][0]:.3f} + {log['injected'][1]:.3f}, "
               f"ejected {log['ejected'][0]:.3f} + {log['ejected'][1]:.3f} per cycle, "
               + ", ".join(f"{bus} {rates[bus]:.3f}" for bus, _ in BUSES)
               + f", power {power['internal_mw']:.3f} + {power['switching_mw']:.3f} + {power['leakage_mw']:.3f}"
               f" = {power['total_mw']:.3f} mW")
 
+    status = 0
     virus = next(row for row in rows if row[0] == "virus")[4]["total_mw"]
     heavier = [f"{row[0]} ({row[4]['total_mw']:.3f} mW)" for row in rows if row[0] != "virus" and row[4]["total_mw"] >= virus]
     if heavier:
         print(f"workload_table: FAIL, the virus draws {virus:.3f} mW and {', '.join(heavier)} as much or more")
-        return 1
-    print(f"workload_table: PASS, the virus draws the most, {virus:.3f} mW")
-    return 0
+        status = 1
+    else:
+        print(f"workload_table: PASS, the virus draws the most, {virus:.3f} mW")
+
+    latency = next(row for row in rows if row[0] == "latency")[4]["total_mw"]
+    share = latency / virus
+    verdict = "PASS" if share <= args.latency_share else "FAIL"
+    print(f"workload_table: {verdict}, latency draws {latency:.3f} mW, {100 * share:.1f}% of the virus, "
+          f"limit {100 * args.latency_share:.0f}%")
+    if verdict == "FAIL":
+        status = 1
+    return status
 
 
 if __name__ == "__main__":
