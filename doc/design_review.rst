@@ -337,6 +337,9 @@ the specification gives that for each one.
 Plan
 ----
 
+The rows below stand as changed by the findings that follow them (PR-1 to
+PR-9), and the RTL was changed to match them only after both readings.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 24 30 20 20
@@ -351,7 +354,8 @@ Plan
        ``input_addr``, ``input_data``, ``input_be``, 125 bits)
      - clocked through its own clock gate, enabled by ``core_req_valid`` or
        reset; ``input_valid`` stays on the free clock
-     - the last request taken, or whatever the core drove during reset
+     - the last request presented with ``core_req_valid`` high, or what the
+       core drove during reset (PR-2)
      - loads every cycle today, and its fields reach the issue ports and the
        packetizer's output register
    * - PW-2
@@ -373,11 +377,13 @@ Plan
      - tile packetizer output register (``link_flit``)
      - clocked through a clock gate enabled when a flit leaves (queue pop or
        bypass) or in reset; its reset stays
-     - ``inj_flit`` holds the last flit sent (zero after reset)
+     - ``inj_flit`` holds the last flit sent, its source fields from the
+       present configuration (PR-1)
      - today it takes the queue head or the issue ports' fields every cycle
    * - PW-5
      - tile tracking table ``append_tid`` and ``append_tag``
-     - load only with a load issue on the main port
+     - load only with a load issue on the main port, or in reset (PR-5,
+       PR-8)
      - the last load's thread and tag
      - they follow the issue ports every cycle today
    * - PW-10
@@ -387,13 +393,13 @@ Plan
      - zero, as today: the register only clears after a load's data
      - loads zero every idle cycle on the free clock today
    * - PW-11
-     - tile tracking table ``thread``, ``op`` and ``next_tag`` of each entry
-       (10 bits an entry, 320 in all)
-     - a clock gate for each entry's thread and opcode, enabled when the entry
-       is taken by either issue port, and one for its next tag, enabled when a
-       load is linked behind it; each opens in reset
+     - tile tracking table ``thread`` and ``op`` of each entry
+       (5 bits an entry, 160 in all)
+     - a clock gate for each entry's thread and opcode, enabled while the
+       entry is free or in reset, with ``main_entry`` as the data select; the
+       next tag keeps its plain enable (PR-7)
      - unchanged (they hold between writes today as well)
-     - plain enables on the free clock today, so that 320 flops take the clock
+     - plain enables on the free clock today, so that 160 flops take the clock
        every cycle to hold their value
    * - PW-12
      - tile tracking table ``list_tail`` of each thread (5 bits a thread)
@@ -410,20 +416,26 @@ Plan
    * - PW-7
      - top class flit buffers (response and request classes) and the
        injection buffers
-     - each entry's clock gate is enabled by the write itself
-       (``write & write_slot[i] & !full``), where today the entry at the
-       write slot is clocked every cycle while the buffer is not full
+     - each entry's clock gate is enabled by an early write hint with the
+       write slot, ``!full`` or reset, where today the entry at the write
+       slot is clocked every cycle while the buffer is not full. The hint is
+       ``arrival_response`` at the response buffers, ``arrival_valid`` in the
+       sync handler and ``link_valid`` at the corner injection buffers, each
+       ahead of the late ``pop`` (PR-3, PR-4)
      - entries keep what was last written
      - the gate is on without a write
    * - PW-8
      - top link register output and spare registers
-     - the output gate is enabled by ``output_load``, the spare gate by
-       ``spare_load``, where today both open on any offer
+     - both gates also need a credit: ``spare_valid | (offer[0] | offer[1])
+       & can_one`` for the output and ``(offer[0] | offer[1]) & can_one &
+       (spare_valid | offer[0] & offer[1])`` for the spare, each with reset,
+       where today both open on any offer (PR-3, PR-4)
      - unchanged
      - an offer without a credit clocks both registers
    * - PW-9
      - top injection port output register (``mesh_flit``)
-     - loads only when a flit is sent (``send_request | send_response``)
+     - loads only when a flit is sent (``send_request | send_response``) or
+       in reset (PR-5)
      - ``mesh_inj*_flit`` holds the last flit sent
      - loads the round-robin candidate every cycle today
 
