@@ -9,6 +9,7 @@ include flow/eco.mk
 include flow/handoff.mk
 include flow/invariants.mk
 include flow/workloads.mk
+include flow/targets.mk
 -include flow/amethyst_ni/rules.mk
 
 .PHONY: synth floorplan place equivalence views ci ci-tile tile-early tile-check-layout model
@@ -67,7 +68,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_OPTIONS ?=
 SIGNOFF_LOGS := build/signoff-logs
 FINAL_CHECKS := top-scan flat-timing skew ir-map xcheck vt-share channels invariants invariants-bad \
-	workload-power
+	workload-power cells
 FINAL_JOBS ?= 3
 
 signoff:
