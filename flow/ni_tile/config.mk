@@ -41,8 +41,11 @@ export TNS_END_PERCENT = 100
 # clock tree
 # The skew is bounded, because the tree builder may otherwise spend it on setup, and the port
 # registers must stay within 5% of the period of the mean arrival that the port budgets count from.
+# Only the root must be a BUFx12. Below it the tree builder sizes each buffer to its load, which
+# took the tree from 469 BUFx12 to mostly BUFx6f and about a tenth less clock power.
 export PRE_CTS_TCL = $(TILE_FLOW)/cts_wire.tcl
-export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R -max_skew 40
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+	-root_buf BUFx12_ASAP7_75t_R -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/cts_repair.tcl
 export TILE_SDC_FILE = $(TILE_ROOT)/constraints/ni_tile.sdc
