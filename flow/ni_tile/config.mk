@@ -48,6 +48,7 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75
 	-root_buf BUFx12_ASAP7_75t_R -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/cts_repair.tcl
+export SCAN_ORDER_TCL = $(TILE_FLOW)/scan_leaf_order.tcl
 export TILE_SDC_FILE = $(TILE_ROOT)/constraints/ni_tile.sdc
 
 # Hold is repaired with 10 ps in hand, because a tile's hold reads a few ps worse in the top's

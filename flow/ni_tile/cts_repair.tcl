@@ -1,4 +1,6 @@
-# Port budgets against the built tree, then timing repair
+# Scan links along the built tree, port budgets against it, then timing repair
+
+source $::env(SCAN_ORDER_TCL)
 
 # The SDC's port delays count from the mean clock arrival at the registers, which exists only
 # once the tree is built, so the SDC is read again here before repair.
