@@ -8,7 +8,13 @@ set ::clock_tree_built 1
 source $::env(TILE_SDC_FILE)
 estimate_parasitics -placement
 
-repair_timing_helper
+# The platform bars the HB delay cells with every other *xp* cell. Hold repair may use them,
+# since both corners' libraries characterize them, and a long hold delay then takes one cell
+# instead of a string of buffers.
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells HB*]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells HB*]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
