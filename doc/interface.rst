@@ -25,7 +25,13 @@ Every output of the tile comes from a flop, and every input of the tile except
 ``clk``, ``rst_n`` and the scan inputs is captured in a flop inside the tile
 edge, with no logic between the pin and the flop. The top's core ports connect
 straight to the tile's, and its mesh inputs are captured in flops at the block
-edge.
+edge. ``core_req_valid``, ``ej_valid`` and ``mesh_ej<p>_valid`` also drive the
+enable of the clock gate in front of their payload registers, so their budget
+must leave that gate's earlier setup (see "Amethyst-NI specification", Idle
+registers).
+
+A payload output holds its last transfer while its valid is low. Receivers must
+not read a payload without its valid.
 
 Ports
 =====
@@ -803,8 +809,10 @@ AXI4-Lite transactions                   none in progress, ``bvalid`` and ``rval
 core response outputs                    ``core_rsp_valid``, ``core_rsp_tid``,
                                          ``core_rsp_op`` and ``core_rsp_status`` 0,
                                          ``core_rsp_data`` not reset
-flit outputs                             every valid low, ``inj_flit`` 0, the bits
-                                         of ``mesh_inj<p>_flit`` not specified
+flit outputs                             every valid low, ``inj_flit`` 0 apart from
+                                         ``src_tile`` and ``src_node``, which follow
+                                         the configuration, the bits of
+                                         ``mesh_inj<p>_flit`` not specified
 =======================================  =============================================
 
 Minimum length

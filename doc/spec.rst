@@ -318,6 +318,35 @@ routing put about 50 ps more on the trunks to the corner's gated registers than
 the routed tree has, and the hold repair at that stage then buffered paths that
 had 60 to 180 ps of hold slack.
 
+Hold is repaired twice, by the flow after the tree and after global routing,
+and by the ECO stage on the flow's extraction of the routed level. Each stage
+keeps a margin above the 8 ps uncertainty, and we derive both margins from how
+far the later analyses read hold below the stage that repairs it, measured on
+the layouts of release run ``release_3`` at FF. At SS every analysis has more
+than 20 ps of hold, so FF sets the margins. A later analysis that reads hold
+higher gives no credit.
+
+=====================================================  ========  ========
+hold slack at FF, ps                                   tile      top
+=====================================================  ========  ========
+flow, aiming at 10 after global routing                10.0      10.0
+routed, flow's extraction, before the ECO stage        6.8       10.1
+after the ECO stage, flow's extraction                 12.2      14.5
+sign-off, its own extraction                           10.1      14.3
+flat timing, flow's extraction                         12.4      14.5
+flat timing, sign-off's extraction                     10.6      14.3
+ECO margin: 12.2 - 10.1 (tile), 14.5 - 14.3 (top)      2.1       0.2
+flow margin: ECO margin + 10.0 - 6.8 (tile)            5.3       0.2
+=====================================================  ========  ========
+
+So the ECO stage (``ECO_HOLD_MARGIN``) repairs the tile to 2.1 ps and the top to
+0.2 ps on the flow's extraction, which covers sign-off's extraction, and flat
+timing reads the same paths no lower than each level alone. The flow
+(``HOLD_SLACK_MARGIN``) adds what routing took from the estimate after global
+routing, 3.2 ps in the tile and nothing in the top, so that the routed level
+comes to the ECO stage with little left to repair. The figures rest on one
+layout per level.
+
 Floorplan
 =========
 
@@ -466,7 +495,7 @@ RTL freeze
 
 The RTL of both levels is frozen from commit fe5b227 on. Any later change to
 ``rtl/`` needs a reason from a sign-off report, a review finding or a failing
-test, and the run table or the design review names it. So far there is one:
+test, and the run table or the design review names it. So far there are these:
 
 ==========  ===============================================================
 commit      change and reason
@@ -475,6 +504,12 @@ ba4239e     The depacketizer pulses ``cfg_error`` once for a dropped
             response, when its head moves on, not in every cycle that it
             stalls there. Found by the top bench's ejection-burst test,
             which read TILE_ERRORS one too high.
+a6446b3     Tile payload registers load only with their valid, most behind
+            clock gates (Idle registers). Release 1.0's power report showed
+            registers that load while idle, and the logic behind them, as
+            most of the block's power.
+d5f310a     The same at the top: ejection arrival registers, buffer entry
+            gates and link register gates.
 ==========  ===============================================================
 
 Synthesis of the RTL after that change gives 16,691 cells per tile (16,459
@@ -570,6 +605,67 @@ gives the tile its share of the block's traffic, with injection credits at one
 flit in four cycles (two per cycle over eight tiles) and one acknowledgment in
 eight cycles, one for each store sent. Every tile placement at the top is
 counted with that run's power.
+
+Idle registers
+--------------
+
+A register that only carries a payload loads when its valid says so and holds
+while idle. Most of them sit behind one of the design's clock gates, with
+``scan_en`` on its test enable and reset on its enable, so that shift and
+capture clock every flop and no payload leaves reset unknown. Release 1.0
+loaded these every cycle, and its power report showed them as the largest
+share of the block's power at every workload (record
+``amethyst_ni_power_breakdown``). The changes and their review are in
+"Amethyst-NI design review", Power review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - register
+     - loads when
+     - holds while idle
+   * - tile request input payload
+     - ``core_req_valid``
+     - the last request presented
+   * - tile depacketizer link register payload
+     - ``ej_valid``
+     - the last response flit
+   * - tile depacketizer head fields (the tracking table's write data)
+     - a response enters the head
+     - the last response
+   * - tile packetizer output register (``inj_flit``)
+     - a flit leaves
+     - the last flit sent, ``src_tile`` and ``src_node`` from the
+       configuration
+   * - tile ``core_rsp_data``
+     - a response goes out, or one did in the cycle before
+     - 0
+   * - tile tracking entry thread and opcode
+     - the entry is free
+     - the owner's
+   * - tile list tails, load append register
+     - a load is appended
+     - the last load's
+   * - top ejection arrival register
+     - ``mesh_ej<p>_valid``
+     - the last flit from the router
+   * - top class buffers, corner buffers
+     - a write is hinted at the write slot
+     - what was last written
+   * - top link register output and spare
+     - an offer with a credit
+     - the last response
+   * - top injection output register (``mesh_inj<p>_flit``)
+     - a flit is sent
+     - the last flit sent
+
+A gate's enable is latched while ``clk`` is low, and the gate's clock pin sits
+about two tree levels above its flops, so an enable must arrive about 170 ps
+before a flop's data would at the slow corner. Enables are therefore built from
+registers and early inputs. The issue ports' entry picks and the link
+register's ``take`` are too late, which is why the tracking entries' owner
+fields are clocked while the entry is free and the buffers use a write hint.
 
 Heaviest load
 -------------
