@@ -9,6 +9,7 @@ include flow/eco.mk
 include flow/handoff.mk
 include flow/invariants.mk
 include flow/workloads.mk
+include flow/power.mk
 include flow/targets.mk
 -include flow/amethyst_ni/rules.mk
 
