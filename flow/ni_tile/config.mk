@@ -51,6 +51,5 @@ export POST_CTS_TCL = $(TILE_FLOW)/cts_repair.tcl
 export SCAN_ORDER_TCL = $(TILE_FLOW)/scan_leaf_order.tcl
 export TILE_SDC_FILE = $(TILE_ROOT)/constraints/ni_tile.sdc
 
-# Hold is repaired with 10 ps in hand, because a tile's hold reads a few ps worse in the top's
-# flat timing than alone.
-export HOLD_SLACK_MARGIN = 10
+# the specification's hold margin of the tile's flow, in ps
+export HOLD_SLACK_MARGIN = 5.3
