@@ -77,6 +77,11 @@ if {$mode eq "shift"} {
 if {![info exists ::env(BLOCK_VIEW)]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_port
     set_driving_cell -lib_cell $core_driver -pin Y $core_inputs
+    # The layout flow stands for every mode, so its hold repair on core inputs takes the faster
+    # tester driver of shift.
+    if {$mode eq "layout"} {
+        set_driving_cell -min -lib_cell BUFx4_ASAP7_75t_R -pin Y $core_inputs
+    }
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $reset_input $mesh_inputs $axi_inputs $scan_inputs]
 }
 set_load $core_load $core_outputs
