@@ -57,9 +57,12 @@ export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R -max
 	-sink_clustering_size 12 -sink_clustering_max_diameter 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export SCAN_ORDER_TCL = $(REPO_DIR)/flow/ni_tile/scan_leaf_order.tcl
 export TOP_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
 export CORE_HOLD_MARGIN = 0
+
+# the specification's hold margin of the top's flow, in ps
+export HOLD_SLACK_MARGIN = 0.2
 
 # ECO: tile clock pins balanced on the extracted wires
 export ECO_CLOCK_TCL = $(FLOW_DIR)/tile_clocks.tcl

@@ -1,4 +1,6 @@
-# Port budgets against the built tree, then timing repair
+# Scan links along the built tree, port budgets against it, then timing repair
+
+source $::env(SCAN_ORDER_TCL)
 
 # The SDC's port delays count from the mean clock arrival at the registers, which exists only once
 # the tree is built, so the SDC is read again here before repair.
@@ -6,7 +8,11 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
 
-repair_timing_helper
+# Hold repair may use the HB delay cells, which the platform bars with every other *xp* cell.
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells HB*]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells HB*]
 
 # Core inputs into the tiles
 # A core input runs from its block pin straight to a tile pin, and its minimum input delay is 0.
