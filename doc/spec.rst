@@ -318,8 +318,8 @@ routing put about 50 ps more on the trunks to the corner's gated registers than
 the routed tree has, and the hold repair at that stage then buffered paths that
 had 60 to 180 ps of hold slack.
 
-Hold is repaired twice, by the flow after the tree and after global routing,
-and by the ECO stage on the flow's extraction of the routed level. Each stage
+Hold is repaired by the flow after the tree and after global routing, and again
+by the ECO stage on the flow's extraction of the routed level. Each stage
 keeps a margin above the 8 ps uncertainty, and we derive both margins from how
 far the later analyses read hold below the stage that repairs it, measured on
 the layouts of release run ``release_3`` at FF. At SS every analysis has more
@@ -339,13 +339,13 @@ ECO margin: 12.2 - 10.1 (tile), 14.5 - 14.3 (top)      2.1       0.2
 flow margin: ECO margin + 10.0 - 6.8 (tile)            5.3       0.2
 =====================================================  ========  ========
 
-So the ECO stage (``ECO_HOLD_MARGIN``) repairs the tile to 2.1 ps and the top to
-0.2 ps on the flow's extraction, which covers sign-off's extraction, and flat
-timing reads the same paths no lower than each level alone. The flow
-(``HOLD_SLACK_MARGIN``) adds what routing took from the estimate after global
-routing, 3.2 ps in the tile and nothing in the top, so that the routed level
-comes to the ECO stage with little left to repair. The figures rest on one
-layout per level.
+So the ECO stage (``ECO_HOLD_MARGIN``) repairs hold below 2.1 ps in the tile
+and below 0.2 ps in the top on the flow's extraction, which covers sign-off's
+extraction, and flat timing reads the same paths no lower than each level
+alone. The flow (``HOLD_SLACK_MARGIN``) adds what routing took from the
+estimate after global routing, 3.2 ps in the tile and nothing in the top, so
+that the routed level comes to the ECO stage with little left to repair. The
+figures rest on one layout per level.
 
 Floorplan
 =========
