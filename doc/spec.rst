@@ -321,10 +321,11 @@ had 60 to 180 ps of hold slack.
 Hold is repaired by the flow after the tree and after global routing, and again
 by the ECO stage on the flow's extraction of the routed level. Each stage
 keeps a margin above the 8 ps uncertainty, and we derive both margins from how
-far the later analyses read hold below the stage that repairs it, measured on
-the layouts of release run ``release_3`` at FF. At SS every analysis has more
-than 20 ps of hold, so FF sets the margins. A later analysis that reads hold
-higher gives no credit.
+far the later analyses read hold below the stage that repairs it, measured at
+FF on the layouts of release run ``release_3`` and on the later top of run
+``top2`` in "amethyst_ni: hold buffers and clock trees". At SS every analysis
+has more than 20 ps of hold, so FF sets the margins. A later analysis that
+reads hold higher gives no credit.
 
 =====================================================  ========  ========
 hold slack at FF, ps                                   tile      top
@@ -335,17 +336,23 @@ after the ECO stage, flow's extraction                 12.2      14.5
 sign-off, its own extraction                           10.1      14.3
 flat timing, flow's extraction                         12.4      14.5
 flat timing, sign-off's extraction                     10.6      14.3
-ECO margin: 12.2 - 10.1 (tile), 14.5 - 14.3 (top)      2.1       0.2
-flow margin: ECO margin + 10.0 - 6.8 (tile)            5.3       0.2
+``top2``, ``scan_in[9]`` to its first flop, flow                 11.0
+``top2``, the same path at sign-off in ``shift``                 0.8
+ECO margin: 12.2 - 10.1 (tile), 11.0 - 0.8 (top)       2.1       10.2
+flow margin: 2.1 + 10.0 - 6.8 (tile), 14.5 - 14.3      5.3       0.2
 =====================================================  ========  ========
 
 So the ECO stage (``ECO_HOLD_MARGIN``) repairs hold below 2.1 ps in the tile
-and below 0.2 ps in the top on the flow's extraction, which covers sign-off's
+and below 10.2 ps in the top on the flow's extraction, which covers sign-off's
 extraction, and flat timing reads the same paths no lower than each level
-alone. The flow (``HOLD_SLACK_MARGIN``) adds what routing took from the
-estimate after global routing, 3.2 ps in the tile and nothing in the top, so
-that the routed level comes to the ECO stage with little left to repair. The
-figures rest on one layout per level.
+alone. In the top the largest difference lies on a scan input, whose
+reference is the mean clock arrival, and sign-off reads it lowest in
+``shift``. The flow (``HOLD_SLACK_MARGIN``) adds to the internal paths'
+difference what routing took from the estimate after global routing, 3.2 ps
+in the tile and nothing in the top. In the top we leave the port difference to
+the ECO stage, because the flow's margin applies to every register, and 10 ps
+more there would buffer every path within 10 ps of the uncertainty, where the
+ECO stage buffers only those that the routed wires leave short. The figures rest on two layouts of the top and one of the tile.
 
 Floorplan
 =========
