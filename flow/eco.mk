@@ -6,7 +6,7 @@
 # hold margins are the specification's for each level.
 ECO_SETUP_MARGIN ?= 5
 TILE_ECO_HOLD_MARGIN ?= 2.1
-TOP_ECO_HOLD_MARGIN ?= 0.2
+TOP_ECO_HOLD_MARGIN ?= 10.2
 ECO_ARGS = RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 
 .PHONY: tile-eco top-eco
