@@ -352,7 +352,8 @@ difference what routing took from the estimate after global routing, 3.2 ps
 in the tile and nothing in the top. In the top we leave the port difference to
 the ECO stage, because the flow's margin applies to every register, and 10 ps
 more there would buffer every path within 10 ps of the uncertainty, where the
-ECO stage buffers only those that the routed wires leave short. The figures rest on two layouts of the top and one of the tile.
+ECO stage buffers only those that the routed wires leave short. The figures
+rest on two layouts of the top and one of the tile.
 
 Floorplan
 =========
