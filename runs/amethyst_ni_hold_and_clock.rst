@@ -201,8 +201,9 @@ cells and the margins do not touch it. The new views moved the top's placement, 
 builder, which balances on estimated wires, then spread the top's registers further, as the
 closure runs saw between runs e7 and e11. In top2b the top's registers spread from 597.9 to
 663.2 ps and the skew is 82.6 ps. Leaf clusters of 10 within 20 um (top3) brought the skew to
-78.1 ps but left setup at +6.3 ps into ``u_tile3/core_req_addr[4]``, so we kept the clusters as
-they were. At FF top2 has 46.1 ps.
+78.1 ps but left setup at +6.3 ps into ``u_tile3/core_req_addr[4]``, and clusters of 12 within
+20 um (top5, with the committed margins) gave 89.5 ps, setup +14.3 ps in the flow and 42,273
+cells, so we kept the clusters as they were. At FF top2 has 46.1 ps.
 
 Result
 ------
