@@ -701,8 +701,18 @@ acknowledgments and 1.56 load data. The requirement of an acknowledgment every
 cycle is met only if load data count as acknowledgments.
 
 Note that the testbench drives random values on idle core request inputs and
-idle ejection flits, which the input registers of the block take every cycle.
-Even ``latency``, with 0.06 flits a cycle, draws 58.6 mW.
+idle ejection flits. Up to release 1.0 the input registers of the block took
+them every cycle, and even ``latency``, with 0.06 flits a cycle, drew 58.6 mW.
+From release 1.1 on they load only with a valid (Idle registers), and
+``latency`` must draw at most 60% of the virus's power, with the virus still
+the heaviest. ``make workload-power`` fails otherwise.
+
+The activity simulations run the routed netlists with the kit's cell models,
+whose time scale of 1 ns / 10 ps would also apply to the testbenches and round
+the clock's half period to 470 ps. The simulator's time scale is therefore set
+to 1 ns / 100 fs for every file, so that the clock runs at exactly 943 ps, and
+the workload table fails unless every activity file ends within 1 ps of the
+last sampled falling edge of a 943 ps clock (run ``workloads_943``).
 
 The table comes from run ``workloads_1`` (written by ``make workload-power``).
 Traffic is in flits per cycle summed over both mesh ports, and toggle rates are
@@ -1015,6 +1025,14 @@ the estimate and lets the table cover a longer round trip at full rate (see
 estimate. We added no logic to reach the estimate and removed none to stay
 under it. The top's own cells came out 8% above their estimate after
 synthesis. Placement adds the port buffers and the buffers of repair.
+
+The routed block must hold at most 224,000 placed cells, counted in the final
+layouts as eight times the tile's cells plus the top's own. Every placed
+instance counts, taps, hold buffers and clock buffers included, and fillers and
+decaps are left out. ``make cells`` does the count and is part of ``make
+signoff``. Release 1.0 had 239,687, mostly hold buffers. Release 1.1 orders the
+scan chains by clock leaf after the tree, lets hold repair use the kit's delay
+cells and takes its margins from the derivation in `Clocks and modes`_.
 
 Timing at placement
 -------------------
