@@ -15,6 +15,7 @@ foreach corner $::env(CORNERS) {
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set headroom 2.0
+set slew_margin 30
 set status_file $::env(ECO_STATUS)
 file delete $status_file
 
@@ -69,6 +70,14 @@ if {$clock_misses > 0} {
 }
 repair_design -verbose
 repair_timing -setup -setup_margin [expr {$setup_margin + $headroom}] -verbose
+
+# The kit's delay cells drive weakly, and on the top's long link wires they broke the slew limit
+# at the slow corner, which this session's slew count does not see (it read none where the slow
+# corner alone reads 424 ps against 320). The stage's hold repair therefore takes buffers only,
+# and slew is mended to 30% below the limit behind it.
+set_dont_use [get_lib_cells HB*]
+repair_timing -hold -setup_margin 0 -hold_margin [expr {$hold_margin + $headroom}] -verbose
+repair_design -slew_margin $slew_margin -verbose
 repair_timing -hold -setup_margin 0 -hold_margin [expr {$hold_margin + $headroom}] -verbose
 
 # Only new and resized cells move in legalization. Every other cell, the clock tree's among them,
