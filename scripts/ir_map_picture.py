@@ -132,7 +132,7 @@ def nearest(points, grid_points, grid_values):
     return found
 
 
-def combine(tile_folder, top_folder, rail):
+def combine(tile_folder, top_folder, rail, tile_factor=1.0, top_factor=1.0):
     """Every instance of the block with its drop (V) at the analysed power: the top's own
     cells with the top's drop, each tile cell with its own drop plus the top's drop at the
     nearest point of the top's M7 straps, which feed the tile's supply pins."""
@@ -147,8 +147,11 @@ def combine(tile_folder, top_folder, rail):
     size = (max(x for x, _ in tile_outline) - tile_left, max(y for _, y in tile_outline) - tile_bottom)
     tile_names, tile_points, tile_drops = read_voltages(tile_folder, rail, supply)
     tile_points = tile_points - (tile_left, tile_bottom)
+    tile_drops = tile_factor * tile_drops
     top_names, top_points, top_drops = read_voltages(top_folder, rail, supply)
+    top_drops = top_factor * top_drops
     pin_points, pin_drops = read_heatmap(top_folder / f"{rail}.M7.csv")
+    pin_drops = top_factor * pin_drops
 
     copies = {name for name, *_ in tiles}
     own = numpy.array([name not in copies for name in top_names])
@@ -321,19 +324,25 @@ def main():
     lines = []
     failed = False
     try:
-        # Every copy is analysed with the power of the tile's own virus run. The top's run must
-        # not draw more in any copy, or the map would understate it.
+        # Every copy is analysed with the power of the tile's own virus run. Where a copy draws
+        # more in the top's run, the tile's drops are scaled up by the busiest copy's ratio, and
+        # the top's by the ratio of its total with every copy at that power, since static drop is
+        # linear in current. This keeps each level's own distribution of current, so the scaled
+        # figures are an estimate, not an analysis at the copies' activity.
         tile = read_summary(arguments.tile)
+        top = read_summary(arguments.top)
         copies = read_copies(arguments.tile)
         busiest = max(copies, key=copies.get)
         lines.append(f"tile copies in the top's virus run: {1e3 * min(copies.values()):.3f} to "
                      f"{1e3 * copies[busiest]:.3f} mW ({busiest} highest), against {1e3 * tile['power_w']:.3f} mW "
                      f"from the tile's own run, which every copy is analysed with")
-        if copies[busiest] > tile["power_w"]:
-            lines.append(f"ir_map: {busiest} draws more in the top's run than the tile's run gives it")
-            failed = True
+        tile_factor = max(1.0, copies[busiest] / tile["power_w"])
+        top_factor = max(1.0, (top["own_power_w"] + len(copies) * copies[busiest]) / top["power_w"])
+        if tile_factor > 1.0:
+            lines.append(f"{busiest} draws more in the top's run than the tile's run gives it: tile drops scaled "
+                         f"by {tile_factor:.3f}, the top's by {top_factor:.3f}")
         for rail in RAILS:
-            result = combine(arguments.tile, arguments.top, rail)
+            result = combine(arguments.tile, arguments.top, rail, tile_factor, top_factor)
             supply = result["supply"]
             index = int(result["drops"].argmax())
             drop = arguments.scale * result["drops"][index]
