@@ -714,9 +714,14 @@ to 1 ns / 100 fs for every file, so that the clock runs at exactly 943 ps, and
 the workload table fails unless every activity file ends within 1 ps of the
 last sampled falling edge of a 943 ps clock (run ``workloads_943``).
 
-The table comes from run ``workloads_1`` (written by ``make workload-power``).
-Traffic is in flits per cycle summed over both mesh ports, and toggle rates are
-toggles per bit and cycle on the block's ports over the window.
+The table comes from run ``release_4`` (written by ``make workload-power`` at
+943 ps). Traffic is in flits per cycle summed over both mesh ports, and toggle
+rates are toggles per bit and cycle on the block's ports over the window.
+Release 1.0's table, at 940 ps, is in the run record ``amethyst_ni_workloads``
+(virus 65.3 mW, ``latency`` 57.0 mW). Note that the tile copies draw 4.12 to
+4.13 mW each in this virus (``make ir-map`` of ``release_4``), more than the
+2.91 mW of the tile testbench's own virus that sign-off counts for each copy,
+so the flat figure lies above sign-off's 38.6 mW.
 
 .. list-table::
    :header-rows: 1
@@ -734,113 +739,114 @@ toggles per bit and cycle on the block's ports over the window.
      - leakage mW
      - total mW
    * - ``virus``
-     - 4000 from 943 ns
+     - 4000 from 946 ns
      - 2.00
      - 1.78
      - 0.331
      - 0.438
      - 0.500
      - 0.195
-     - 41.97
-     - 24.14
-     - 0.10
-     - 66.21
+     - 28.68
+     - 18.89
+     - 0.09
+     - 47.66
    * - ``throughput``
-     - 1600 from 188 ns
+     - 1600 from 189 ns
      - 2.00
      - 2.00
      - 0.187
      - 0.240
      - 0.499
      - 0.236
-     - 38.93
-     - 21.19
-     - 0.10
-     - 60.22
+     - 25.18
+     - 15.86
+     - 0.09
+     - 41.13
    * - ``random``
-     - 2600 from 188 ns
+     - 2600 from 189 ns
      - 1.91
      - 1.47
      - 0.279
      - 0.373
      - 0.305
      - 0.063
-     - 32.31
-     - 16.66
-     - 0.10
-     - 49.07
+     - 22.76
+     - 13.26
+     - 0.09
+     - 36.11
    * - ``credits``
-     - 300 from 5941 ns
+     - 300 from 5960 ns
      - 2.00
      - 1.97
      - 0.184
      - 0.309
      - 0.498
      - 0.197
-     - 39.71
-     - 21.68
-     - 0.10
-     - 61.49
+     - 25.16
+     - 16.07
+     - 0.09
+     - 41.32
    * - ``reset``
-     - 160 from 1617 ns
+     - 160 from 1622 ns
      - 2.00
      - 2.00
      - 0.179
      - 0.283
      - 0.231
      - 0.246
-     - 32.84
-     - 17.62
-     - 0.10
-     - 50.57
+     - 27.65
+     - 16.96
+     - 0.09
+     - 44.70
    * - ``ordering``
-     - 180 from 1636 ns
+     - 180 from 1641 ns
      - 2.00
      - 1.51
      - 0.278
      - 0.350
      - 0.495
      - 0.062
-     - 37.12
-     - 19.57
-     - 0.10
-     - 56.78
+     - 22.06
+     - 13.14
+     - 0.09
+     - 35.29
    * - ``registers``
-     - 110 from 1617 ns
+     - 110 from 1622 ns
      - 2.00
      - 1.43
      - 0.274
      - 0.354
      - 0.488
      - 0.064
-     - 36.90
-     - 19.36
-     - 0.10
-     - 56.37
+     - 21.68
+     - 12.81
+     - 0.09
+     - 34.58
    * - ``locks``
      - 80 from 179 ns
      - 0.61
      - 0.61
-     - 0.070
+     - 0.010
      - 0.393
      - 0.486
      - 0.000
-     - 38.25
-     - 20.86
+     - 16.08
+     - 6.78
      - 0.10
-     - 59.21
+     - 22.96
    * - ``latency``
      - 640 from 38 ns
      - 0.06
      - 0.05
-     - 0.009
+     - 0.006
      - 0.498
      - 0.498
      - 0.000
-     - 37.98
-     - 20.50
+     - 15.80
+     - 6.50
      - 0.10
-     - 58.58
+     - 22.40
+
 
 Port budgets
 ============
