@@ -44,3 +44,10 @@ ir_fix_3,amethyst_ni,routed with top clock buffers padded at 8 sites (flow's fin
 ir_fix_4,amethyst_ni,routed with top clock buffers padded at 20 sites (flow's final report),17312,,,42.1,0.0,14.3,0,0 (router),,amethyst_ni_ir_clock_spacing.rst
 release_3_tile,ni_tile,routed and ECO (sign-off figures),16691,24195,66.3,21.1,0.0,10.1,0,0,3947,release_3.rst
 release_3_top,amethyst_ni,routed and ECO (sign-off figures),17321,46127,,38.6,0.0,14.3,0,0 (sign-off drc),5406,release_3.rst
+power_rtl_1,ni_tile,routed and ECO with trial 1 RTL (sign-off slack),,,,19.4,0.0,10.9,0,not run,,amethyst_ni_power_rtl.rst
+power_rtl_2,ni_tile,routed and ECO with the reviewed RTL (sign-off slack),,23641,,21.0,0.0,10.9,0,not run,,amethyst_ni_power_rtl.rst
+power_rtl_2_top,amethyst_ni,routed and ECO with the reviewed RTL (sign-off slack),,47548,,21.9,,-1.8,0,not run,,amethyst_ni_power_rtl.rst
+flow_t1,ni_tile,routed and ECO with tree sizing scan by leaf HB cells and derived margins (sign-off slack),16691,20948,,16.4,0.0,6.5,0,not run,,amethyst_ni_hold_and_clock.rst
+flow_top2b,amethyst_ni,routed and ECO against flow_t1's views (sign-off slack),17321,41870,,43.7,0.0,14.2,0,not run,,amethyst_ni_hold_and_clock.rst
+release_4_tile,ni_tile,routed and ECO (sign-off figures),16352,20718,63.4,25.1,0.0,10.4,0,0,3697,release_4.rst
+release_4_top,amethyst_ni,routed and ECO (sign-off figures),17449,41243,,38.5,0.0,12.8,0,0 (sign-off drc),5094,release_4.rst
