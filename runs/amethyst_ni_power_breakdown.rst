@@ -278,3 +278,57 @@ Not computed
   by their numbers, not by a list from the stage.
 * Only the virus and ``latency`` were run, at the typical corner. No fix was tried, so the gains
   above are bounded by the figures of each class, not measured.
+
+Release 1.1 against release 1.0 (power_breakdown_2)
+---------------------------------------------------
+
+Run ``power_breakdown_2`` is the same target on the files of release run ``release_4``
+(commit 9c0d906), with its results in ``build/power-breakdown/release_1.1``. Its ECO stage at
+the top repairs hold twice, so the script now takes that stage's hold buffers from the top of the
+numbers without asking them to be consecutive. Figures in mW, flat, at TT, 943 ps; the tile
+columns hold all eight copies.
+
+====================  ============  ============  ============  ============
+class                 virus, tiles  virus, top    latency,      latency, top
+                      1.0 / 1.1     1.0 / 1.1     tiles         1.0 / 1.1
+                                                  1.0 / 1.1
+====================  ============  ============  ============  ============
+clock buffers         8.77 / 7.16   3.14 / 2.44   8.50 / 6.83   3.16 / 1.74
+clock gates           0.20 / 0.60   0.07 / 0.06   0.19 / 0.66   0.06 / 0.04
+free flops            15.66 / 7.54  1.83 / 1.27   15.10 / 7.20  1.54 / 1.01
+gated flops, clock    0.33 / 2.50   1.49 / 0.91   0.00 / 1.70   1.47 / 0.17
+gated flops, data     6.88 / 5.68   1.89 / 1.68   4.49 / 0.29   1.94 / 0.06
+combinational         11.31 / 5.91  2.67 / 2.21   8.92 / 0.04   2.21 / 0.04
+hold buffers          1.41 / 0.36   1.11 / 0.92   1.17 / 0.27   1.13 / 0.61
+repair buffers        2.70 / 2.45   5.68 / 5.86   2.07 / 0.47   4.94 / 1.16
+latches, leakage      0.09 / 0.08   0.03 / 0.02   0.09 / 0.09   0.03 / 0.03
+total                 47.35 / 32.28 17.90 / 15.37 40.53 / 17.55 16.47 / 4.85
+====================  ============  ============  ============  ============
+
+The block draws 47.65 mW in the virus (65.25 mW in 1.0) and 22.40 mW in ``latency`` (57.01 mW).
+Moving about 800 flops of each tile behind gates shows as the tiles' free flops halving and their
+gated flops' clock part rising, since the gates open in about a quarter of the cycles at the
+virus. Under ``latency`` the data parts and the logic behind them fall to almost nothing, and
+what stays is the clock: the tree and the 697 free-running flops per tile, a third of them the
+tracking table's ``next_tag``, which still takes the clock to hold its value. The top's repair
+buffers on the long link and mesh wires are the largest class of the top's own cells at the
+virus, as in 1.0.
+
+Sign-off's view gives the tile 2.91 mW and the top's own cells 15.31 mW, so 38.6 mW for the
+block, but the tile's copies draw about 4.0 mW each in the flat virus, because the tile
+testbench's virus stores without loading.
+
+Hold buffers by the class of path:
+
+=====  ======  =========  ==========  =====  ===========  =====  ==========
+level  total   scan link  core input  link   reg to reg   other  ECO stage
+=====  ======  =========  ==========  =====  ===========  =====  ==========
+tile   3,633   3,033      596         0      3            1      892
+       638     354        274         0      10           0      0
+top    9,553   7,260      1,684       372    198          39     2,813
+       4,857   1,701      1,416       1,570  51           119    2,032
+=====  ======  =========  ==========  =====  ===========  =====  ==========
+
+The first row of each level is release 1.0 and the second release 1.1. The top's link hold
+buffers grew, because the corner buffers' entries are now clocked behind gates that open on the
+link valid and their clock comes later, and the ECO stage there uses buffers only.

@@ -474,10 +474,9 @@ def eco_hold_buffers(log_path, holds):
     if added > len(numbered):
         fail(f"{log_path} inserted {added} hold buffers, more than the netlist's {len(numbered)}")
     # The resizer numbers its buffers on from the highest name in the database, so the ECO's are the
-    # highest numbers. A gap among them would mean that this does not hold.
+    # highest numbers. A repair that takes buffers back leaves gaps (release 1.1's top ECO left 31
+    # over two hold repairs), so the count is taken from the top of the numbers, gaps or not.
     eco = numbered[len(numbered) - added:]
-    if eco and eco[-1] - eco[0] + 1 != len(eco):
-        fail(f"the last {added} hold buffer numbers are not consecutive")
     return set(f"hold{number}" for number in eco)
 
 
