@@ -518,6 +518,9 @@ a6446b3     Tile payload registers load only with their valid, most behind
             most of the block's power.
 d5f310a     The same at the top: ejection arrival registers, buffer entry
             gates and link register gates.
+723ad28     The tracking table's gated owner fields and list tails are
+            registers of their own generate blocks, because sign-off's RTL
+            reading took the arrays for a memory with many clocks.
 ==========  ===============================================================
 
 Synthesis of the RTL after that change gives 16,691 cells per tile (16,459
