@@ -355,6 +355,12 @@ more there would buffer every path within 10 ps of the uncertainty, where the
 ECO stage buffers only those that the routed wires leave short. The figures
 rest on two layouts of the top and one of the tile.
 
+Hold repair after the tree may use the kit's delay cells (HB1xp67 to HB4xp67),
+which both corners' libraries characterize. The ECO stage repairs hold with
+buffers only and then repairs slew to 30% below the limit, because delay cells
+on the top's long link wires broke the slew limit at SS (424 ps against 320)
+while the stage's own session counted no violation.
+
 Floorplan
 =========
 
