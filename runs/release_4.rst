@@ -76,4 +76,4 @@ pessimistic at SS.
 Release 1.1 is not declared at 9c0d906, because three invariant proofs were undecided and
 ``ir-map`` failed there, and a clean run of the commit that carries the fixed script was not made
 in this session. The three undecided proofs were started again on this run's models with a limit
-of 7,000 s, outside ``make`` (RETRY).
+of 7,000 s, outside ``make``; none was decided after 50 minutes, when the session ended its runs.
