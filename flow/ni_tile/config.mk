@@ -51,5 +51,10 @@ export POST_CTS_TCL = $(TILE_FLOW)/cts_repair.tcl
 export SCAN_ORDER_TCL = $(TILE_FLOW)/scan_leaf_order.tcl
 export TILE_SDC_FILE = $(TILE_ROOT)/constraints/ni_tile.sdc
 
+# Power recovery after the setup repair of the tree hook: the share of paths with slack that may
+# be slowed, and the setup slack in ps that they keep. 0 leaves it out.
+export POWER_RECOVERY_PERCENT ?= 0
+export POWER_RECOVERY_MARGIN ?= 20
+
 # the specification's hold margin of the tile's flow, in ps
 export HOLD_SLACK_MARGIN = 5.3
