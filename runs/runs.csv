@@ -51,3 +51,6 @@ flow_t1,ni_tile,routed and ECO with tree sizing scan by leaf HB cells and derive
 flow_top2b,amethyst_ni,routed and ECO against flow_t1's views (sign-off slack),17321,41870,,43.7,0.0,14.2,0,not run,,amethyst_ni_hold_and_clock.rst
 release_4_tile,ni_tile,routed and ECO (sign-off figures),16352,20718,63.4,25.1,0.0,10.4,0,0,3697,release_4.rst
 release_4_top,amethyst_ni,routed and ECO (sign-off figures),17449,41243,,38.5,0.0,12.8,0,0 (sign-off drc),5094,release_4.rst
+sizing_base,ni_tile,routed and ECO as release_4 (sign-off slack),16352,20718,,25.1,0.0,10.4,,not run,,amethyst_ni_power_sizing.rst
+sizing_v1,ni_tile,routed and ECO with power recovery on 100% of paths at 20 ps (sign-off slack),16352,20712,,25.6,0.0,10.5,,not run,,amethyst_ni_power_sizing.rst
+sizing_v2,ni_tile,routed and ECO with power recovery on 100% of paths at 5 ps (sign-off slack),16352,20670,,26.2,0.0,10.4,,not run,,amethyst_ni_power_sizing.rst
