@@ -13,8 +13,14 @@ INVARIANT_PROOFS := entries_apart $(addprefix store_count_,$(INVARIANT_THREADS))
 # proofs and their rules
 entries_apart_DEFINES := ENTRIES_APART
 entries_apart_RULE := grant_reserve
-$(foreach t,$(INVARIANT_THREADS),$(eval store_count_$(t)_DEFINES := STORE_THREAD=$(t)))
+$(foreach t,$(INVARIANT_THREADS),$(eval store_count_$(t)_DEFINES := STORE_THREAD=$(t) LEMMAS_PROVED))
 $(foreach t,$(INVARIANT_THREADS),$(eval store_count_$(t)_RULE := ready_reserve))
+
+# A store-count run takes the ten lemmas as proved, so it counts only after the entries_apart run
+# has proved them. On a copy both proofs run as one, with the lemmas asserted.
+$(addprefix invariant-store_count_,$(INVARIANT_THREADS)): invariant-entries_apart
+entries_apart_BAD_DEFINES := $(entries_apart_DEFINES)
+$(foreach t,$(INVARIANT_THREADS),$(eval store_count_$(t)_BAD_DEFINES := STORE_THREAD=$(t)))
 
 # A release grant beside a main issue needs two free entries.
 grant_reserve_FILE := ni_tile_request_port.sv
@@ -40,8 +46,7 @@ invariant_sby = (cd $(1) && rm -rf $(2) && TMPDIR=/tmp timeout 3700 sby -f -d $(
 
 invariant_summary = grep -E "summary: (Elapsed clock|engine_0|  failed)|DONE" $(1) | sed 's/^SBY [0-9:]* \[[^]]*\] //'
 
-# Every proof runs even after one fails, side by side, since the longest take up to an hour on
-# one core each.
+# Every proof runs even after one fails, side by side on one core each.
 INVARIANT_JOBS ?= 9
 
 invariants:
@@ -73,7 +78,7 @@ invariant-bad-%:
 	sed -i -e "$($($*_RULE)_EDIT)" $(INVARIANTS_DIR)/bad-$*/rtl/$($($*_RULE)_FILE)
 	! cmp -s rtl/$($($*_RULE)_FILE) $(INVARIANTS_DIR)/bad-$*/rtl/$($($*_RULE)_FILE) || \
 	    { echo "bad-$*: the edit of $($*_RULE) did not apply"; exit 1; }
-	$(call invariant_model,$(INVARIANTS_DIR)/bad-$*/rtl,$(INVARIANTS_DIR)/bad-$*,$($*_DEFINES))
+	$(call invariant_model,$(INVARIANTS_DIR)/bad-$*/rtl,$(INVARIANTS_DIR)/bad-$*,$($*_BAD_DEFINES))
 	$(call invariant_sby,$(INVARIANTS_DIR)/bad-$*,bad); status=$$?; \
 	$(call invariant_summary,$(INVARIANTS_DIR)/bad-$*/bad.log); \
 	if [ $$status -eq 0 ] || ! grep -q "returned FAIL for" $(INVARIANTS_DIR)/bad-$*/bad.log; then \

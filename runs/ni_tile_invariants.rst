@@ -28,7 +28,8 @@ low, an ``inj_credit`` pulse returns a slot of a flit that the corner buffer hol
 reset may come at any time and last any number of cycles. The tile's clock gates are read as
 flop enables (``formal/invariants/gated_flops.py``), which is what a latch-based gate gives at
 the rising edge. Each proof is a 1-induction with yices on the bit-level netlist, over the target
-and ten lemmas that the proof must also show:
+and ten lemmas that the proof must also show (since release 1.1 only the ``entries_apart`` run
+shows the lemmas, below):
 
 ==  ==============================================================================================
 0   the free-entry count plus the valid entries is at most 32
@@ -82,6 +83,49 @@ The copies take out one rule each, by a ``sed`` on a copy of the RTL in the buil
 ``entries_apart`` the release grant no longer counts the main port's request
 (``grant_allowed`` asks for one free entry, two with a ready bit out), and for the store counts the
 ready bits keep no entry back (``resource_ok`` asks for 1 in place of 2).
+
+Release 1.1: the lemmas proved once
+-----------------------------------
+
+In ``release_4`` the store-count proofs of threads 0, 4 and 7 ended undecided at the 3,600 s
+limit, and a second try of the three with 7,000 s was still open after 50 minutes. Each
+store-count run proved the ten lemmas again beside its own thread's counts, so its induction
+step had to show all thirteen properties at once.
+
+Four other settings of the same run were tried on thread 0 (and 4 and 7) and none was decided
+within 15 to 25 minutes: two solver seeds, the state kept as bit vectors, the netlist first
+mapped to gates by ABC, and ABC's PDR, on each property and on their conjunction. We stopped
+them once the split below was in.
+
+The ``entries_apart`` run now proves the lemmas, as before, with its own invariant. A
+store-count run takes the lemmas as assumptions (``LEMMAS_PROVED``) and asserts only its
+thread's three properties. This holds because the lemmas are invariants of the same wrapper
+under the same port rules, which the ``entries_apart`` run shows. Make starts the store-count
+runs only after that run has passed, and ``make invariants`` fails if it does not.
+
+``make invariants`` at the commit that brought the split, nine runs side by side with one other
+proof beside them:
+
+===================  ==============================  ==============================
+proof                ``release_4``                   lemmas proved once
+===================  ==============================  ==============================
+entries_apart        PASS, 48 s                      PASS, 61 s
+store_count_0        undecided at 3,600 s            PASS, 324 s
+store_count_1        PASS, 2,416 s                   PASS, 289 s
+store_count_2        PASS                            PASS, 149 s
+store_count_3        PASS                            PASS, 113 s
+store_count_4        undecided at 3,600 s            PASS, 342 s
+store_count_5        PASS                            PASS, 122 s
+store_count_6        PASS                            PASS, 124 s
+store_count_7        undecided at 3,600 s            PASS, 66 s
+===================  ==============================  ==============================
+
+The whole target took 6 min 48 s, and ``make invariants-bad`` 42 s.
+
+On the copies both proofs still run as one, with the lemmas asserted, and each fails at
+lemma 6 or 7 as before. Note that a store-count run alone, with the lemmas assumed, passes on
+the copy without the ready rule (thread 0, tried once), because the assumed lemmas carry that
+rule. Its proof therefore stands only together with the ``entries_apart`` run on the same RTL.
 
 Open
 ----

@@ -65,9 +65,15 @@ module ni_tile_invariants
   end
 
   // lemmas
+  // The entries_apart run proves the lemmas. A store-count run takes them as proved, so that its
+  // induction step shows only its own thread's counts.
   for (genvar l = 0; l < 10; l++) begin : g_lemma
     always_comb begin
+`ifdef LEMMAS_PROVED
+      if (rst_n) lemma: assume (lemmas[l]);
+`else
       if (rst_n) lemma: assert (lemmas[l]);
+`endif
     end
   end
 
