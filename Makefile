@@ -2,6 +2,7 @@
 
 include tools/ni_tile.mk
 include flow/checks.mk
+include flow/review_checks.mk
 include flow/top_scan.mk
 include flow/hierarchy.mk
 include flow/ir.mk
