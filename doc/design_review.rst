@@ -494,8 +494,8 @@ PW-4 and the new PW-10 to PW-12 through the same cases (PR-7 to PR-9).
        after reset, in the plan and in the interface's state after reset.
        No bench change, because the tile bench reads ``inj_flit`` only with
        ``inj_valid`` high.
-     - tile ``+test=reset +seed=4`` for the first flit after reset. A check of
-       the idle flit is to be written.
+     - tile ``+test=reset +seed=4`` for the first flit after reset, and
+       ``make review-idle-flit`` for the idle flit
    * - PR-2
      - PW-1 gives the idle value of the input payload as the last request
        taken. The gate opens on ``core_req_valid``, not on a taken request.
@@ -519,9 +519,9 @@ PW-4 and the new PW-10 to PW-12 through the same cases (PR-7 to PR-9).
        the tile on ``ej_flit``.
      - minor
      - Keep ``| !reset_n`` on every changed enable (PW-7 and PW-8).
-     - ``make xcheck`` only sees control outputs and will not catch it. A
-       four-state check that these entries are known after reset is to be
-       written.
+     - ``make xcheck`` only sees control outputs and will not catch it.
+       ``make review-top-payload`` checks that these entries are known after
+       reset.
    * - PR-4
      - PW-7 and PW-8 move gate enables onto the crossbar's late cone. The
        response buffer's ``write`` contains ``pop``, which is the OR of the
@@ -560,8 +560,9 @@ PW-4 and the new PW-10 to PW-12 through the same cases (PR-7 to PR-9).
      - Also load these registers while reset is asserted, as their gated
        neighbours do, or correct the plan's statement and keep "not specified"
        for ``mesh_inj<p>_flit`` in the interface.
-     - ``make xcheck`` for the control outputs. A four-state check of the
-       payload registers after reset is to be written.
+     - ``make xcheck`` for the control outputs, and
+       ``make review-tile-payload`` and ``make review-top-payload`` for the
+       payload registers after reset
    * - PR-6
      - The interface says that every tile input except ``clk``, ``rst_n`` and
        scan is captured in a flop with no logic between the pin and the flop,
@@ -606,8 +607,9 @@ PW-4 and the new PW-10 to PW-12 through the same cases (PR-7 to PR-9).
      - Take PR-5's first fix and load ``append_tid`` and ``append_tag`` in
        reset as well. ``main_tag`` is 0 once ``valid`` is reset, so both
        fields then leave reset known.
-     - A four-state check of the payload registers after reset is to be
-       written.
+     - ``make review-tile-payload`` and ``make review-top-payload``, which
+       fail on the 32 ``next_tag`` fields of every tile (record "amethyst_ni
+       review checks: idle flit and payload registers after reset")
    * - PR-9
      - The five rows add 75 gates whose enables take ``!rst_n`` (one each for
        PW-3, PW-4 and PW-10, 64 for PW-11, 8 for PW-12). The reset already
