@@ -87,7 +87,8 @@ ir_run = mkdir -p $(1); rm -f $(1)/summary.txt; \
 	grep -E "^(Activity|Feed points|Power|Copies|Percentage drop)|ERROR|WARNING PSM" $(1)/ir_map.log; \
 	test $$status -eq 0 && test -s $(1)/summary.txt && ! grep -q -E "ERROR|WARNING PSM" $(1)/ir_map.log
 
-# The tile's run also gives the power of each copy in the top's virus run.
+# The tile's run also gives the power of each copy in the top's virus run, and the tile's drop at
+# the busiest copy's activity.
 $(IR_DIR)/ni_tile/summary.txt: $(IR_DIR)/ni_tile_virus.saif $(IR_DIR)/amethyst_ni_virus.saif $(IR_TILE_DEF) \
     $(IR_TILE_SPEF) constraints/ni_tile.sdc $(IR_SCRIPT)
 	$(call ir_run,$(IR_DIR)/ni_tile,DEF=$(IR_TILE_DEF) SPEF=$(IR_TILE_SPEF) SDC=constraints/ni_tile.sdc \
@@ -109,7 +110,7 @@ $(IR_DIR)/amethyst_ni/summary.txt: $(IR_DIR)/amethyst_ni_virus.saif $(IR_DIR)/ni
     constraints/amethyst_ni.sdc $(IR_SCRIPT)
 	$(call ir_run,$(IR_DIR)/amethyst_ni,DEF=$(IR_TOP_DEF) SPEF=$(IR_TOP_SPEF) SDC=constraints/amethyst_ni.sdc \
 	    SAIF=$(IR_DIR)/amethyst_ni_virus.saif SAIF_SCOPE=amethyst_ni_activity_tb/bench/dut \
-	    TILE_LEF=$(IR_TILE_LEF) TILE_LIB=$(IR_TILE_LIB) TILE_POWER=$(IR_DIR)/ni_tile/summary.txt \
+	    TILE_LEF=$(IR_TILE_LEF) TILE_LIB=$(IR_TILE_LIB) COPIES=$(IR_DIR)/ni_tile/copies.txt \
 	    SOURCES=$(IR_DIR)/amethyst_ni/sources.txt QT_QPA_PLATFORM=offscreen,-gui)
 
 # combined map, its pictures and the verdict, made afresh each time

@@ -2,8 +2,9 @@
 
 set platform $::env(PLATFORM_DIR)
 set out $::env(IR_OUT)
+file delete -force $out/busiest_copy
 file mkdir $out
-set top_level [info exists ::env(TILE_POWER)]
+set top_level [info exists ::env(COPIES)]
 
 # The nets of every scope of an activity file, as a dict of scope to {name toggles high}, with the
 # window's length and its time unit in seconds. The simulator writes one net to a line, nested in
@@ -151,30 +152,45 @@ if {!($own_power > 0)} {
     error "ir_map: no power at the virus activity"
 }
 
-# Each tile copy draws the power of the tile's own analysis. The solver adds a power given to an
-# instance to what its Liberty view draws, so the view must draw none.
+# Each tile copy draws its own power in the top's virus run, as the tile's run measured it from
+# the same activity file. The solver adds a power given to an instance to what its Liberty view
+# draws, so the view must draw none.
 if {$macro_power != 0} {
     error "ir_map: the tile's Liberty view draws [expr {$macro_power * 1e3}] mW, which would be counted twice"
 }
 set tiles {}
-set tile_power 0
+set copies_power 0
 if {$top_level} {
-    set channel [open $::env(TILE_POWER)]
-    if {![regexp -line {^power_w\s+(\S+)$} [read $channel] -> tile_power] || !($tile_power > 0)} {
-        error "ir_map: no tile power in $::env(TILE_POWER)"
+    set copies {}
+    set channel [open $::env(COPIES)]
+    foreach line [split [string trim [read $channel]] \n] {
+        if {![regexp {^(\S+)\s+(\S+)$} [string trim $line] -> name power] || ![string is double -strict $power]
+                || !($power > 0) || [dict exists $copies $name]} {
+            close $channel
+            error "ir_map: unreadable copy power in $::env(COPIES): $line"
+        }
+        dict set copies $name $power
     }
     close $channel
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "ni_tile"} {
-            set_pdnsim_inst_power -inst [$inst getName] -power $tile_power
-            lappend tiles $inst
+        if {[[$inst getMaster] getName] ne "ni_tile"} continue
+        set name [$inst getName]
+        if {![dict exists $copies $name]} {
+            error "ir_map: $::env(COPIES) gives no power for the tile copy $name"
         }
+        set_pdnsim_inst_power -inst $name -power [dict get $copies $name]
+        set copies_power [expr {$copies_power + [dict get $copies $name]}]
+        lappend tiles $inst
     }
     if {![llength $tiles]} {
         error "ir_map: no ni_tile instance in $::env(DEF)"
     }
+    if {[llength $tiles] != [dict size $copies]} {
+        error "ir_map: $::env(COPIES) has [dict size $copies] copies and $::env(DEF) [llength $tiles]"
+    }
+    puts [format "Copies: %d in %s, %.3f mW together" [llength $tiles] $::env(COPIES) [expr {$copies_power * 1e3}]]
 }
-set analysed_power [expr {$own_power + [llength $tiles] * $tile_power}]
+set analysed_power [expr {$own_power + $copies_power}]
 
 # Sheet resistance (ohm a square) is the kit's resistance per micron times the layer's minimum
 # width, and cuts take the kit's figure for one cut. The kit gives M8 and M9 none, so they take M7's.
@@ -268,23 +284,45 @@ foreach inst $tiles {
 }
 close $channel
 
-# Power of each tile copy in the top's own virus run, to hold against the tile's own run
+# Power of each tile copy in the top's own virus run, and the tile's drop at the busiest copy's
+# activity, which the combined map takes in place of the tile's own virus
 if {[info exists ::env(COPIES_SAIF)]} {
     lassign [read_activity $::env(COPIES_SAIF)] copies duration unit
     set channel [open $out/copies.txt w]
     set count 0
+    set busiest ""
+    set busiest_power 0
     dict for {scope nets} $copies {
-        if {[file dirname $scope] eq $::env(COPIES_SCOPE)} {
-            annotate $nets $duration $unit
-            puts $channel "[file tail $scope] [lindex [sta::design_power [sta::cmd_scene]] 3]"
-            incr count
+        if {[file dirname $scope] ne $::env(COPIES_SCOPE)} continue
+        annotate $nets $duration $unit
+        set power [lindex [sta::design_power [sta::cmd_scene]] 3]
+        puts $channel "[file tail $scope] $power"
+        incr count
+        if {$power > $busiest_power} {
+            set busiest $scope
+            set busiest_power $power
         }
     }
     close $channel
-    if {!$count} {
+    if {$busiest eq ""} {
         error "ir_map: $::env(COPIES_SAIF) has no scope under $::env(COPIES_SCOPE)"
     }
-    puts "Copies: $count in $::env(COPIES_SAIF)"
+    puts "Copies: $count in $::env(COPIES_SAIF), busiest [file tail $busiest]"
+
+    set copy_out $out/busiest_copy
+    file mkdir $copy_out
+    annotate [dict get $copies $busiest] $duration $unit
+    foreach net_name {VDD VSS} {
+        analyze_power_grid -net $net_name -voltage_file $copy_out/$net_name.voltage.csv
+    }
+    file copy -force $out/layout.txt $copy_out/layout.txt
+    set channel [open $copy_out/summary.txt w]
+    puts $channel "supply_v $supply"
+    puts $channel "power_w $busiest_power"
+    puts $channel "own_power_w $busiest_power"
+    puts $channel "tiles 0"
+    close $channel
+    puts [format "Power: %.3f mW at the activity of %s" [expr {$busiest_power * 1e3}] [file tail $busiest]]
 }
 
 set channel [open $out/summary.txt w]
@@ -292,6 +330,5 @@ puts $channel "supply_v $supply"
 puts $channel "power_w $analysed_power"
 puts $channel "own_power_w $own_power"
 puts $channel "tiles [llength $tiles]"
-puts $channel "tile_power_w $tile_power"
 close $channel
 puts [format "Power: %.3f mW, %.3f mW of it in the level's own cells" [expr {$analysed_power * 1e3}] [expr {$own_power * 1e3}]]

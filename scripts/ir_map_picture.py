@@ -23,9 +23,12 @@ def read_summary(folder):
         raise MapError(f"no {path}")
     figures = {}
     for line in path.read_text().splitlines():
-        name, value = line.split()
-        figures[name] = float(value)
-    for name in ("supply_v", "power_w", "own_power_w", "tiles", "tile_power_w"):
+        try:
+            name, value = line.split()
+            figures[name] = float(value)
+        except ValueError:
+            raise MapError(f"{path}: unreadable line {line!r}")
+    for name in ("supply_v", "power_w", "own_power_w", "tiles"):
         if name not in figures:
             raise MapError(f"{path} has no {name}")
     return figures
@@ -38,8 +41,14 @@ def read_copies(folder):
         raise MapError(f"no {path}")
     copies = {}
     for line in path.read_text().splitlines():
-        name, value = line.split()
-        copies[name] = float(value)
+        try:
+            name, value = line.split()
+            power = float(value)
+        except ValueError:
+            raise MapError(f"{path}: unreadable line {line!r}")
+        if not power > 0 or name in copies:
+            raise MapError(f"{path}: unreadable line {line!r}")
+        copies[name] = power
     if not copies:
         raise MapError(f"{path} is empty")
     return copies
@@ -132,7 +141,7 @@ def nearest(points, grid_points, grid_values):
     return found
 
 
-def combine(tile_folder, top_folder, rail, tile_factor=1.0, top_factor=1.0):
+def combine(tile_folder, top_folder, rail):
     """Every instance of the block with its drop (V) at the analysed power: the top's own
     cells with the top's drop, each tile cell with its own drop plus the top's drop at the
     nearest point of the top's M7 straps, which feed the tile's supply pins."""
@@ -147,11 +156,8 @@ def combine(tile_folder, top_folder, rail, tile_factor=1.0, top_factor=1.0):
     size = (max(x for x, _ in tile_outline) - tile_left, max(y for _, y in tile_outline) - tile_bottom)
     tile_names, tile_points, tile_drops = read_voltages(tile_folder, rail, supply)
     tile_points = tile_points - (tile_left, tile_bottom)
-    tile_drops = tile_factor * tile_drops
     top_names, top_points, top_drops = read_voltages(top_folder, rail, supply)
-    top_drops = top_factor * top_drops
     pin_points, pin_drops = read_heatmap(top_folder / f"{rail}.M7.csv")
-    pin_drops = top_factor * pin_drops
 
     copies = {name for name, *_ in tiles}
     own = numpy.array([name not in copies for name in top_names])
@@ -324,25 +330,29 @@ def main():
     lines = []
     failed = False
     try:
-        # Every copy is analysed with the power of the tile's own virus run. Where a copy draws
-        # more in the top's run, the tile's drops are scaled up by the busiest copy's ratio, and
-        # the top's by the ratio of its total with every copy at that power, since static drop is
-        # linear in current. This keeps each level's own distribution of current, so the scaled
-        # figures are an estimate, not an analysis at the copies' activity.
+        # The top gives every copy its own power from the top's virus run, and the tile's drops
+        # are those of the tile at the busiest copy's activity, so no drop is scaled. The tile's
+        # own virus is shown beside it for reference.
         tile = read_summary(arguments.tile)
+        copy_folder = arguments.tile / "busiest_copy"
+        busiest_run = read_summary(copy_folder)
         top = read_summary(arguments.top)
         copies = read_copies(arguments.tile)
         busiest = max(copies, key=copies.get)
+        if abs(busiest_run["power_w"] - copies[busiest]) > 1e-6 * copies[busiest]:
+            raise MapError(f"{copy_folder} was analysed at {1e3 * busiest_run['power_w']:.3f} mW, "
+                           f"and {busiest} draws {1e3 * copies[busiest]:.3f} mW")
+        _, placed_copies = read_layout(arguments.top)
+        if sorted(name for name, *_ in placed_copies) != sorted(copies):
+            raise MapError(f"the top's tile copies differ from those of {arguments.tile / 'copies.txt'}")
+        if abs(top["power_w"] - top["own_power_w"] - sum(copies.values())) > 1e-6 * top["power_w"]:
+            raise MapError(f"{arguments.top} was not analysed with the copies' own power")
         lines.append(f"tile copies in the top's virus run: {1e3 * min(copies.values()):.3f} to "
-                     f"{1e3 * copies[busiest]:.3f} mW ({busiest} highest), against {1e3 * tile['power_w']:.3f} mW "
-                     f"from the tile's own run, which every copy is analysed with")
-        tile_factor = max(1.0, copies[busiest] / tile["power_w"])
-        top_factor = max(1.0, (top["own_power_w"] + len(copies) * copies[busiest]) / top["power_w"])
-        if tile_factor > 1.0:
-            lines.append(f"{busiest} draws more in the top's run than the tile's run gives it: tile drops scaled "
-                         f"by {tile_factor:.3f}, the top's by {top_factor:.3f}")
+                     f"{1e3 * copies[busiest]:.3f} mW, each analysed at its own power in the top; "
+                     f"tile drops at the activity of {busiest}, the busiest")
         for rail in RAILS:
-            result = combine(arguments.tile, arguments.top, rail, tile_factor, top_factor)
+            result = combine(copy_folder, arguments.top, rail)
+            own_virus = read_voltages(arguments.tile, rail, tile["supply_v"])[2].max()
             supply = result["supply"]
             index = int(result["drops"].argmax())
             drop = arguments.scale * result["drops"][index]
@@ -351,7 +361,8 @@ def main():
             if not numpy.isfinite(drop):
                 raise MapError(f"no combined drop for {rail}")
             if rail == RAILS[0]:
-                lines.append(f"supply {supply:g} V; power at the virus: tile {1e3 * result['tile_power']:.3f} mW, "
+                lines.append(f"supply {supply:g} V; power at the virus: tile {1e3 * result['tile_power']:.3f} mW "
+                             f"at {busiest}'s activity ({1e3 * tile['power_w']:.3f} mW in its own run), "
                              f"top {1e3 * result['top_power']:.3f} mW ({1e3 * result['top_own_power']:.3f} mW of its own cells, "
                              f"{len(result['tiles'])} tile copies)")
                 lines.append(f"drops scale linearly with current, so the figures at {arguments.scale:g} x are those at 1 x "
@@ -359,7 +370,8 @@ def main():
                 lines.append("")
                 lines.append(f"{'rail':5} {'worst drop':44} {'at 1 x':>15}   {'at ' + format(arguments.scale, 'g') + ' x':>15}")
             rows = [
-                ("tile alone, fed at its supply pins", result["tile_worst"]),
+                ("tile alone, its own virus", own_virus),
+                (f"tile alone, at {busiest}'s activity", result["tile_worst"]),
                 ("top alone, its own cells", result["top_worst"]),
                 ("top over a tile, worst on its M7 straps", max(result["under"].values())),
                 ("combined, tile plus the top's nearest strap", result["drops"][index]),
