@@ -88,7 +88,7 @@ Not checked
 Only the busiest copy's activity is solved in the tile. The other seven copies take its map,
 although they draw 0.25% less at most. The tile's worst drop did not follow its total power
 above, so a copy that draws less could still have a slightly larger local drop. The SAIF files of
-``release_4`` were reused without running the simulation again, and the layouts of the release now
-in progress were not mapped. Sign-off's own IR check still counts each copy at the tile's sign-off
-power, and it was not run again. The integration notes, the README and the pending row for this
-aim still give the scaled figures.
+``release_4`` were reused here without running the simulation again. The release run
+``release_5``, whose layouts are those of ``release_4``, then ran ``make ir-map`` from its own
+simulations and gave the same figures (1.03% VDD, 0.92% VSS). Sign-off's own IR check still
+counts each copy at the tile's sign-off power.

@@ -120,7 +120,9 @@ store_count_6        PASS                            PASS, 124 s
 store_count_7        undecided at 3,600 s            PASS, 66 s
 ===================  ==============================  ==============================
 
-The whole target took 6 min 48 s, and ``make invariants-bad`` 42 s.
+The whole target took 6 min 48 s, and ``make invariants-bad`` 42 s. In the release run
+``release_5`` the same proofs passed again, ``entries_apart`` in 61 s and the store counts in 81
+to 278 s, beside the project's other scripts.
 
 On the copies both proofs still run as one, with the lemmas asserted, and each fails at
 lemma 6 or 7 as before. Note that a store-count run alone, with the lemmas assumed, passes on

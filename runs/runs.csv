@@ -54,3 +54,5 @@ release_4_top,amethyst_ni,routed and ECO (sign-off figures),17449,41243,,38.5,0.
 sizing_base,ni_tile,routed and ECO as release_4 (sign-off slack),16352,20718,,25.1,0.0,10.4,,not run,,amethyst_ni_power_sizing.rst
 sizing_v1,ni_tile,routed and ECO with power recovery on 100% of paths at 20 ps (sign-off slack),16352,20712,,25.6,0.0,10.5,,not run,,amethyst_ni_power_sizing.rst
 sizing_v2,ni_tile,routed and ECO with power recovery on 100% of paths at 5 ps (sign-off slack),16352,20670,,26.2,0.0,10.4,,not run,,amethyst_ni_power_sizing.rst
+release_5_tile,ni_tile,routed and ECO (sign-off figures),16352,20718,63.4,25.1,0.0,10.4,0,0,3697,release_5.rst
+release_5_top,amethyst_ni,routed and ECO (sign-off figures),17449,41243,,38.5,0.0,12.8,0,0 (sign-off drc),5094,release_5.rst
