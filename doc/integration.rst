@@ -14,7 +14,7 @@ Placement and pins
 ==================
 
 The coordinates below are in um from the block's origin, its southwest corner.
-They are read from the routed top of run ``release_4`` (release 1.1), whose outline is the
+They are read from the routed top of run ``release_5`` (release 1.1), whose outline is the
 frozen one of the specification's limits.
 
 The outline of the L runs through (0, 0), (552.42, 0), (552.42, 127.17),
@@ -122,7 +122,7 @@ Supply
 The block has one supply, VDD at 0.7 V nominal, with VSS. Bumps are on a 50 um
 grid with centres at 12 um plus multiples of 50 um from the block origin, VDD
 and VSS in a checkerboard with VDD at (12, 12), and only where a 20 um pad lies
-wholly inside the outline. The routed top of run ``release_4`` has 43 of them,
+wholly inside the outline. The routed top of run ``release_5`` has 43 of them,
 22 VDD and 21 VSS, and none over the notch. The chip's bump plan must line up
 with this grid.
 
@@ -152,11 +152,11 @@ current taken at 0.7 V, are:
    * - block power
      - 38.6 mW
      - 48.2 mW
-     - sign-off power check at TT, ``release_4``
+     - sign-off power check at TT, ``release_5``
    * - block power, flat, tile copies at their own activity
      - 47.7 mW
      - 59.6 mW
-     - ``make workload-power``, ``release_4``
+     - ``make workload-power``, ``release_5``
    * - current per rail (VDD in, VSS out), flat figure
      - 68.1 mA
      - 85.1 mA
@@ -168,11 +168,11 @@ current taken at 0.7 V, are:
    * - one tile's power, in its own virus run
      - 2.91 mW
      - 3.64 mW
-     - tile sign-off, ``release_4``
+     - tile sign-off, ``release_5``
 
 Sign-off counts each tile copy at the 2.91 mW of the tile testbench's own virus,
 whose stores do not load, while the copies draw 4.12 to 4.13 mW in the top's
-virus (``make ir-map`` of ``release_4``). The chip should therefore plan with the
+virus (``make ir-map`` of ``release_5``). The chip should therefore plan with the
 flat figure. Release 1.0 drew 68.6 mW at sign-off and 65.3 mW flat. No run measures the current of a single bump.
 
 The specification shares the 3% drop limit at 1.25 times the virus power out
@@ -182,18 +182,19 @@ power (0.5 + 1.9 = 2.4 = 3 / 1.25), because the drops of the two grids add.
 =================================  =====  ===============  ===============  ==============================
 level                              share  VDD              VSS              from
 =================================  =====  ===============  ===============  ==============================
-tile, at the virus                 0.5%   0.11%            0.11%            tile sign-off, ``release_4``
-top, at the virus                  1.9%   0.79% (5.5 mV)   0.74% (5.2 mV)   sign-off, ``release_4``
-tile and top added, at 1.25 times  3%     1.24% (8.7 mV)   1.12% (7.9 mV)   ``make ir-map``, ``release_4``
+tile, at the virus                 0.5%   0.11%            0.11%            tile sign-off, ``release_5``
+top, at the virus                  1.9%   0.79% (5.5 mV)   0.74% (5.2 mV)   sign-off, ``release_5``
+tile and top added, at 1.25 times  3%     1.03% (7.2 mV)   0.92% (6.4 mV)   ``make ir-map``, ``release_5``
 =================================  =====  ===============  ===============  ==============================
 
 The worst VDD instance is ``clkbuf_7_0__f_clk`` at (64.53, 79.65) and the worst
 VSS instance ``output2500`` at (50.19, 75.06), both in the corner block. The
-combined figures scale the tile's drops by 1.380 and the top's by 1.240, so that
-every copy counts at its power in the top's virus rather than the tile run's.
+combined figures analyse the top with every copy at its own power in the top's
+virus (4.117 to 4.127 mW) rather than the tile run's 2.99 mW, and the tile at the
+activity of the busiest copy.
 The top's figures take each bump as an ideal source at the straps under its pad,
 and the tile's take its supply pins as ideal. The chip may therefore count on at
-most 1.24% (VDD) and 1.12% (VSS) of drop
+most 1.03% (VDD) and 0.92% (VSS) of drop
 from a bump to any cell of the block at 1.25 times the virus power. It must hold
 every bump at the nominal supply itself, since the drop of the package, the bumps
 and the chip's own grid above M9 is not in these figures.
@@ -205,7 +206,7 @@ The chip supplies one clock, ``clk``, at 943 ps. The block makes ``cfg_clk`` (1,
 ps) from it with a clock gate and needs no second clock. The block's insertion
 delay is in its Liberty views. The mean arrival of ``clk`` at the block's
 registers is 702.8 ps at SS and 385.8 ps at FF, midway between the early and
-the late arrival of the reference register (hand-off of ``release_4``), and
+the late arrival of the reference register (hand-off of ``release_5``), and
 the port budgets count from it. The chip's tree balances the block's ``clk`` pin
 against the cores and the router, whose port budgets (377 ps for the cores,
 472 ps for the router) already include the skew between them and the block.
@@ -280,8 +281,8 @@ Views handed off
 The ``handoff-files`` target (``flow/handoff.mk``) collects the hand-off in
 ``build/handoff`` from the routed levels, with the block's files in
 ``amethyst_ni/`` and the tile's in ``ni_tile/``, and writes ``manifest.txt``
-with the commit and a checksum for each file. The hand-off of run ``handoff_3``
-was made by ``make handoff`` on the clone of run ``release_4`` (commit 9c0d906),
+with the commit and a checksum for each file. The hand-off of run ``handoff_4``
+was made by ``make handoff`` on the clone of run ``release_5`` (commit 8e8b3c3),
 from its routed levels and its virus activity. Its manifest notes changes not
 committed, which are the figures that the sign-off runs recorded in
 ``runs/signoff.csv``.
@@ -297,51 +298,51 @@ committed, which are the figures that the sign-off runs recorded in
    * - ``amethyst_ni.gds``
      - the block with the eight tiles merged
      - ``make top-final``
-     - ``release_4``, 9c0d906
+     - ``release_5``, 8e8b3c3
    * - ``amethyst_ni.v``
      - the routed netlist with the scan chains stitched
      - ``make top-final``
-     - ``release_4``, 9c0d906
+     - ``release_5``, 8e8b3c3
    * - ``amethyst_ni.spef``
      - parasitics of the routed top, extracted by OpenROAD with the platform's
        rules, as sign-off extracts them
      - ``make top-views``
-     - ``handoff_3``, 9c0d906
+     - ``handoff_4``, 8e8b3c3
    * - ``amethyst_ni.lef``
      - block abstract (L outline, pins, blockages up to M9)
      - ``make top-views``
-     - ``handoff_3``, 9c0d906
+     - ``handoff_4``, 8e8b3c3
    * - ``amethyst_ni_{slow,typical,fast}.lib``
      - timing views of the block in functional mode, one corner a session, for
        ``func`` and ``capture``
      - ``make top-views``
-     - ``handoff_3``, 9c0d906
+     - ``handoff_4``, 8e8b3c3
    * - ``amethyst_ni_shift_{slow,typical,fast}.lib``
      - timing views of the block in shift mode
      - ``make top-views``
-     - ``handoff_3``, 9c0d906
+     - ``handoff_4``, 8e8b3c3
    * - ``amethyst_ni_{func,capture,shift}_{slow,typical,fast}.sdc``
      - the block's constraints for one mode at one corner, with plain delays
      - ``make top-views``
-     - ``handoff_3``, 9c0d906
+     - ``handoff_4``, 8e8b3c3
    * - ``ni_tile.lef``, ``ni_tile_{slow,typical,fast}.lib``
      - tile abstract and timing views, as committed in ``views/ni_tile``
      - ``make tile-views``
-     - ``release_4``, 9c0d906 (committed at 8118c08)
+     - ``release_5``, 8e8b3c3 (committed at 8118c08)
    * - ``ni_tile.gds``, ``ni_tile.v``, ``ni_tile.spef``
      - the routed tile and the router's parasitics of it
      - ``make tile-final``
-     - ``release_4``, 9c0d906
+     - ``release_5``, 8e8b3c3
    * - ``amethyst_ni_virus.saif``
      - switching activity of the routed block in the power virus, cycles 1,004
        to 5,003 of the top testbench's virus run, at 943 ps
      - ``make virus-activity``
-     - ``release_4``, 9c0d906
+     - ``release_5``, 8e8b3c3
    * - ``ni_tile_virus.saif``
      - switching activity of the routed tile in the tile testbench's virus run,
        cycles 2,007 to 6,006, at 943 ps
      - ``make virus-activity``
-     - ``release_4``, 9c0d906
+     - ``release_5``, 8e8b3c3
 
 Timing the block by its views
 -----------------------------
@@ -353,7 +354,7 @@ constraint file gives the port budgets as plain delays from the ``clk`` edge at
 the block's pin. A budget counts from the clock arrival at the register nearest
 the mean arrival, and the file adds that register's late arrival to a maximum
 delay and its early arrival to a minimum, for inputs, and subtracts them for
-outputs. At SS in ``handoff_3`` the arrivals are 655.0 and 749.9 ps, so a core
+outputs. At SS in ``handoff_4`` the arrivals are 655.0 and 749.9 ps, so a core
 input's maximum delay is 377 + 749.9 = 1,126.9 ps and its minimum is 655.0 ps. The files of
 another corner hold that corner's arrivals, so they must not be mixed.
 
@@ -364,11 +365,12 @@ pin, so the AXI4-Lite ports are timed on ``clk`` with two cycles for setup and
 none added for hold, as the master sees them through ``cfg_phase``. ``make
 handoff-check`` reads the hand-off in this way with a wrapper that gives every
 pin a port, and compares every port group's worst slack with sign-off's at SS
-and FF. In run ``handoff_3`` every group was within 3.4 ps of sign-off or below
+and FF. In run ``handoff_4`` every group was within 3.4 ps of sign-off or below
 it in every mode, the most at the core outputs' hold at SS. In the earlier run
 ``handoff_1`` the figure was 1.6 ps in ``func`` and ``capture`` and 3.1 ps in
-``shift``, and in ``handoff_2`` 4.2 ps. The AXI4-Lite inputs read up to 141 ps
-pessimistic at SS in ``handoff_3``, against 96 ps in ``handoff_2``.
+``shift``, in ``handoff_2`` 4.2 ps, and in ``handoff_3`` (on ``release_4``'s layouts,
+which ``release_5`` repeats) 3.4 ps. The AXI4-Lite inputs read up to 141 ps
+pessimistic at SS in ``handoff_4``, against 96 ps in ``handoff_2``.
 
 The files are written for the views. A chip that times the routed netlist
 flat must declare ``cfg_clk`` itself, on the output of

@@ -723,12 +723,12 @@ to 1 ns / 100 fs for every file, so that the clock runs at exactly 943 ps, and
 the workload table fails unless every activity file ends within 1 ps of the
 last sampled falling edge of a 943 ps clock (run ``workloads_943``).
 
-The table comes from run ``release_4`` (written by ``make workload-power`` at
+The table comes from run ``release_5`` (written by ``make workload-power`` at
 943 ps). Traffic is in flits per cycle summed over both mesh ports, and toggle
 rates are toggles per bit and cycle on the block's ports over the window.
 Release 1.0's table, at 940 ps, is in the run record ``amethyst_ni_workloads``
 (virus 65.3 mW, ``latency`` 57.0 mW). Note that the tile copies draw 4.12 to
-4.13 mW each in this virus (``make ir-map`` of ``release_4``), more than the
+4.13 mW each in this virus (``make ir-map`` of ``release_5``), more than the
 2.91 mW of the tile testbench's own virus that sign-off counts for each copy,
 so the flat figure lies above sign-off's 38.6 mW.
 
