@@ -664,3 +664,83 @@ reading's figures come from our own timing session on the ``release_3`` tile
 database (SS, ``func``, sign-off's written constraints), which gives sign-off's
 +153.3 ps at ``op[0][0]`` and +35.2 ps at ``list_busy``. No simulation was run
 for it.
+
+ECO review (release 1.2)
+========================
+
+Release 1.1 (commit 8e8b3c3, run ``release_5``) is signed off at both levels.
+The power review's payload check (record "amethyst_ni review checks: idle flit
+and payload registers after reset") fails on the tracking table's 32
+``next_tag`` fields in every tile: PR-7 kept them on their plain enable,
+``link_here``, which has no reset term, so 256 registers of the block stay
+unknown after reset until an entry is first linked. Every reader is qualified
+by ``has_next``, which is reset, so no function is expected to change. The
+change is made as a functional ECO on release 1.1's routed databases, the
+block's first change after its sign-off: the RTL and benches of release 1.1
+stay as they are, and the change is a patch and a scripted stage with its own
+sign-off configurations.
+
+Plan
+----
+
+ECO-1. **The next tags clear in reset.** Each entry's ``next_tag`` takes
+``if (!rst_n) next_tag[e] <= '0; else if (link_here) next_tag[e] <=
+append_tag;`` in place of the plain enable. After any reset of one cycle or
+more every field is 0, whatever state the table had, and the specification's
+Idle registers and the interface's State after reset say so.
+
+Why this form. In release 1.1's routed tile netlist (run ``release_5``) each of
+the 160 ``next_tag`` bits is an ``SDFHx1`` whose D input has a fanout of one
+and is driven by a complex gate into which synthesis folded ``link_here``: 94
+``AO32x1``, where the enable is split over two inputs of the AND term and taken
+inverted on the other, 65 ``OAI22x1`` with the enable and its complement, and
+one ``AO22x1``. There is no per-entry enable net to which a reset term could be
+added. The other form that the power review named, the enable taking
+``!rst_n`` so that each field loads ``append_tag`` in reset, would need either
+those complex gates rewired bit by bit or a multiplexer at each D pin, again
+160 cells, and would leave the fields known only once ``append_tag`` is (three
+cycles into the reset). Clearing needs one two-input AND at each D pin,
+``D = rst_n & D_old``, which is the patched RTL's next state exactly; no
+existing cell changes, and only the 160 flops' D nets and the reset nets that
+feed the new gates get new pins.
+
+Cells. 160 ``AND2x2_ASAP7_75t_R``. The reset enters the tile at its port
+buffer and spreads over a tree of 64 buffer and inverter nets, 33 of them in
+the true polarity. The 160 flops stand in an area of 15.4 by 13.2 um (x 60.7
+to 76.0 um, y 12.2 to 25.4 um), where the nearest true-polarity nets have 6, 12
+and 2 loads. So that no existing net takes more than a few new pins, the gates
+are split by place into 8 groups of 20, each fed by one new
+``BUFx2_ASAP7_75t_R`` from the true-polarity reset net nearest to the group: 8
+cells. The ECO adds **168 cells** to the tile and removes or moves none; these
+are the goals of ``signoff/ni_tile_eco.toml``, set before the first ECO run. The
+top gains no cell.
+
+Timing. The reset's budget at the tile is 500 ps of the 943 ps period
+(specification, Port budgets). The new reset paths run from the port buffer
+through the tree to a new buffer, the AND gate and the D pin, with no other
+logic, and PR-9's worst reset paths (``link_flit[53]``, the gate enables) keep
+their cells; only the 8 tree nets that take a buffer see 8 pins more. Each
+``next_tag`` data path gains one AND gate.
+
+Scan. The flops, their scan inputs and the chains do not change. In shift the
+flop takes its scan input. In capture it takes ``rst_n & D_old``.
+
+Layout. The stage works on release 1.1's final routed tile database. It finds
+the registers and nets by query, places the new cells next to their flops and
+legalizes them into free sites with every existing cell locked (fill taken out
+first and put back after), takes up the wires of the nets whose pins changed
+and routes only those, then writes fill, GDS and the tile's views (LEF, and
+Liberty one corner a session). The top keeps release 1.1's routed database and
+is timed again with the new views and GDS.
+
+Equivalence. Sign-off's ``equiv`` compares the edited netlist with the
+patched RTL's synthesis and ``rtl`` with the patched RTL, register by register.
+
+Metal-only form. Release 1.1 has no spare cells. A metal-only version of the
+same change would have needed 160 spare two-input gates (or NAND gates with
+inverters) and 8 spare buffers placed in the base layers near the table, with
+their inputs tied, before release 1.1's routing.
+
+Tests. The payload-after-reset check goes into a bench that sign-off runs for
+the ECO's configurations, which fails on release 1.1's RTL and passes on the
+patched RTL.
