@@ -527,6 +527,13 @@ d5f310a     The same at the top: ejection arrival registers, buffer entry
 723ad28     The tracking table's gated owner fields and list tails are
             registers of their own generate blocks, because sign-off's RTL
             reading took the arrays for a memory with many clocks.
+ECO 1       Release 1.2, the block's first change after sign-off. The
+            tracking table's 32 ``next_tag`` fields clear in reset. The power
+            review's payload check found them unknown after reset in every
+            tile, because they kept the plain enable of PR-7. The change is a
+            functional ECO on release 1.1's routed tile (design review, ECO
+            review): ``rtl/`` stays as release 1.1 has it, and make applies
+            the patch in ``eco/`` to a copy.
 ==========  ===============================================================
 
 Synthesis of the RTL after that change gives 16,691 cells per tile (16,459
@@ -635,6 +642,12 @@ share of the block's power at every workload (record
 ``amethyst_ni_power_breakdown``). The changes and their review are in
 "Amethyst-NI design review", Power review.
 
+The tracking entries' next tags stay on a plain enable, because their link
+condition comes too late for a gate (PR-7). In release 1.1 they had no reset
+and stayed unknown until an entry was first linked. Release 1.2 clears them in
+reset (ECO 1), so that every register in this table leaves reset known. Their
+readers are qualified by ``has_next`` either way.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 30 36
@@ -664,6 +677,9 @@ share of the block's power at every workload (record
    * - tile list tails, load append register
      - a load is appended
      - the last load's
+   * - tile tracking entry next tag
+     - the entry's load is linked to a later one
+     - the later load's tag, 0 after reset (ECO 1)
    * - top ejection arrival register
      - ``mesh_ej<p>_valid``
      - the last flit from the router
