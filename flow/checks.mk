@@ -6,6 +6,11 @@ include tools/xcheck.mk
 CHECKS_DIR := build/checks
 XCHECK_DIR := $(CHECKS_DIR)/xcheck
 
+# design JSONs and bench folder, release 1.1's unless the ECO's are given
+XCHECK_TILE_JSON ?= designs/ni_tile.json
+XCHECK_TOP_JSON ?= design.json
+XCHECK_BENCHES ?= tb
+
 .PHONY: xcheck xcheck-tile xcheck-top xcheck-netlist vt-share channels
 
 # RTL of a level in the order of its design JSON, each pattern expanded, then the bench
@@ -23,12 +28,12 @@ xcheck:
 
 xcheck-tile:
 	mkdir -p $(XCHECK_DIR)
-	$(call design_files,designs/ni_tile.json,tb/ni_tile_xcheck_tb.sv,$(XCHECK_DIR)/ni_tile.f)
+	$(call design_files,$(XCHECK_TILE_JSON),$(XCHECK_BENCHES)/ni_tile_xcheck_tb.sv,$(XCHECK_DIR)/ni_tile.f)
 	$(call xcheck_run,$(XCHECK_DIR)/ni_tile.f,ni_tile_xcheck_tb,$(XCHECK_DIR)/ni_tile.log)
 
 xcheck-top:
 	mkdir -p $(XCHECK_DIR)
-	$(call design_files,design.json,tb/amethyst_ni_xcheck_tb.sv,$(XCHECK_DIR)/amethyst_ni.f)
+	$(call design_files,$(XCHECK_TOP_JSON),$(XCHECK_BENCHES)/amethyst_ni_xcheck_tb.sv,$(XCHECK_DIR)/amethyst_ni.f)
 	$(call xcheck_run,$(XCHECK_DIR)/amethyst_ni.f,amethyst_ni_xcheck_tb,$(XCHECK_DIR)/amethyst_ni.log)
 
 # Four-state simulation of the synthesized tile. The platform models only the RVT cells, so the

@@ -23,3 +23,75 @@ $(ECO_SRC)/applied: $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(ECO_RTL_PATCH) $(
 	    patch -d $(ECO_SRC) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$part || exit 1; \
 	done
 	touch $@
+
+# Layouts of the ECO
+# Release 1.1's final routed databases (make tile-eco, top-eco) are copied into a flow variant
+# named eco, and the stages below work on the copies, so that release 1.1's own files stay as
+# make built them.
+ECO_TILE := build/eco/ni_tile
+ECO_TILE_VIEWS := $(ECO_TILE)/views
+ECO_TILE_RESULTS := $(CURDIR)/$(TILE_BUILD)/orfs/results/asap7/ni_tile/eco
+ECO_TILE_VARIANT_DIRS = $(foreach kind,results logs reports objects,$(CURDIR)/$(TILE_BUILD)/orfs/$(kind)/asap7/ni_tile/eco)
+ECO_TOP := build/eco/amethyst_ni
+ECO_TOP_RESULTS = $(patsubst %/base,%/eco,$(TOP_RESULTS))
+ECO_TOP_VARIANT_DIRS = $(foreach kind,results logs reports objects,$(abspath $(TOP_DIR))/$(kind)/asap7/amethyst_ni/eco)
+
+include tools/functional_eco.mk
+
+.PHONY: eco-synth tile-func-eco tile-func-eco-views tile-func-eco-scan top-func-eco
+
+eco-synth: $(ECO_TILE_NETLIST) $(ECO_TOP_NETLIST)
+
+# Tile: the next tag flops get their reset gates (flow/ni_tile/next_tag_eco.tcl), then the final
+# report, with the extraction, and the GDS are made again in the variant.
+tile-func-eco: tile-eco
+	rm -rf $(ECO_TILE_VARIANT_DIRS) $(ECO_TILE)/final
+	mkdir -p $(ECO_TILE_RESULTS) $(ECO_TILE)/final
+	cp $(TILE_RESULTS)/6_final.odb $(ECO_TILE_RESULTS)/6_0_start.odb
+	cp $(TILE_RESULTS)/6_final.sdc $(ECO_TILE_RESULTS)/6_0_start.sdc
+	cp $(TILE_RESULTS)/6_final.sdc $(ECO_TILE_RESULTS)/6_1_fill.sdc
+	$(TILE_FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/ni_tile/next_tag_eco.tcl RUN_LOG_NAME_STEM=6_next_tag_eco \
+	    run > $(ECO_TILE)/eco.log 2>&1 || { tail -20 $(ECO_TILE)/eco.log; exit 1; }
+	grep -E "^ECO" $(ECO_TILE)/eco.log
+	$(TILE_FLOW) FLOW_VARIANT=eco do-6_report do-gds > $(ECO_TILE)/finish.log 2>&1 \
+	    || { tail -20 $(ECO_TILE)/finish.log; exit 1; }
+	cp $(ECO_TILE_RESULTS)/6_final.def $(ECO_TILE)/final/ni_tile.def
+	cp $(ECO_TILE_RESULTS)/6_final.gds $(ECO_TILE)/final/ni_tile.gds
+	cp $(ECO_TILE_RESULTS)/6_final.v $(ECO_TILE)/final/ni_tile.v
+
+tile-func-eco-views:
+	$(MAKE) --no-print-directory tile-views TILE_VIEWS=$(ECO_TILE_VIEWS) TILE_VIEW_RESULTS=$(ECO_TILE_RESULTS) \
+	    TILE_VIEW_TARGET=tile-func-eco-views
+
+# The committed views of the ECO tile, which its top's configuration holds equal under [[rebuilt]]
+tile-func-eco-views-commit: tile-func-eco-views
+	mkdir -p views/ni_tile_eco
+	cp $(ECO_TILE_VIEWS)/ni_tile.lef $(foreach corner,slow fast typical,$(ECO_TILE_VIEWS)/ni_tile_$(corner).lib) views/ni_tile_eco/
+
+# The chains are release 1.1's, so its chain list serves.
+tile-func-eco-scan:
+	scripts/tile_scan_shift.sh $(ECO_TILE)/final/ni_tile.v $(TILE_RESULTS)/scan_chains.txt $(ECO_TILE)/scan
+
+# Top: release 1.1's final routed top is timed again with the ECO tile's views by the repair stage
+# of flow/eco.tcl, which changes nothing when every margin holds. The GDS is merged again with the
+# ECO tile's in any case.
+top-func-eco: top-eco
+	rm -rf $(ECO_TOP_VARIANT_DIRS) $(ECO_TOP)/final
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP)/final
+	for suffix in odb def v sdc spef; do cp $(TOP_RESULTS)/6_final.$$suffix $(ECO_TOP_RESULTS)/ || exit 1; done
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc
+	$(TOP_FLOW) FLOW_VARIANT=eco TILE_VIEWS=$(abspath $(ECO_TILE_VIEWS)) ADDITIONAL_GDS=$(abspath $(ECO_TILE)/final/ni_tile.gds) \
+	    $(ECO_ARGS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_STATUS=$(ECO_TOP_RESULTS)/6_eco_status.txt run \
+	    > $(ECO_TOP)/eco.log 2>&1 || { tail -20 $(ECO_TOP)/eco.log; exit 1; }
+	grep -E "^ECO" $(ECO_TOP)/eco.log
+	if grep -qx changed $(ECO_TOP_RESULTS)/6_eco_status.txt; then \
+	    finish="do-6_report do-gds"; \
+	else \
+	    grep -qx unchanged $(ECO_TOP_RESULTS)/6_eco_status.txt || exit 1; \
+	    finish=do-gds; \
+	fi; \
+	$(TOP_FLOW) FLOW_VARIANT=eco TILE_VIEWS=$(abspath $(ECO_TILE_VIEWS)) ADDITIONAL_GDS=$(abspath $(ECO_TILE)/final/ni_tile.gds) \
+	    $$finish > $(ECO_TOP)/finish.log 2>&1 || { tail -20 $(ECO_TOP)/finish.log; exit 1; }
+	cp $(ECO_TOP_RESULTS)/6_final.def $(ECO_TOP)/final/amethyst_ni.def
+	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP)/final/amethyst_ni.gds
+	cp $(ECO_TOP_RESULTS)/6_final.v $(ECO_TOP)/final/amethyst_ni.v

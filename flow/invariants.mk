@@ -2,6 +2,7 @@
 # copies without the rule that each rests on
 
 INVARIANTS_DIR := build/formal-inv
+INVARIANT_RTL ?= rtl
 INVARIANT_FILES := ni_pkg.sv ni_clock_gate.sv ni_tile_depacketizer.sv ni_tile_packetizer.sv \
     ni_tile_request_port.sv ni_tile_response.sv ni_tile_thread_counters.sv \
     ni_tile_tracking_table.sv ni_tile.sv
@@ -62,7 +63,7 @@ invariants-bad:
 
 # A proof passes only on the solver's PASS.
 invariant-%:
-	$(call invariant_model,rtl,$(INVARIANTS_DIR)/$*,$($*_DEFINES))
+	$(call invariant_model,$(INVARIANT_RTL),$(INVARIANTS_DIR)/$*,$($*_DEFINES))
 	$(call invariant_sby,$(INVARIANTS_DIR)/$*,prove); status=$$?; \
 	$(call invariant_summary,$(INVARIANTS_DIR)/$*/prove.log); \
 	if [ $$status -ne 0 ] || ! grep -q "DONE (PASS" $(INVARIANTS_DIR)/$*/prove.log; then \
@@ -74,9 +75,9 @@ invariant-%:
 invariant-bad-%:
 	rm -rf $(INVARIANTS_DIR)/bad-$*
 	mkdir -p $(INVARIANTS_DIR)/bad-$*/rtl
-	cp $(addprefix rtl/,$(INVARIANT_FILES)) $(INVARIANTS_DIR)/bad-$*/rtl/
+	cp $(addprefix $(INVARIANT_RTL)/,$(INVARIANT_FILES)) $(INVARIANTS_DIR)/bad-$*/rtl/
 	sed -i -e "$($($*_RULE)_EDIT)" $(INVARIANTS_DIR)/bad-$*/rtl/$($($*_RULE)_FILE)
-	! cmp -s rtl/$($($*_RULE)_FILE) $(INVARIANTS_DIR)/bad-$*/rtl/$($($*_RULE)_FILE) || \
+	! cmp -s $(INVARIANT_RTL)/$($($*_RULE)_FILE) $(INVARIANTS_DIR)/bad-$*/rtl/$($($*_RULE)_FILE) || \
 	    { echo "bad-$*: the edit of $($*_RULE) did not apply"; exit 1; }
 	$(call invariant_model,$(INVARIANTS_DIR)/bad-$*/rtl,$(INVARIANTS_DIR)/bad-$*,$($*_BAD_DEFINES))
 	$(call invariant_sby,$(INVARIANTS_DIR)/bad-$*,bad); status=$$?; \

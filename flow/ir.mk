@@ -17,7 +17,7 @@ IR_TOP_DEF ?= build/amethyst_ni/final/amethyst_ni.def
 IR_TOP_SPEF ?= build/amethyst_ni/results/asap7/amethyst_ni/base/6_final.spef
 
 # bump feed points of the top, as sign-off takes them
-IR_SOURCES ?= signoff/amethyst_ni.toml
+IR_SOURCES ?= signoff/amethyst_ni.common.toml
 
 # Virus windows, inside the steady traffic of each testbench's virus run. The top's generators
 # start at cycle 18 and its bench measures from cycle 218 to 5218. The wrappers sample on falling

@@ -3,6 +3,7 @@
 include tools/review_checks.mk
 
 REVIEW_DIR := build/review-checks
+REVIEW_RTL ?= rtl
 REVIEW_CHECKS := review-idle-flit review-tile-payload review-top-payload
 
 .PHONY: review-checks review-checks-bad $(REVIEW_CHECKS) $(addsuffix -bad,$(REVIEW_CHECKS))
@@ -55,7 +56,7 @@ review-top-payload_MATCH := unknown in cycle 1, g_link\[[0-9]\].u_link_register.
 
 $(REVIEW_CHECKS):
 	mkdir -p $(REVIEW_DIR)/$@
-	$(call review_files,$($@_JSON),rtl,$(REVIEW_DIR)/$@/files.f,checks/$($@_BENCH).sv)
+	$(call review_files,$($@_JSON),$(REVIEW_RTL),$(REVIEW_DIR)/$@/files.f,checks/$($@_BENCH).sv)
 	$(call review_run,$(REVIEW_DIR)/$@/files.f,$($@_BENCH),$(REVIEW_DIR)/$@/run.log)
 
 # The copy passes this target only when its check fails with the bench's own FAIL line and names
@@ -63,9 +64,9 @@ $(REVIEW_CHECKS):
 $(addsuffix -bad,$(REVIEW_CHECKS)): %-bad:
 	rm -rf $(REVIEW_DIR)/$@
 	mkdir -p $(REVIEW_DIR)/$@
-	cp -r rtl $(REVIEW_DIR)/$@/rtl
+	cp -r $(REVIEW_RTL) $(REVIEW_DIR)/$@/rtl
 	sed -i -e "$($*_EDIT)" $(REVIEW_DIR)/$@/rtl/$($*_FILE)
-	! cmp -s rtl/$($*_FILE) $(REVIEW_DIR)/$@/rtl/$($*_FILE) || \
+	! cmp -s $(REVIEW_RTL)/$($*_FILE) $(REVIEW_DIR)/$@/rtl/$($*_FILE) || \
 	    { echo "$@: the edit of $($*_FILE) did not apply"; exit 1; }
 	$(call review_files,$($*_JSON),$(REVIEW_DIR)/$@/rtl,$(REVIEW_DIR)/$@/files.f,checks/$($*_BENCH).sv)
 	$(call review_run_bad,$(REVIEW_DIR)/$@/files.f,$($*_BENCH),$(REVIEW_DIR)/$@/run.log) && \
