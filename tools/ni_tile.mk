@@ -86,19 +86,21 @@ tile-signoff: tile-final
 # clock-to-output into the fast view.
 TILE_VIEWS := $(TILE_BUILD)/views
 TILE_VIEW_CORNERS := slow:SS fast:FF typical:TT
+TILE_VIEW_RESULTS = $(TILE_RESULTS)
+TILE_VIEW_TARGET = views
 
 tile-views:
 	mkdir -p $(TILE_VIEWS)
 	for entry in $(TILE_VIEW_CORNERS); do \
 	    corner=$${entry%%:*}; libs="$(ASAP7)/lib/NLDM/asap7sc7p5t_*_[RL]VT_$${entry##*:}_nldm_2[12]*.lib*"; \
 	    TILE_VIEW=1 VIEW_CORNER=$$corner VIEW_LIBS="$$(echo $$libs)" TILE_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
-	    RESULTS=$(TILE_RESULTS) OUT=$(CURDIR)/$(TILE_VIEWS) \
+	    RESULTS=$(TILE_VIEW_RESULTS) OUT=$(CURDIR)/$(TILE_VIEWS) \
 	    laypnr -exit -no_init -threads $(THREADS) flow/ni_tile/views.tcl > $(TILE_VIEWS)/$$corner.log 2>&1 \
 	    || { tail -20 $(TILE_VIEWS)/$$corner.log; exit 1; }; \
-	    sed -i '1c\/* ni_tile timing view, corner '$$corner', written by make views (flow/ni_tile/views.tcl) */' \
+	    sed -i '1c\/* ni_tile timing view, corner '$$corner', written by make $(TILE_VIEW_TARGET) (flow/ni_tile/views.tcl) */' \
 	        $(TILE_VIEWS)/ni_tile_$$corner.lib || exit 1; \
 	done
-	sed -i '1c\# ni_tile abstract, written by make views (flow/ni_tile/views.tcl)' $(TILE_VIEWS)/ni_tile.lef
+	sed -i '1c\# ni_tile abstract, written by make $(TILE_VIEW_TARGET) (flow/ni_tile/views.tcl)' $(TILE_VIEWS)/ni_tile.lef
 	ls -l $(TILE_VIEWS)
 
 # The committed views, which sign-off holds equal to these under [[rebuilt]]
