@@ -95,3 +95,50 @@ top-func-eco: top-eco
 	cp $(ECO_TOP_RESULTS)/6_final.def $(ECO_TOP)/final/amethyst_ni.def
 	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP)/final/amethyst_ni.gds
 	cp $(ECO_TOP_RESULTS)/6_final.v $(ECO_TOP)/final/amethyst_ni.v
+
+# The project's scripts on the ECO's layouts and patched RTL, each in a folder under build/eco.
+# The chain lists are release 1.1's, because the ECO changes no chain.
+ECO_TILE_FINAL := $(ECO_TILE)/final
+ECO_TOP_FINAL := $(ECO_TOP)/final
+ECO_CHECK_VARS = \
+	VT_TILE_DEF=$(ECO_TILE_FINAL)/ni_tile.def VT_TOP_DEF=$(ECO_TOP_FINAL)/amethyst_ni.def \
+	CHANNELS_DEF=$(ECO_TOP_FINAL)/amethyst_ni.def CHANNELS_LEF=$(ECO_TILE_VIEWS)/ni_tile.lef \
+	XCHECK_DIR=$(ECO_DIR)/checks/xcheck XCHECK_TILE_JSON=designs/ni_tile_eco.json \
+	XCHECK_TOP_JSON=designs/amethyst_ni_eco.json XCHECK_BENCHES=$(ECO_SRC)/tb \
+	REVIEW_DIR=$(ECO_DIR)/review-checks REVIEW_RTL=$(ECO_SRC)/rtl \
+	INVARIANTS_DIR=$(ECO_DIR)/formal-inv INVARIANT_RTL=$(ECO_SRC)/rtl \
+	TOP_SCAN_DIR=$(ECO_DIR)/top-scan TOP_SCAN_NETLIST=$(ECO_TOP_FINAL)/amethyst_ni.v \
+	TOP_SCAN_TILE_NETLIST=$(ECO_TILE_FINAL)/ni_tile.v \
+	HIER_DIR=$(ECO_DIR)/hierarchy HIER_TILE_NETLIST=$(ECO_TILE_RESULTS)/6_final.v \
+	HIER_TOP_NETLIST=$(ECO_TOP_RESULTS)/6_final.v HIER_TILE_SPEF_SS=$(ECO_TILE_RESULTS)/6_final.spef \
+	HIER_TILE_SPEF_FF=$(ECO_TILE_RESULTS)/6_final.spef HIER_TOP_SPEF_SS=$(ECO_TOP_RESULTS)/6_final.spef \
+	HIER_TOP_SPEF_FF=$(ECO_TOP_RESULTS)/6_final.spef \
+	IR_DIR=$(ECO_DIR)/ir IR_TILE_NETLIST=$(ECO_TILE_FINAL)/ni_tile.v IR_TILE_DEF=$(ECO_TILE_FINAL)/ni_tile.def \
+	IR_TILE_SPEF=$(ECO_TILE_RESULTS)/6_final.spef IR_TILE_LEF=$(ECO_TILE_VIEWS)/ni_tile.lef \
+	IR_TILE_LIB=$(ECO_TILE_VIEWS)/ni_tile_typical.lib IR_TOP_NETLIST=$(ECO_TOP_FINAL)/amethyst_ni.v \
+	IR_TOP_DEF=$(ECO_TOP_FINAL)/amethyst_ni.def IR_TOP_SPEF=$(ECO_TOP_RESULTS)/6_final.spef \
+	WORKLOAD_DIR=$(ECO_DIR)/workloads WORKLOAD_TILE_NETLIST=$(ECO_TILE_FINAL)/ni_tile.v \
+	WORKLOAD_TOP_NETLIST=$(ECO_TOP_FINAL)/amethyst_ni.v WORKLOAD_TILE_SPEF=$(ECO_TILE_RESULTS)/6_final.spef \
+	WORKLOAD_TOP_SPEF=$(ECO_TOP_RESULTS)/6_final.spef \
+	CELLS_TILE_DEF=$(ECO_TILE_FINAL)/ni_tile.def CELLS_TOP_DEF=$(ECO_TOP_FINAL)/amethyst_ni.def
+
+ECO_FINAL_CHECKS := tile-func-eco-scan top-scan flat-timing skew ir-map xcheck review-checks vt-share channels \
+	invariants invariants-bad workload-power cells
+
+# A check's target with the ECO's inputs, such as make eco-check-skew
+eco-check-%:
+	$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS)
+
+# Hand-off of the ECO's layouts: release 1.1's recipe with the ECO top's views, the ECO tile's
+# committed views and layout, and the virus activity of the ECO's netlists
+ECO_HANDOFF_VARS = $(ECO_CHECK_VARS) HANDOFF_TOP_FINAL=$(ECO_TOP_FINAL) HANDOFF_TILE_FINAL=$(ECO_TILE_FINAL) \
+	HANDOFF_TILE_SPEF=$(ECO_TILE_RESULTS)/6_final.spef HANDOFF_TILE_VIEWS=views/ni_tile_eco \
+	TOP_VIEWS=$(ECO_TOP)/views TOP_RESULTS=$(ECO_TOP_RESULTS) TOP_TILE_VIEWS=$(ECO_TILE_VIEWS) \
+	HANDOFF_SIGNOFF=build/signoff/amethyst_ni_eco/timing
+
+# Release 1.1's routed layouts, which make rebuilds from this commit, must be those of its release
+# run release_5 byte for byte, whose checksums the file holds.
+release-1.1-layouts:
+	sha256sum --check eco/release_1.1_layouts.sha256
+
+.PHONY: release-1.1-layouts

@@ -4,6 +4,7 @@ HANDOFF_OUT ?= build/handoff
 HANDOFF_TOP_FINAL ?= build/amethyst_ni/final
 HANDOFF_TILE_FINAL ?= build/ni_tile/final
 HANDOFF_TILE_SPEF ?= $(TILE_RESULTS)/6_final.spef
+HANDOFF_TILE_VIEWS ?= views/ni_tile
 HANDOFF_ACTIVITY ?= $(VIRUS_ACTIVITY)
 
 # The block's GDS with the tiles merged, netlist, parasitics, abstract, timing views and each mode's
@@ -15,7 +16,7 @@ handoff-files: top-views $(HANDOFF_ACTIVITY)
 	cp $(HANDOFF_TOP_FINAL)/amethyst_ni.gds $(HANDOFF_TOP_FINAL)/amethyst_ni.v $(HANDOFF_OUT)/amethyst_ni/
 	cp $(TOP_VIEWS)/amethyst_ni.spef $(TOP_VIEWS)/amethyst_ni.lef $(TOP_VIEWS)/amethyst_ni_*.lib \
 	    $(foreach mode,$(TOP_VIEW_MODES),$(TOP_VIEWS)/amethyst_ni_$(mode)_*.sdc) $(HANDOFF_OUT)/amethyst_ni/
-	cp views/ni_tile/ni_tile.lef views/ni_tile/ni_tile_*.lib $(HANDOFF_OUT)/ni_tile/
+	cp $(HANDOFF_TILE_VIEWS)/ni_tile.lef $(HANDOFF_TILE_VIEWS)/ni_tile_*.lib $(HANDOFF_OUT)/ni_tile/
 	cp $(HANDOFF_TILE_FINAL)/ni_tile.gds $(HANDOFF_TILE_FINAL)/ni_tile.v $(HANDOFF_OUT)/ni_tile/
 	cp $(HANDOFF_TILE_SPEF) $(HANDOFF_OUT)/ni_tile/ni_tile.spef
 	cp $(HANDOFF_ACTIVITY) $(HANDOFF_OUT)/
