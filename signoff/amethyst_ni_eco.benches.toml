@@ -1,1 +1,16 @@
 # Benches that the ECO's test patch adds, which sign-off runs with the locked one
+
+# The next tags and thread counters after resets alone and in traffic (design review, ECO 1). The
+# coverage and mutants checks run it and fail when a run fails. The bench check does not run it,
+# and a release counts only the locked bench. Runs with +verilator+rand+reset+2 start from random
+# register values, which is how a two-state simulator shows release 1.1's unreset next tags.
+[[extra_bench]]
+top = "amethyst_ni_eco_tb"
+files = ["model/ni_ref_pkg.sv", "build/eco/src/tb/amethyst_ni_tb_pkg.sv", "build/eco/src/tb/amethyst_ni_eco_probe.sv",
+         "build/eco/src/tb/amethyst_ni_eco_tb.sv"]
+plusargs = [
+    "+test=reset +seed=1",
+    "+test=reset +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
+    "+test=reset +seed=3 +traffic_resets=4",
+    "+test=reset +seed=4 +verilator+rand+reset+2 +verilator+seed+14 +traffic_resets=4",
+]
