@@ -744,3 +744,127 @@ their inputs tied, before release 1.1's routing.
 Tests. The payload-after-reset check goes into a bench that sign-off runs for
 the ECO's configurations, which fails on release 1.1's RTL and passes on the
 patched RTL.
+
+Findings
+--------
+
+We worked the plan through a reset alone, a reset in mid-traffic with entries
+linked and loads outstanding, the first cycle after each, and scan shift and
+capture, against "Amethyst-NI specification", "Amethyst-NI interface", the
+tile RTL and release 1.1's routed tile netlist of run ``release_5``. The timing
+figures come from our own session on that tile database at SS in ``func``, with
+the tile's constraints as sign-off reads them. Figures marked as estimates
+come from the same session with every wire estimated from placement and the
+new cells placed at their flops, because the new nets have no extraction. On
+the unchanged tile that estimate reads the worst path at +15.4 ps where
+sign-off reads +25.1 ps, so it compares forms and does not replace sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - change to the plan
+     - covered by
+   * - ER-1
+     - The buffers are to hang on "the true-polarity reset net nearest to
+       the group", and the plan counts 8 tree nets that take one. Only three
+       true-polarity nets lie near the table (``net1590``, ``net2769`` and
+       ``net2368``), so several buffers share a net. With the 500 ps budget
+       the reset reaches them 81, 99 and 140 ps after the tile's pin, which
+       leaves 265, 247 and 207 ps before the ``next_tag`` flops' required
+       time for the buffer, the gate and their wires. Taken by the place of
+       their drivers, all eight groups choose ``net2368``, the latest, which
+       goes from 12 to 20 loads. As an estimate this gives +24.2 ps at the
+       new reset paths and takes 26.6 ps from the net's own loads (+57.9 to
+       +31.3 ps).
+     - minor
+     - Use one ``BUFx12f_ASAP7_75t_R`` on ``net1590`` for all 160 gates
+       (161 cells, ``cells_added`` 161). As an estimate the new reset paths
+       keep +90.4 ps and the net's six loads, the load-data gate enables of
+       entries 7, 10 and 15, lose 6.2 ps, with no slew or capacitance
+       violation. Eight ``BUFx2`` on ``net1590`` give +94.6 ps but cost those
+       enables 19.0 ps. No buffer at all fails (-128.6 ps from ``net1590``,
+       -139.0 ps from ``net2368``, and 163 or 174 slew and capacitance
+       violations), so one buffer is the fewest.
+     - sign-off's slack and electrical checks at SS and FF on the changed
+       tile
+   * - ER-2
+     - The timing paragraph names PR-9's worst reset paths
+       (``link_flit[53]`` and the gate enables), which are release 1.0's.
+       In release 1.1 the reset's worst endpoints are ``after_last[7]`` at
+       +27.2 ps, ``link_flit[34]`` at +34.8 ps and the packetizer's entry 6
+       gate enable at +38.9 ps, and the tile's worst path runs from
+       ``ej_valid`` to the depacketizer's link gate at +25.1 ps. The paths
+       through the buffers' source net keep their cells but lose slack
+       (ER-1).
+     - minor
+     - Cite release 1.1's reset endpoints, and give the slack that the
+       source net's own loads lose.
+     - our session on the ``release_5`` tile, then sign-off's slack check
+       on the changed tile
+   * - ER-3
+     - The test is to be a bench that sign-off runs, failing on release
+       1.1's RTL. No port shows the change, because ``next_tag`` is read only
+       under ``has_next``, which is reset in both releases. Such a bench must
+       therefore read inside the tile, which sign-off's benches may not do,
+       and it can't run on the synthesized or routed netlist. An extra bench
+       counts for coverage and mutants only, and not at a release. The
+       change is then unchecked by the release itself apart from the
+       equivalence checks.
+     - minor
+     - Name ``equiv`` and ``rtl`` as the release's cover. Run the power
+       review's payload checks on the patched sources as the ECO's own test,
+       since they fail on release 1.1 (32 of 182 registers at the tile,
+       256 of 1,530 at the top). A probe bench inside the tile may stay as an
+       extra, said to be outside the release.
+     - ``make review-tile-payload`` with ``REVIEW_RTL`` on the patched RTL,
+       which passed (182 registers known after the 16-cycle reset)
+   * - ER-4
+     - "There is no per-entry enable net" is not so. Each entry has one
+       ``INVx1`` whose output goes only to that entry's five D-pin gates
+       (one has a sixth load), and it carries the inverted ``link_here`` of
+       the hold term. In the 65 ``OAI22x1`` the flop's ``QN`` enters
+       directly, and of the 94 ``AO32x1`` 66 take the flop's own value on
+       the three-input term and 28 on the two-input one. The counts 94, 65
+       and 1 and the single load on every D net are right.
+     - minor
+     - Keep the form, and give as its reason that clearing does not depend
+       on ``append_tag`` and changes no existing cell.
+     - ``equiv`` on the changed tile
+
+We found these sound. All 160 ``next_tag`` flops are ``SDFHx1`` that hold the
+true value, since synthesis kept each register's polarity and the flop's own
+value returns through an inverter of ``QN`` into the ``AO`` gates or straight
+from ``QN`` into the inverting ``OAI22x1``. So ``D = rst_n & D_old`` loads 0 in
+reset, ``QN`` reads 1, and every reader sees a next tag of 0, which equals the
+patched RTL. The tree has 64 nets, 33 in the true polarity, and the nearest
+true ones have 6, 12 and 2 loads as the plan says. Note that the only tree net
+with loads inside the table's area (``net2780``) is inverted, so the stage
+must pick its source by polarity, and ``equiv`` would fail on a wrong pick.
+In a reset in mid-traffic release 1.1 keeps the old links, or takes
+``append_tag`` where ``link_here`` is high in the first reset cycle, and the
+patched tile clears every field at the first reset edge. ``has_next`` clears
+at the same edge and is set again only by ``link_here``, which writes
+``next_tag`` at that edge, so ``take_next`` and ``head_here`` see no
+difference. In the first cycle after reset ``append`` is 0 and each field
+holds 0. In shift every flop takes its scan input as before. In capture, with
+``scan_en`` at 0 as in ``func``, a flop loads ``rst_n & D_old``, and at the top
+``rst_n`` comes from the reset register, whose shifted value is known. Today
+the ``next_tag`` data paths have +178.8 ps at worst (``next_tag[10][3]``),
+and the gate costs them about 33 ps as an estimate. Hold through the new gates
+is +46.3 ps at FF as an estimate, with the tile's worst hold unchanged. The
+reset pin's worst path stays at ``after_last[7]``, so the tile's timing views
+should not move for the top. The fill in the table's area covers 274 um of
+row against the 54 um that the new cells need, and the decaps there are named
+like the fill, so the frozen exception covers them. Release 1.1 has no spare
+cells, as the metal-only paragraph says.
+
+We ran no ECO stage, no sign-off check on a changed tile, no equivalence proof
+and no netlist simulation. Setup at FF and the ``capture`` and ``shift`` modes
+were not timed, and the forms in ER-1 were timed only with estimated wires and
+without a look at routing room for a 160-pin net. The reset in mid-traffic was
+worked from the RTL and not simulated, and the top's payload check was not run
+on the patched sources.
