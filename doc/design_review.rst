@@ -692,35 +692,39 @@ Idle registers and the interface's State after reset say so.
 Why this form. In release 1.1's routed tile netlist (run ``release_5``) each of
 the 160 ``next_tag`` bits is an ``SDFHx1`` whose D input has a fanout of one
 and is driven by a complex gate into which synthesis folded ``link_here``: 94
-``AO32x1``, where the enable is split over two inputs of the AND term and taken
-inverted on the other, 65 ``OAI22x1`` with the enable and its complement, and
-one ``AO22x1``. There is no per-entry enable net to which a reset term could be
-added. The other form that the power review named, the enable taking
-``!rst_n`` so that each field loads ``append_tag`` in reset, would need either
-those complex gates rewired bit by bit or a multiplexer at each D pin, again
-160 cells, and would leave the fields known only once ``append_tag`` is (three
-cycles into the reset). Clearing needs one two-input AND at each D pin,
-``D = rst_n & D_old``, which is the patched RTL's next state exactly; no
-existing cell changes, and only the 160 flops' D nets and the reset nets that
-feed the new gates get new pins.
+``AO32x1``, 65 ``OAI22x1`` and one ``AO22x1``. Each entry has one inverter
+that carries the inverted ``link_here`` to its five gates (ER-4), but the
+enable also reaches the AND terms of the ``AO32x1`` split over two inputs. The
+other form that the power review named, the enable taking ``!rst_n`` so that
+each field loads ``append_tag`` in reset, would therefore need those gates
+rewired bit by bit or a multiplexer at each D pin, again 160 cells, and would
+leave the fields known only once ``append_tag`` is (three cycles into the
+reset). Clearing needs one two-input AND at each D pin, ``D = rst_n & D_old``,
+which is the patched RTL's next state exactly. It does not depend on
+``append_tag``, no existing cell changes, and only the 160 flops' D nets and
+the reset net that feeds the new buffer get new pins.
 
 Cells. 160 ``AND2x2_ASAP7_75t_R``. The reset enters the tile at its port
 buffer and spreads over a tree of 64 buffer and inverter nets, 33 of them in
 the true polarity. The 160 flops stand in an area of 15.4 by 13.2 um (x 60.7
 to 76.0 um, y 12.2 to 25.4 um), where the nearest true-polarity nets have 6, 12
-and 2 loads. So that no existing net takes more than a few new pins, the gates
-are split by place into 8 groups of 20, each fed by one new
-``BUFx2_ASAP7_75t_R`` from the true-polarity reset net nearest to the group: 8
-cells. The ECO adds **168 cells** to the tile and removes or moves none; these
-are the goals of ``signoff/ni_tile_eco.toml``, set before the first ECO run. The
-top gains no cell.
+and 2 loads. One ``BUFx12f_ASAP7_75t_R`` drives all 160 gates, fed from the
+true-polarity net with a pin nearest to the gates' centre, which is
+``net1590`` (ER-1). The first form of this plan had 8 ``BUFx2`` for groups of
+20 (168 cells), which the review found to cost the source net's own loads
+19.0 ps where one buffer costs 6.2 ps. The ECO adds **161 cells** to the tile
+and removes or moves none; these are the goals of ``signoff/ni_tile_eco.toml``.
+The top gains no cell.
 
 Timing. The reset's budget at the tile is 500 ps of the 943 ps period
 (specification, Port budgets). The new reset paths run from the port buffer
-through the tree to a new buffer, the AND gate and the D pin, with no other
-logic, and PR-9's worst reset paths (``link_flit[53]``, the gate enables) keep
-their cells; only the 8 tree nets that take a buffer see 8 pins more. Each
-``next_tag`` data path gains one AND gate.
+through the tree to ``net1590``, the new buffer, the AND gate and the D pin,
+with no other logic. In release 1.1 the reset's worst endpoints are
+``after_last[7]`` (+27.2 ps), ``link_flit[34]`` (+34.8 ps) and the
+packetizer's entry 6 gate enable (+38.9 ps), which keep their cells (ER-2).
+``net1590``'s own six loads, the load-data gate enables of entries 7, 10 and
+15, take one buffer pin more. Each ``next_tag`` data path gains one AND gate,
+on +178.8 ps today.
 
 Scan. The flops, their scan inputs and the chains do not change. In shift the
 flop takes its scan input. In capture it takes ``rst_n & D_old``.
@@ -741,9 +745,12 @@ same change would have needed 160 spare two-input gates (or NAND gates with
 inverters) and 8 spare buffers placed in the base layers near the table, with
 their inputs tied, before release 1.1's routing.
 
-Tests. The payload-after-reset check goes into a bench that sign-off runs for
-the ECO's configurations, which fails on release 1.1's RTL and passes on the
-patched RTL.
+Tests. No port shows the change, so sign-off's own benches can't tell the two
+releases apart, and the release rests on ``equiv`` and ``rtl`` (ER-3). The
+payload-after-reset check reads inside the tile. It runs in extra benches of the
+ECO's configurations, which sign-off's coverage and mutants checks run and
+which fail on release 1.1's RTL, and the power review's four-state payload
+checks run on the patched RTL in ``make signoff``.
 
 Findings
 --------

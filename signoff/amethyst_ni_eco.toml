@@ -35,6 +35,7 @@ built = "build/eco/ni_tile/views/*.lef"
 [frozen]
 start = "build/amethyst_ni/final/amethyst_ni.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "netlist"]
+reason = "functional ECO 1 changes only the tile, whose pins and outline stay as they are"
 
 # Targets of the ECO at the top, set from the plan before its first run: no cell of the top added,
 # removed or moved.

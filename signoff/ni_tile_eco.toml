@@ -11,19 +11,20 @@ def = "build/eco/ni_tile/final/ni_tile.def"
 gds = "build/eco/ni_tile/final/ni_tile.gds"
 
 # Release 1.1's final routed tile, which make rebuilds from this commit and the ECO stage starts
-# from. Only the new cells may differ in placement; the fill cells are taken out where the new
-# cells go and the rest put back, so they are excepted.
+# from. The stage takes out the fill and places it again around the new cells; the check reads no
+# change in the fill (its first run named FILLER* under except as matching nothing), so nothing is
+# excepted.
 [frozen]
 start = "build/ni_tile/final/ni_tile.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*"]
-reason = "the ECO's new cells go into free sites, which fill cells held: the stage removes the fill and places it again around them"
+reason = "functional ECO 1 on release 1.1's routed tile: only new cells may be added"
 
-# Targets of the ECO, set from the plan before its first run (design review, ECO 1): 160 AND
-# gates, one at each next_tag flop's data pin, and 8 reset buffers, one for each group of 20.
+# Targets of the ECO from the plan (design review, ECO review): 160 AND gates, one at each
+# next_tag flop's data pin, and one reset buffer. The plan's first form had 8 buffers, and the
+# first trial of the stage, with this goal at 168, added those; the review's ER-1 took them to one.
 [[goal]]
 figure = "cells_added"
-max = 168
+max = 161
 
 [[goal]]
 figure = "cells_removed"

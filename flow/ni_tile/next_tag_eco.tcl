@@ -5,9 +5,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_start.odb 6_0_start.sdc
 set block [ord::get_db_block]
 
-set group_size 20
 set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 
 proc inst_center {inst} {
     set box [$inst getBBox]
@@ -67,82 +66,67 @@ dict for {name level} $polarity {
 }
 puts "ECO: reset tree of [dict size $polarity] nets, [llength $true_nets] of true polarity"
 
-# groups by place
-# Two columns by x, then runs of the group size by y in each column.
-set by_x [lsort -real -index 3 $flops]
-set half [expr {[llength $by_x] / 2}]
-set groups {}
-foreach column [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] {
-    set by_y [lsort -real -index 4 $column]
-    for {set i 0} {$i < [llength $by_y]} {incr i $group_size} {
-        lappend groups [lrange $by_y $i [expr {$i + $group_size - 1}]]
-    }
-}
-
 # Nets whose pins change: their wires are taken up and routed again.
 set touched [dict create]
 remove_fillers
 global_route -start_incremental
 
-set group_index 0
-foreach group $groups {
-    set sum_x 0
-    set sum_y 0
-    foreach flop $group {
-        set sum_x [expr {$sum_x + [lindex $flop 3]}]
-        set sum_y [expr {$sum_y + [lindex $flop 4]}]
-    }
-    set center_x [expr {$sum_x / [llength $group]}]
-    set center_y [expr {$sum_y / [llength $group]}]
+# One buffer drives every gate. It stands at the flops' centre and takes the reset from the
+# true-polarity net with a pin nearest to it.
+set sum_x 0
+set sum_y 0
+foreach flop $flops {
+    set sum_x [expr {$sum_x + [lindex $flop 3]}]
+    set sum_y [expr {$sum_y + [lindex $flop 4]}]
+}
+set center_x [expr {$sum_x / [llength $flops]}]
+set center_y [expr {$sum_y / [llength $flops]}]
 
-    # nearest reset net of true polarity, by its closest pin
-    set best ""
-    set best_distance 1e12
-    foreach net $true_nets {
-        foreach iterm [$net getITerms] {
-            lassign [inst_center [$iterm getInst]] x y
-            set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
-            if {$distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
+# nearest reset net of true polarity, by its closest pin
+set best ""
+set best_distance 1e12
+foreach net $true_nets {
+    foreach iterm [$net getITerms] {
+        lassign [inst_center [$iterm getInst]] x y
+        set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
         }
     }
-
-    set buffer [odb::dbInst_create $block $buffer_master next_tag_reset_buffer_$group_index]
-    set reset_net [odb::dbNet_create $block next_tag_reset_$group_index]
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm Y] connect $reset_net
-    $buffer setLocation [expr {int($center_x)}] [expr {int($center_y)}]
-    $buffer setPlacementStatus PLACED
-    dict set touched [$best getName] $best
-    puts [format "ECO: group %d of %d flops at (%.3f, %.3f) um from reset net %s, %.3f um away" \
-        $group_index [llength $group] [expr {$center_x / 1000.0}] [expr {$center_y / 1000.0}] \
-        [$best getName] [expr {$best_distance / 1000.0}]]
-
-    foreach flop $group {
-        lassign $flop entry bit inst x y
-        set data [$inst findITerm D]
-        set old [$data getNet]
-        set gate [odb::dbInst_create $block $and_master next_tag_clear_${entry}_$bit]
-        set new [odb::dbNet_create $block next_tag_data_${entry}_$bit]
-        $data disconnect
-        [$gate findITerm A] connect $old
-        [$gate findITerm B] connect $reset_net
-        [$gate findITerm Y] connect $new
-        $data connect $new
-        $gate setLocation [expr {int($x)}] [expr {int($y)}]
-        $gate setPlacementStatus PLACED
-        dict set touched [$old getName] $old
-    }
-    incr group_index
 }
-puts "ECO: [expr {$group_index * ($group_size + 1)}] cells added"
+
+set buffer [odb::dbInst_create $block $buffer_master next_tag_reset_buffer]
+set reset_net [odb::dbNet_create $block next_tag_reset]
+[$buffer findITerm A] connect $best
+[$buffer findITerm Y] connect $reset_net
+$buffer setLocation [expr {int($center_x)}] [expr {int($center_y)}]
+$buffer setPlacementStatus PLACED
+dict set touched [$best getName] $best
+puts [format "ECO: reset buffer at (%.3f, %.3f) um from reset net %s, %.3f um away" \
+    [expr {$center_x / 1000.0}] [expr {$center_y / 1000.0}] [$best getName] [expr {$best_distance / 1000.0}]]
+
+foreach flop $flops {
+    lassign $flop entry bit inst x y
+    set data [$inst findITerm D]
+    set old [$data getNet]
+    set gate [odb::dbInst_create $block $and_master next_tag_clear_${entry}_$bit]
+    set new [odb::dbNet_create $block next_tag_data_${entry}_$bit]
+    $data disconnect
+    [$gate findITerm A] connect $old
+    [$gate findITerm B] connect $reset_net
+    [$gate findITerm Y] connect $new
+    $data connect $new
+    $gate setLocation [expr {int($x)}] [expr {int($y)}]
+    $gate setPlacementStatus PLACED
+    dict set touched [$old getName] $old
+}
+puts "ECO: [expr {[llength $flops] + 1}] cells added"
 
 # Only the new cells move in legalization.
 set locked {}
 foreach inst [$block getInsts] {
-    if {[string match next_tag_clear_* [$inst getName]] || [string match next_tag_reset_buffer_* [$inst getName]]} continue
+    if {[string match next_tag_clear_* [$inst getName]] || [string equal next_tag_reset_buffer [$inst getName]]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
