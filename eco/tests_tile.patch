@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/tb/ni_tile_eco_tb.sv
-@@ -0,0 +1,536 @@
+@@ -0,0 +1,556 @@
 +// Testbench of ni_tile for release 1.2: the tracking table after reset
 +
 +// Like the main bench, it drives and reads the tile at the falling edge only.
@@ -154,6 +154,14 @@
 +    return count;
 +  endfunction
 +
++  function automatic string zero_fields();
++    string text = "";
++    for (int e = 0; e < TRACK_DEPTH; e++)
++      if (seen_next_tag[e] == '0)
++        text = {text, $sformatf(" %0d", e)};
++    return text;
++  endfunction
++
 +  function automatic void check_table(string when, bit full_length);
 +    checks++;
 +    if (probe_fields == 0) begin
@@ -182,7 +190,7 @@
 +      fail($sformatf("%s: only %0d next_tag fields are nonzero before the reset, %0d wanted", when,
 +                     linked_fields(), least));
 +    else
-+      $display("%s: %0d next_tag fields nonzero before the reset", when, linked_fields());
++      $display("%s: %0d next_tag fields nonzero before the reset, zero: %s", when, linked_fields(), zero_fields());
 +  endfunction
 +
 +  // reset cycles
@@ -408,6 +416,18 @@
 +    wait_cycles(12 * per_thread + 20);
 +  endtask
 +
++  // Loads with their answers flowing take the entries in turn, and a next_tag
++  // keeps its link after its entry is freed. Then every answer is held. Loads
++  // never reach the top entries that the ready bits keep back.
++  task automatic fill_table();
++    for (int round = 0; round < 4; round++) begin
++      for (int t = 0; t < THREADS; t++)
++        queue_loads(t, 4);
++      wait_cycles(40);
++    end
++    build_lists(4);
++  endtask
++
 +  task automatic first_access(string step);
 +    drain(step);
 +    if (first_access_cycle != 1)
@@ -423,9 +443,8 @@
 +  task automatic in_traffic();
 +    first_access("first reset");
 +
-+    // every thread's list three loads long, all answers held
-+    build_lists(3);
-+    check_linked("in traffic", 16);
++    fill_table();
++    check_linked("in traffic", 20);
 +    reset_tile(RESET_CYCLES);
 +    first_access("after the reset in traffic");
 +
@@ -445,8 +464,8 @@
 +  task automatic short_resets();
 +    first_access("first reset");
 +    for (int length = 1; length <= 3; length++) begin
-+      build_lists(3);
-+      check_linked($sformatf("before a reset of %0d", length), 16);
++      fill_table();
++      check_linked($sformatf("before a reset of %0d", length), 20);
 +      reset_tile(length);
 +      wait_cycles(3);
 +      reset_tile(RESET_CYCLES);
@@ -455,9 +474,10 @@
 +  endtask
 +
 +  function automatic void finish();
-+    $display("%s: %0d cycles, %0d resets after power-up, %0d table checks (%s), %0d loads taken, %0d returned",
-+             test_name, cycle, resets, checks, probe_fields == 2 ? "next tags, tails and append tag" :
-+             probe_fields == 1 ? "next tags" : "no probe", loads_taken, loads_returned);
++    string fields;
++    fields = probe_fields == 2 ? "next tags, tails and append tag" : probe_fields == 1 ? "next tags" : "none";
++    $display("%s: %0d cycles, %0d resets after power-up, %0d table checks (fields read: %s), %0d loads taken, %0d returned",
++             test_name, cycle, resets, checks, fields, loads_taken, loads_returned);
 +    if (errors != 0 || checks == 0) begin
 +      $display("%0d bench errors", errors);
 +      $display("BENCH FAIL");
