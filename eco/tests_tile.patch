@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/tb/ni_tile_eco_tb.sv
-@@ -0,0 +1,556 @@
+@@ -0,0 +1,590 @@
 +// Testbench of ni_tile for release 1.2: the tracking table after reset
 +
 +// Like the main bench, it drives and reads the tile at the falling edge only.
@@ -77,9 +77,14 @@
 +  int          resets = 0;
 +  bit          verbose = 1'b0;
 +
-+  // core: loads waiting to be presented, and per thread the data still expected
-+  logic [ADDR_W-1:0] to_issue [THREADS][$];
-+  logic [DATA_W-1:0] expected [THREADS][$];
++  typedef struct packed {
++    logic [1:0]        op;
++    logic [ADDR_W-1:0] addr;
++  } request_t;
++
++  // core: requests waiting to be presented, and per thread the responses still expected
++  request_t          to_issue [THREADS][$];
++  request_t          expected [THREADS][$];
 +  int                present_thread = -1;
 +  int                loads_taken = 0;
 +  int                loads_returned = 0;
@@ -128,7 +133,20 @@
 +
 +  function automatic void queue_loads(int thread, int count);
 +    for (int i = 0; i < count; i++)
-+      to_issue[thread].push_back(address_of(thread, to_issue[thread].size() + i));
++      to_issue[thread].push_back('{op: OP_LOAD, addr: address_of(thread, to_issue[thread].size() + i)});
++  endfunction
++
++  // A load presented in the cycle after its thread's acquire waits in the
++  // thread's hold register until the acquire result is in. Its address is
++  // inverted on one of the two threads that do this after a reset, so that every
++  // bit of a hold register is seen both ways.
++  function automatic void queue_acquire(int thread, bit invert);
++    logic [ADDR_W-1:0] addr;
++    addr = address_of(thread, 1);
++    if (invert)
++      addr = {~addr[ADDR_W-1:3], 3'b000};
++    to_issue[thread].push_back('{op: OP_ACQUIRE, addr: address_of(thread, 0)});
++    to_issue[thread].push_back('{op: OP_LOAD, addr: addr});
 +  endfunction
 +
 +  // bench side of a reset: the core, the corner and the homes are reset with the tile
@@ -237,24 +255,26 @@
 +      return;
 +    core_req_valid <= 1'b1;
 +    core_req_tid <= TID_W'(present_thread);
-+    core_req_op <= OP_LOAD;
-+    core_req_addr <= to_issue[present_thread][0];
++    core_req_op <= to_issue[present_thread][0].op;
++    core_req_addr <= to_issue[present_thread][0].addr;
 +    core_req_be <= 8'hFF;
 +  endfunction
 +
 +  function automatic void step_core();
-+    logic [DATA_W-1:0] want;
++    request_t want;
 +    if (core_rsp_valid === 1'b1) begin
-+      if (core_rsp_op !== OP_LOAD || core_rsp_status !== STATUS_OK)
-+        fail($sformatf("core response of thread %0d with op %0d status %0d", core_rsp_tid, core_rsp_op,
-+                       core_rsp_status));
-+      else if (expected[core_rsp_tid].size() == 0)
-+        fail($sformatf("core response of thread %0d with no load open", core_rsp_tid));
-+      else begin
++      if (expected[core_rsp_tid].size() == 0) begin
++        fail($sformatf("core response of thread %0d with nothing open", core_rsp_tid));
++      end else begin
 +        want = expected[core_rsp_tid].pop_front();
-+        loads_returned++;
-+        if (core_rsp_data !== want)
-+          fail($sformatf("thread %0d load returned %h, expected %h", core_rsp_tid, core_rsp_data, want));
++        if (core_rsp_op !== want.op || core_rsp_status !== STATUS_OK)
++          fail($sformatf("core response of thread %0d with op %0d status %0d, expected op %0d", core_rsp_tid,
++                         core_rsp_op, core_rsp_status, want.op));
++        else if (want.op == OP_LOAD && core_rsp_data !== word_at(want.addr))
++          fail($sformatf("thread %0d load of %h returned %h, expected %h", core_rsp_tid, want.addr, core_rsp_data,
++                         word_at(want.addr)));
++        if (want.op == OP_LOAD)
++          loads_returned++;
 +      end
 +    end
 +
@@ -262,13 +282,15 @@
 +    // when its thread's ready bit is out now.
 +    present();
 +    if (present_thread >= 0 && core_req_ready[present_thread] === 1'b1) begin
++      want = to_issue[present_thread].pop_front();
 +      if (verbose)
-+        $display("cycle %0d: thread %0d load %h taken", cycle, present_thread, to_issue[present_thread][0]);
-+      expected[present_thread].push_back(word_at(to_issue[present_thread].pop_front()));
-+      loads_taken++;
++        $display("cycle %0d: thread %0d op %0d %h taken", cycle, present_thread, want.op, want.addr);
++      expected[present_thread].push_back(want);
++      if (want.op == OP_LOAD)
++        loads_taken++;
 +      if (first_access_cycle < 0)
 +        first_access_cycle = after_reset;
-+      if (pick(3) == 0)
++      if (want.op != OP_ACQUIRE && pick(3) == 0)
 +        present_thread = -1;
 +    end
 +  endfunction
@@ -287,20 +309,22 @@
 +      return;
 +    flit = flit_t'(inj_flit);
 +    credit_delay.push_back(2 + pick(3));
-+    if (flit.cls !== CLASS_REQUEST || flit.kind !== KIND_SINGLE || flit.msg !== MSG_LOAD ||
-+        flit.src_node !== cfg_node || flit.src_tile !== cfg_tile || flit.dst_unit !== UNIT_HOME)
++    if (flit.cls !== CLASS_REQUEST || flit.kind !== KIND_SINGLE || flit.src_node !== cfg_node ||
++        flit.src_tile !== cfg_tile || !(flit.msg === MSG_LOAD && flit.dst_unit === UNIT_HOME ||
++        flit.msg === MSG_ACQUIRE && flit.dst_unit === UNIT_SYNC))
 +      fail($sformatf("unexpected flit %h", inj_flit));
 +    else if (tag_live[flit.tag])
 +      fail($sformatf("tag %0d sent while its entry is live", flit.tag));
 +    else begin
 +      if (verbose)
-+        $display("cycle %0d: flit thread %0d tag %0d load %h", cycle, flit.thread, flit.tag, flit.payload[ADDR_W-1:0]);
++        $display("cycle %0d: flit thread %0d tag %0d msg %0d %h", cycle, flit.thread, flit.tag, flit.msg,
++                 flit.payload[ADDR_W-1:0]);
 +      tag_live[flit.tag] = 1'b1;
 +      at_home.push_back(flit);
 +    end
 +  endfunction
 +
-+  // homes answer in random order unless held
++  // homes and the handler answer in random order unless held, and every lock is free
 +  function automatic void step_homes();
 +    flit_t request;
 +    flit_t answer;
@@ -323,9 +347,9 @@
 +    answer.src_node = request.dst_node;
 +    answer.tag = request.tag;
 +    answer.thread = request.thread;
-+    answer.msg = MSG_LOAD_DATA;
++    answer.msg = request.msg | 3'd4;
 +    answer.status = STATUS_OK;
-+    answer.payload = word_at(request.payload[ADDR_W-1:0]);
++    answer.payload = request.msg == MSG_LOAD ? word_at(request.payload[ADDR_W-1:0]) : '0;
 +    tag_live[request.tag] = 1'b0;
 +    ej_valid <= 1'b1;
 +    ej_flit <= answer;
@@ -377,15 +401,26 @@
 +    repeat (count) @(negedge clk);
 +  endtask
 +
-+  // The core presents two loads of every thread from the last reset cycle on,
-+  // so the first is taken as soon as the ready bits are out.
++  // Two threads start with an acquire, others after each reset, and the rest
++  // with two loads.
++  function automatic void queue_requests();
++    int first;
++    first = (seed + resets) % THREADS;
++    for (int t = 0; t < THREADS; t++)
++      if (t == first || t == (first + 4) % THREADS)
++        queue_acquire(t, t != first);
++      else
++        queue_loads(t, 2);
++  endfunction
++
++  // The core presents its requests from the last reset cycle on, so the first
++  // is taken as soon as the ready bits are out.
 +  task automatic reset_tile(int length);
 +    reset_next = length;
 +    reset_request = 1'b1;
 +    do @(posedge clk); while (!in_reset);
 +    first_access_cycle = -1;
-+    for (int t = 0; t < THREADS; t++)
-+      queue_loads(t, 2);
++    queue_requests();
 +    do @(posedge clk); while (in_reset);
 +  endtask
 +
@@ -496,8 +531,7 @@
 +      random_state = 1;
 +    foreach (tag_live[i])
 +      tag_live[i] = 1'b0;
-+    for (int t = 0; t < THREADS; t++)
-+      queue_loads(t, 2);
++    queue_requests();
 +    do @(posedge clk); while (in_reset);
 +    case (test_name)
 +      "power_up":    power_up();
