@@ -13,14 +13,17 @@ test patch adds and ``signoff/ni_tile_eco.benches.toml`` lists as an ``[[extra_b
 The bench
 ---------
 
-The bench plays the core, the corner and the homes, all at the falling edge like the main bench.
-The core issues loads only, and the homes answer them in random order with the word that belongs
-to the address, so the core sees at once when a list hands out the wrong entry. Each thread's
-loads must come back in its own order with that word. After every reset it reads the table and
-fails on any ``next_tag`` field that is not 0. After a reset of the minimum 16 cycles it also
-fails on a list tail or ``append_tag`` that is not 0 ("Amethyst-NI interface", State after
-reset). The core presents two loads of every thread from the last reset cycle on, and the first
-must be taken in the first cycle in which the ready bits are out.
+The bench plays the core, the corner, the homes and the synchronization handler, all at the
+falling edge like the main bench. The core issues loads, and the homes answer them in random order
+with the word that belongs to the address, so the core sees at once when a list hands out the
+wrong entry. Each thread's responses must come back in its own order, loads with that word.
+After every reset the bench reads the table and fails on any ``next_tag`` field that is not 0.
+After a reset of the minimum 16 cycles it also fails on a list tail or ``append_tag`` that is not
+0 ("Amethyst-NI interface", State after reset). From the last reset cycle on, the core presents two loads of six threads, and on two
+others an acquire followed at once by a load, which waits in the thread's hold register until the
+handler grants the lock. The held load's address is inverted on one of the two, and the two
+threads change with every reset. The first request must be taken in the first cycle in which the
+ready bits are out.
 
 Because Verilator has no unknown value, release 1.1's fields must be made to hold something other
 than 0 when the reset comes. The bench does this in two ways. Four of the six runs start from
@@ -28,7 +31,7 @@ random state (``+verilator+rand+reset+2``, as the main bench's second reset run 
 each reset in traffic it fills the table: loads with answers flowing take the entries in turn (a
 ``next_tag`` keeps its link after its entry is freed), and then every thread queues four more
 loads with all answers held. The run fails unless at least 20 fields are nonzero at that point.
-It reached 24 to 26 of 32 in the coverage runs of ``eco_bench_tile_1``. Entries 30 and 31 are
+It reached 24 to 29 of 32 in the coverage runs of ``eco_bench_tile_1``. Entries 30 and 31 are
 never taken by a load, because the ready bits keep two entries back, so only the random starts
 test their reset.
 
@@ -90,8 +93,8 @@ the change itself.
 Results
 -------
 
-``eco_bench_tile_1`` is ``make eco-bench-tile`` (the ECO configuration on the patched sources
-that ``make eco-sources`` writes), and ``eco_bench_tile_r11`` is ``make
+Both runs are of the bench at commit cd1d15c. ``eco_bench_tile_1`` is ``make eco-bench-tile``
+(the ECO configuration on the patched sources that ``make eco-sources`` writes), and ``eco_bench_tile_r11`` is ``make
 eco-bench-tile-release-1.1``: a copy of commit 8e8b3c3's ``rtl/`` and ``tb/`` with only
 ``eco/tests_tile.patch`` applied, read by copies of the ECO configuration, its bench list and
 ``designs/ni_tile_eco.json`` in ``build/eco-bench-tile/release-1.1``. That target passes only when
@@ -110,21 +113,38 @@ verdict         SIGNOFF FAIL                       SIGNOFF PARTIAL (only these f
 
 On release 1.1 all six runs fail in both checks. The first lines::
 
-    ERROR coverage     1 of 2 items passed, 54 s
+    ERROR coverage     1 of 2 items passed, 52 s
             error run: run test=power_up,seed=1,verilator+rand+reset+2,verilator+seed+11 of ni_tile_eco_tb does not pass: BENCH FAIL, after: BENCH ERROR cycle 16: reset 0, cycle 0: next_tag[0] = 18 after a reset of 16 cycles
-    ERROR mutants      0 of 1 items passed, 85 s
+    ERROR mutants      0 of 1 items passed, 83 s
             error run: with no mutant on, run test=power_up,seed=1,verilator+rand+reset+2,verilator+seed+11 of ni_tile_eco_tb does not pass on the RTL as Yosys reads it: BENCH FAIL, ...
 
 The runs that start from zeros fail at the first reset in traffic instead, for example
-``reset 1, cycle 0: next_tag[0] = 1 after a reset of 1 cycles`` in ``short_reset``.
+``reset 1, cycle 0: next_tag[0] = 11 after a reset of 1 cycles`` in ``short_reset``.
 
 On the patched RTL the locked bench still passes all twelve runs, and coverage stays at 100% of
 lines and branches. The mutant draw (default seed) caught 30 of 30 over all modules and 20 of 20
 in control logic, and proved one of each draw equivalent. The locked bench alone catches 30 and
 19. The one that only the ECO bench catches is control mutant 109, ``rst_n`` stuck at 1 in
-``next_tag[e] <= '0`` (the ECO's own reset term lost), caught by ``power_up`` seed 1. The whole run of the ECO configuration
-logged in ``build/eco/ni_tile_eco_signoff_1.log``, whose mutant runs had no extra bench (its
-mutants folder holds only the locked bench's build), listed that mutant as its one survivor.
+``next_tag[e] <= '0`` (the ECO's own reset term lost), caught by ``power_up`` seed 1. The whole
+run of the ECO configuration logged in ``build/eco/ni_tile_eco_signoff_1.log``, whose mutant runs
+had no extra bench (its mutants folder holds only the locked bench's build), listed that mutant
+as its one survivor.
+
+A second draw (``--only mutants --seed 2``) left two survivors with the bench of commit c6e9f35,
+and one with the bench of cd1d15c:
+
+* Mutant 20, bit 30 of thread 4's ``held_address`` stuck at 0. The main bench's request
+  addresses have bit 30 at 0 as far as we read it (its address function puts ``0x1C`` in bits 31
+  to 24, and the lock base has it at 0), and the ECO bench then sent no acquire, so no load went
+  through a hold register. The acquire and held load after each reset now catch it
+  (``short_reset`` seed 6). Hand-made copies with that bit of thread 4's hold address forced to 0,
+  and to 1, each failed 2 of the 6 runs in Verilator outside sign-off.
+* Mutant 6, the test enable of thread 2's sync slot gate stuck at 0, survives. It differs only
+  while ``scan_en`` is high, and every bench holds ``scan_en`` low, as ``[[inserted]]`` says. In
+  RTL, ``scan_en`` reaches nothing but the gates' test enables, so a bench that raised it would
+  test capture behaviour that the specification does not give for RTL. The scan shift simulation
+  of the routed tile (``make tile-scan``) shifts every chain with the test enables high, which we
+  expect to show such a fault in a netlist. That is reasoned, and was not run with this mutant.
 
 Release 1.1's survivors
 -----------------------
@@ -141,7 +161,7 @@ not survivors:
   reset of the minimum length. Sign-off cannot show that, since the flattened RTL has no name for
   the tail. ``make eco-bench-tile-tails`` builds eight hand-made copies of the patched RTL, each
   without the reset term of one thread's tail gate, and runs the six runs on each in Verilator
-  outside sign-off: every copy fails 5 or 6 of the 6 runs on ``list tail of thread N``, and the
+  outside sign-off: every copy fails 4 to 6 of the 6 runs on ``list tail of thread N``, and the
   unchanged copy passes all six. These runs are ours, not sign-off's draw.
 * Mutant 94, ``u_depacketizer.head_free stuck at 1 in 'head_valid && head_free', in the logic of
   u_depacketizer.answered_now`` (release 1.1's tile 95). ``answered_now`` only feeds ``waiting``
@@ -159,17 +179,18 @@ Commands
 --------
 
 The targets are in ``flow/eco_bench_tile.mk``, which we ran beside the Makefile, from the
-checkout at commit c6e9f35::
+checkout at commit cd1d15c (the gatesim line and the proof at c6e9f35)::
 
     make -f Makefile -f flow/eco_bench_tile.mk eco-bench-tile
     make -f Makefile -f flow/eco_bench_tile.mk eco-bench-tile-release-1.1
     make -f Makefile -f flow/eco_bench_tile.mk eco-bench-tile-tails
     make -f Makefile -f flow/eco_bench_tile.mk eco-bench-tile-head-free
     signoff run signoff/ni_tile_eco.toml --only gatesim -j 4 --out build/eco-bench-tile/gatesim
+    signoff run signoff/ni_tile_eco.toml --only mutants --seed 2 -j 4 --out build/eco-bench-tile/seed2
 
 ``eco-bench-tile`` is ``make eco-sources`` and then ``signoff run signoff/ni_tile_eco.toml --only
-design,bench,coverage,mutants -j 4 --out build/eco-bench-tile/eco``. All five passed (the second
-passes because sign-off fails).
+design,bench,coverage,mutants -j 4 --out build/eco-bench-tile/eco``. All of them passed (the
+second because sign-off fails).
 
 Weaknesses and what was not run
 -------------------------------
@@ -189,5 +210,6 @@ Weaknesses and what was not run
   last reset cycles but one (in our runs 0 to 7, seen by a probe run by hand), not 0 as the
   interface's State after reset says of the load append register. PR-8 asked only that it be
   known. The interface or a later RTL change has to settle this.
-* The bench issues loads only. Stores, acquires and releases after a reset are the locked bench's
-  ``reset`` runs. The scan inputs stay low. Gate-level simulation was not run with this bench.
+* The bench issues loads and acquires only, and every lock is granted. Stores, releases and
+  refused locks after a reset are the locked bench's ``reset`` runs. The scan inputs stay low.
+  Gate-level simulation was not run with this bench.
