@@ -81,7 +81,7 @@ check           the extra bench
                 check, then with each mutant, where a failing run catches it
 ``gatesim``     not run: ``--only gatesim`` on the ECO configuration with the extra bench
                 listed gave 24 items, the locked bench's twelve runs on the synthesized and
-                the final netlist (pass, 92 s)
+                the final netlist (pass, 96 s)
 ==============  ==========================================================================
 
 The sign-off help says that an extra bench "counts for both checks, but not at a release", and
@@ -179,7 +179,7 @@ Commands
 --------
 
 The targets are in ``flow/eco_bench_tile.mk``, which we ran beside the Makefile, from the
-checkout at commit cd1d15c (the gatesim line and the proof at c6e9f35)::
+checkout at commit cd1d15c::
 
     make -f Makefile -f flow/eco_bench_tile.mk eco-bench-tile
     make -f Makefile -f flow/eco_bench_tile.mk eco-bench-tile-release-1.1
