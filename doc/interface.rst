@@ -792,7 +792,7 @@ tile input register and hold registers   empty
 sync slots                               empty
 tracking table                           every entry free, every next tag 0
                                          (from release 1.2), every list tail
-                                         and the load append register 0
+                                         and the load append tag 0
 load and store counters                  0 for every thread
 per-thread load order                    empty
 injection and ejection queues            empty
