@@ -142,3 +142,11 @@ release-1.1-layouts:
 	sha256sum --check eco/release_1.1_layouts.sha256
 
 .PHONY: release-1.1-layouts
+
+# Picture of the ECO tile, the 160 gates in red and the reset buffer in blue (doc/pictures)
+eco-picture:
+	python3 scripts/eco_picture.py --def $(ECO_TILE_FINAL)/ni_tile.def \
+	    $(foreach lef,$(sort $(wildcard $(ASAP7)/lef/asap7sc7p5t_28_[RL]_1x_*.lef)),--lef $(lef)) \
+	    --new 'next_tag_clear_*' --expect 160 --new next_tag_reset_buffer --expect 1 --out $(ECO_TILE)/ni_tile_eco.png
+
+.PHONY: eco-picture
