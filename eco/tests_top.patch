@@ -68,7 +68,7 @@
 +bind signoff_select amethyst_ni_eco_flat_probe u_eco_flat_probe ();
 --- /dev/null
 +++ b/tb/amethyst_ni_eco_tb.sv
-@@ -0,0 +1,763 @@
+@@ -0,0 +1,765 @@
 +// Reset testbench of amethyst_ni: next tags and thread counters after resets alone and in traffic
 +
 +module amethyst_ni_eco_tb;
@@ -80,7 +80,6 @@
 +  localparam int CYCLE_LIMIT  = 6000;
 +  localparam int DRAIN_LIMIT  = 1500;
 +  localparam int LOG_LIMIT    = 20;
-+  localparam int ANSWER_DELAY = 24;
 +
 +  // clock
 +  real    period_ns = 0.943;
@@ -324,6 +323,7 @@
 +  int  low_edges   = 0;
 +  int  high_edges  = 0;
 +  int  resets_seen = 0;
++  int  answer_delay = 24;
 +  longint taken_count = 0;
 +  longint flit_count  = 0;
 +
@@ -371,7 +371,7 @@
 +    answer_t item;
 +    item.flit = ni_ref_pkg::response(request, status, data);
 +    item.id   = id;
-+    item.due  = cycle + 2 + longint'($urandom_range(ANSWER_DELAY));
++    item.due  = cycle + 2 + longint'($urandom_range(answer_delay));
 +    answers[$urandom_range(PORTS - 1)].push_back(item);
 +    accesses[id].status = status;
 +  endfunction
@@ -592,11 +592,10 @@
 +      armed = 1'b1;
 +    end
 +
-+    if (!armed) begin
-+    end else if (low_edges >= 3 || (high_edges >= 1 && high_edges <= 2)) begin
++    // Edges S+2 to 1 sample the cycles in which every ready, valid and credit output must be low.
++    if (armed && (low_edges >= 3 || (high_edges >= 1 && high_edges <= 2))) begin
 +      check_reset_window();
-+    end else if (!rst_n) begin
-+    end else begin
++    end else if (armed && rst_n) begin
 +      if (high_edges == 3) check_after_reset();
 +
 +      // core ports
@@ -700,7 +699,7 @@
 +    plan[tile][thread].push_back(item);
 +  endfunction
 +
-+  // Loads come in runs so that each thread links several entries.
++  // More than half of the accesses are loads, so that every thread links several entries.
 +  function automatic void mixed_program(int count);
 +    for (int t = 0; t < TILES; t++) begin
 +      for (int h = 0; h < THREADS; h++) begin
@@ -773,6 +772,7 @@
 +    test_name      = "reset";
 +    void'($value$plusargs("seed=%d", seed));
 +    void'($value$plusargs("traffic_resets=%d", traffic_resets));
++    void'($value$plusargs("answer_delay=%d", answer_delay));
 +    void'($value$plusargs("test=%s", test_name));
 +    void'($urandom(seed));
 +
@@ -813,7 +813,9 @@
 +      traffic_on = 1'b1;
 +      repeat (60 + $urandom_range(90)) @(posedge clk);
 +      reset_block(0);
-+      run_until_drained($sformatf("after reset %0d", resets_seen));
++
++      // The reset is counted at its first edge with rst_n high, which comes after this call.
++      run_until_drained($sformatf("after reset %0d", resets_seen + 1));
 +    end
 +
 +    // reset alone, with the block idle

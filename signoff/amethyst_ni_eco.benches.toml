@@ -3,7 +3,8 @@
 # The next tags and thread counters after resets alone and in traffic (design review, ECO 1). The
 # coverage and mutants checks run it and fail when a run fails. The bench check does not run it,
 # and a release counts only the locked bench. Runs with +verilator+rand+reset+2 start from random
-# register values, which is how a two-state simulator shows release 1.1's unreset next tags.
+# register values, which is how a two-state simulator shows release 1.1's unreset next tags. With
+# +answer_delay=64 the homes answer late enough that the tables fill, so that high entries are linked.
 [[extra_bench]]
 top = "amethyst_ni_eco_tb"
 files = ["model/ni_ref_pkg.sv", "build/eco/src/tb/amethyst_ni_tb_pkg.sv", "build/eco/src/tb/amethyst_ni_eco_probe.sv",
@@ -13,4 +14,6 @@ plusargs = [
     "+test=reset +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
     "+test=reset +seed=3 +traffic_resets=4",
     "+test=reset +seed=4 +verilator+rand+reset+2 +verilator+seed+14 +traffic_resets=4",
+    "+test=reset +seed=5 +answer_delay=64",
+    "+test=reset +seed=6 +answer_delay=64 +traffic_resets=4 +verilator+rand+reset+2 +verilator+seed+16",
 ]
