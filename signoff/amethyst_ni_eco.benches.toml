@@ -4,7 +4,7 @@
 # coverage and mutants checks run it and fail when a run fails. The bench check does not run it,
 # and a release counts only the locked bench. Runs with +verilator+rand+reset+2 start from random
 # register values, which is how a two-state simulator shows release 1.1's unreset next tags. With
-# +answer_delay=64 the homes answer late enough that the tables fill, so that high entries are linked.
+# +answer_delay=64 the homes answer after up to 66 cycles, which leaves more loads linked at a reset.
 [[extra_bench]]
 top = "amethyst_ni_eco_tb"
 files = ["model/ni_ref_pkg.sv", "build/eco/src/tb/amethyst_ni_tb_pkg.sv", "build/eco/src/tb/amethyst_ni_eco_probe.sv",
