@@ -8,6 +8,8 @@ include flow/hierarchy.mk
 include flow/ir.mk
 include flow/eco.mk
 include flow/functional_eco.mk
+include flow/eco_bench_tile.mk
+include flow/eco_bench_top.mk
 include flow/handoff.mk
 include flow/invariants.mk
 include flow/workloads.mk

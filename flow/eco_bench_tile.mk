@@ -21,7 +21,7 @@ eco-bench-tile-release-1.1:
 	rm -rf $(ECO_BENCH_OLD)
 	mkdir -p $(ECO_BENCH_OLD)/src
 	git archive 8e8b3c3 rtl tb | tar -x -C $(ECO_BENCH_OLD)/src
-	patch -d $(ECO_BENCH_OLD)/src -p1 --fuzz=0 --batch --no-backup-if-mismatch < eco/tests_tile.patch
+	patch -d $(ECO_BENCH_OLD)/src -p1 --fuzz=0 --batch --no-backup-if-mismatch < eco/tests.patch
 	sed 's#build/eco/src/#$(ECO_BENCH_OLD)/src/#g' designs/ni_tile_eco.json > $(ECO_BENCH_OLD)/ni_tile_eco.json
 	sed 's#build/eco/src/#$(ECO_BENCH_OLD)/src/#g' signoff/ni_tile_eco.benches.toml > $(ECO_BENCH_OLD)/ni_tile_eco.benches.toml
 	sed -e 's#signoff/ni_tile_eco.benches.toml#$(ECO_BENCH_OLD)/ni_tile_eco.benches.toml#' \

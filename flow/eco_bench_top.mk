@@ -13,12 +13,12 @@ eco-bench-top: eco-sources
 
 # Scratch copies of the ECO configuration, its benches and design JSON read the release 1.1 copy. The
 # target passes only when sign-off fails and a run of the ECO bench failed on a next tag.
-eco-bench-top-release-1.1: eco/tests_top.patch
+eco-bench-top-release-1.1: eco/tests.patch
 	rm -rf $(ECO_BENCH_TOP_R11)
 	mkdir -p $(ECO_BENCH_TOP_R11)/src
 	cp -r $(ECO_BENCH_TOP_OLD_RTL) $(ECO_BENCH_TOP_R11)/src/rtl
 	cp -r tb $(ECO_BENCH_TOP_R11)/src/tb
-	patch -d $(ECO_BENCH_TOP_R11)/src -p1 --fuzz=0 --batch --no-backup-if-mismatch < eco/tests_top.patch
+	patch -d $(ECO_BENCH_TOP_R11)/src -p1 --fuzz=0 --batch --no-backup-if-mismatch < eco/tests.patch
 	sed 's|build/eco/src/|$(ECO_BENCH_TOP_R11)/src/|g' designs/amethyst_ni_eco.json > $(ECO_BENCH_TOP_R11)/amethyst_ni_eco.json
 	sed 's|build/eco/src/|$(ECO_BENCH_TOP_R11)/src/|g' signoff/amethyst_ni_eco.benches.toml \
 	    > $(ECO_BENCH_TOP_R11)/amethyst_ni_eco.benches.toml

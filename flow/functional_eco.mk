@@ -8,7 +8,7 @@
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_RTL_PATCH := eco/rtl.patch
-ECO_TEST_PATCH := $(sort $(wildcard eco/tests*.patch))
+ECO_TEST_PATCH := eco/tests.patch
 
 .PHONY: eco-sources
 
@@ -19,9 +19,7 @@ $(ECO_SRC)/applied: $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(ECO_RTL_PATCH) $(
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
 	patch -d $(ECO_SRC) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $(ECO_RTL_PATCH)
-	for part in $(ECO_TEST_PATCH); do \
-	    patch -d $(ECO_SRC) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$part || exit 1; \
-	done
+	patch -d $(ECO_SRC) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $(ECO_TEST_PATCH)
 	touch $@
 
 # Layouts of the ECO

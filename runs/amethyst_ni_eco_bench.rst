@@ -6,7 +6,7 @@ review, ECO review). The interface now gives 0 for every next tag after reset (S
 but no port shows them, because every reader is qualified by ``has_next``. The check therefore
 reads the fields inside the design. Sign-off's own bench may not reach into ``dut``, and the top's
 bench is locked, so the check is a bench of its own, ``amethyst_ni_eco_tb``, which
-``eco/tests_top.patch`` adds under ``tb/`` and ``signoff/amethyst_ni_eco.benches.toml`` lists as an
+``eco/tests.patch`` adds under ``tb/`` and ``signoff/amethyst_ni_eco.benches.toml`` lists as an
 extra bench of the ECO configuration. It must fail on release 1.1's RTL and pass on the patched
 RTL.
 
@@ -92,7 +92,7 @@ most four threads and an ``--out`` folder under ``build/eco-bench-top``.
   paths of the design JSON and the bench list.
 * ``r11`` is ``make -f flow/eco_bench_top.mk eco-bench-top-release-1.1`` with the committed patch.
   It copies ``rtl/`` and ``tb/`` (release 1.1, unchanged since 8e8b3c3), applies only
-  ``eco/tests_top.patch``, points scratch copies of the configuration, its bench list and
+  ``eco/tests.patch``, points scratch copies of the configuration, its bench list and
   ``designs/amethyst_ni_eco.json`` at the copy, and passes only when sign-off fails with a next-tag
   failure of this bench. The target was also run once with the patched RTL in place of release 1.1
   (``ECO_BENCH_TOP_OLD_RTL`` set to a copy of it, design and coverage only), and it failed with

@@ -96,7 +96,7 @@ Results
 Both runs are of the bench at commit cd1d15c. ``eco_bench_tile_1`` is ``make eco-bench-tile``
 (the ECO configuration on the patched sources that ``make eco-sources`` writes), and ``eco_bench_tile_r11`` is ``make
 eco-bench-tile-release-1.1``: a copy of commit 8e8b3c3's ``rtl/`` and ``tb/`` with only
-``eco/tests_tile.patch`` applied, read by copies of the ECO configuration, its bench list and
+``eco/tests.patch`` applied, read by copies of the ECO configuration, its bench list and
 ``designs/ni_tile_eco.json`` in ``build/eco-bench-tile/release-1.1``. That target passes only when
 sign-off fails and a log names a ``next_tag`` field.
 
