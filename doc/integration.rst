@@ -10,6 +10,29 @@ corner. These notes give what the chip has to provide and what it gets back.
 The ports and registers are specified in "Amethyst-NI interface", and the design
 and its budgets in "Amethyst-NI specification".
 
+Release 1.2
+===========
+
+Release 1.2 changes one thing inside the tile: the tracking table's next tags
+clear in reset, as a functional ECO on release 1.1's routed tile ("Amethyst-NI
+design review", ECO review). For the chip it changes no pin, outline, bump,
+grid, port budget or constraint, and the top's own layout is release 1.1's.
+What changes is this:
+
+* The tile's layout, netlist and GDS, with 161 cells more, and the block's GDS,
+  which merges it. The tile's LEF is the same as release 1.1's, and its Liberty
+  views differ in a few port slews (``views/ni_tile_eco``). The block's views
+  come from the same routed top and show no change beyond those.
+* The reset behaviour of the tracking table: every next tag is 0 after reset
+  ("Amethyst-NI interface", State after reset). In release 1.1 they kept their
+  value, or were unknown from power-up, until an entry was linked. No port shows
+  the difference, so a chip's four-state gate-level simulation now sees no
+  unknown in those registers after reset.
+* Power at the virus rises by 0.01% in the tile and 0.005% at the block.
+
+Release 1.1's layouts are still rebuilt by ``make`` from the release 1.2 commit,
+byte for byte those of run ``release_5``, and the ECO stages start from them.
+
 Placement and pins
 ==================
 
