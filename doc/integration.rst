@@ -37,7 +37,7 @@ Placement and pins
 ==================
 
 The coordinates below are in um from the block's origin, its southwest corner.
-They are read from the routed top of run ``release_5`` (release 1.1), whose outline is the
+They are read from the routed top of run ``release_5`` (release 1.1), which release 1.2 keeps, whose outline is the
 frozen one of the specification's limits.
 
 The outline of the L runs through (0, 0), (552.42, 0), (552.42, 127.17),
@@ -302,11 +302,12 @@ Views handed off
 ================
 
 The ``handoff-files`` target (``flow/handoff.mk``) collects the hand-off in
-``build/handoff`` from the routed levels, with the block's files in
+``build/handoff`` from the ECO's routed levels, with the block's files in
 ``amethyst_ni/`` and the tile's in ``ni_tile/``, and writes ``manifest.txt``
-with the commit and a checksum for each file. The hand-off of run ``handoff_4``
-was made by ``make handoff`` on the clone of run ``release_5`` (commit 8e8b3c3),
-from its routed levels and its virus activity. Its manifest notes changes not
+with the commit and a checksum for each file. The hand-off of release 1.2, run
+``handoff_5``, was made by ``make handoff`` on the clone of run ``release_6``
+(commit e04cef9), from its ECO layouts and their virus activity. Release 1.1's
+was ``handoff_4`` on the clone of ``release_5`` (commit 8e8b3c3). Its manifest notes changes not
 committed, which are the figures that the sign-off runs recorded in
 ``runs/signoff.csv``.
 
@@ -320,52 +321,52 @@ committed, which are the figures that the sign-off runs recorded in
      - run and commit
    * - ``amethyst_ni.gds``
      - the block with the eight tiles merged
-     - ``make top-final``
-     - ``release_5``, 8e8b3c3
+     - ``make top-func-eco``
+     - ``release_6``, e04cef9
    * - ``amethyst_ni.v``
      - the routed netlist with the scan chains stitched
-     - ``make top-final``
-     - ``release_5``, 8e8b3c3
+     - ``make top-func-eco``
+     - ``release_6``, e04cef9
    * - ``amethyst_ni.spef``
      - parasitics of the routed top, extracted by OpenROAD with the platform's
        rules, as sign-off extracts them
      - ``make top-views``
-     - ``handoff_4``, 8e8b3c3
+     - ``handoff_5``, e04cef9
    * - ``amethyst_ni.lef``
      - block abstract (L outline, pins, blockages up to M9)
      - ``make top-views``
-     - ``handoff_4``, 8e8b3c3
+     - ``handoff_5``, e04cef9
    * - ``amethyst_ni_{slow,typical,fast}.lib``
      - timing views of the block in functional mode, one corner a session, for
        ``func`` and ``capture``
      - ``make top-views``
-     - ``handoff_4``, 8e8b3c3
+     - ``handoff_5``, e04cef9
    * - ``amethyst_ni_shift_{slow,typical,fast}.lib``
      - timing views of the block in shift mode
      - ``make top-views``
-     - ``handoff_4``, 8e8b3c3
+     - ``handoff_5``, e04cef9
    * - ``amethyst_ni_{func,capture,shift}_{slow,typical,fast}.sdc``
      - the block's constraints for one mode at one corner, with plain delays
      - ``make top-views``
-     - ``handoff_4``, 8e8b3c3
+     - ``handoff_5``, e04cef9
    * - ``ni_tile.lef``, ``ni_tile_{slow,typical,fast}.lib``
-     - tile abstract and timing views, as committed in ``views/ni_tile``
-     - ``make tile-views``
-     - ``release_5``, 8e8b3c3 (committed at 8118c08)
+     - tile abstract and timing views, as committed in ``views/ni_tile_eco``
+     - ``make tile-func-eco-views``
+     - ``release_6``, e04cef9 (committed at 9d3be53)
    * - ``ni_tile.gds``, ``ni_tile.v``, ``ni_tile.spef``
      - the routed tile and the router's parasitics of it
-     - ``make tile-final``
-     - ``release_5``, 8e8b3c3
+     - ``make tile-func-eco``
+     - ``release_6``, e04cef9
    * - ``amethyst_ni_virus.saif``
      - switching activity of the routed block in the power virus, cycles 1,004
        to 5,003 of the top testbench's virus run, at 943 ps
-     - ``make virus-activity``
-     - ``release_5``, 8e8b3c3
+     - ``make eco-check-virus-activity``
+     - ``release_6``, e04cef9
    * - ``ni_tile_virus.saif``
      - switching activity of the routed tile in the tile testbench's virus run,
        cycles 2,007 to 6,006, at 943 ps
-     - ``make virus-activity``
-     - ``release_5``, 8e8b3c3
+     - ``make eco-check-virus-activity``
+     - ``release_6``, e04cef9
 
 Timing the block by its views
 -----------------------------
@@ -377,7 +378,7 @@ constraint file gives the port budgets as plain delays from the ``clk`` edge at
 the block's pin. A budget counts from the clock arrival at the register nearest
 the mean arrival, and the file adds that register's late arrival to a maximum
 delay and its early arrival to a minimum, for inputs, and subtracts them for
-outputs. At SS in ``handoff_4`` the arrivals are 655.0 and 749.9 ps, so a core
+outputs. At SS in ``handoff_5`` the arrivals are 655.0 and 749.9 ps, so a core
 input's maximum delay is 377 + 749.9 = 1,126.9 ps and its minimum is 655.0 ps. The files of
 another corner hold that corner's arrivals, so they must not be mixed.
 
@@ -388,12 +389,13 @@ pin, so the AXI4-Lite ports are timed on ``clk`` with two cycles for setup and
 none added for hold, as the master sees them through ``cfg_phase``. ``make
 handoff-check`` reads the hand-off in this way with a wrapper that gives every
 pin a port, and compares every port group's worst slack with sign-off's at SS
-and FF. In run ``handoff_4`` every group was within 3.4 ps of sign-off or below
+and FF. In run ``handoff_5`` every group was within 3.4 ps of sign-off or below
 it in every mode, the most at the core outputs' hold at SS. In the earlier run
 ``handoff_1`` the figure was 1.6 ps in ``func`` and ``capture`` and 3.1 ps in
 ``shift``, in ``handoff_2`` 4.2 ps, and in ``handoff_3`` (on ``release_4``'s layouts,
-which ``release_5`` repeats) 3.4 ps. The AXI4-Lite inputs read up to 141 ps
-pessimistic at SS in ``handoff_4``, against 96 ps in ``handoff_2``.
+which ``release_5`` repeats) and ``handoff_4`` 3.4 ps. The AXI4-Lite inputs read
+up to 141 ps pessimistic at SS in ``handoff_5``, as in ``handoff_4``, against 96
+ps in ``handoff_2``.
 
 The files are written for the views. A chip that times the routed netlist
 flat must declare ``cfg_clk`` itself, on the output of

@@ -59,3 +59,5 @@ release_5_top,amethyst_ni,routed and ECO (sign-off figures),17449,41243,,38.5,0.
 eco_tile_1,ni_tile,functional ECO with 8 reset buffers (sign-off figures),16265,20886,,24.9,0.0,10.4,0,0,3711,amethyst_ni_eco_1.rst
 eco_tile_2,ni_tile,functional ECO with one reset buffer (sign-off figures),16265,20879,63.6,27.2,0.0,10.4,0,0,3711,amethyst_ni_eco_1.rst
 eco_top_1,amethyst_ni,release 1.1's routed top with the ECO tile (sign-off figures),17458,41243,,38.5,0.0,12.8,0,0 (sign-off drc),5094,amethyst_ni_eco_1.rst
+release_6_tile,ni_tile,functional ECO on release 1.1's tile (sign-off figures),16265,20879,63.6,27.2,0.0,10.4,0,0,3711,release_6.rst
+release_6_top,amethyst_ni,release 1.1's routed top with the ECO tile (sign-off figures),17458,41243,,38.5,0.0,12.8,0,0 (sign-off drc),5094,release_6.rst

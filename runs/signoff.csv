@@ -16,6 +16,23 @@ amethyst_ni,setup_slack_ns,0.038532
 amethyst_ni,synth_cells,17449
 amethyst_ni,timed_endpoints,63514
 amethyst_ni,wire_length_um,616420
+amethyst_ni_eco,bench_ack_release_cycles,6
+amethyst_ni_eco,bench_eject_flits_per_cycle,2
+amethyst_ni_eco,bench_inject_flits_per_cycle,2
+amethyst_ni_eco,cell_area_um2,5094.28
+amethyst_ni_eco,core_area_um2,221940
+amethyst_ni_eco,die_area_um2,221940
+amethyst_ni_eco,eject_gbps,271.474
+amethyst_ni_eco,excepted_endpoints,128
+amethyst_ni_eco,exceptions,4
+amethyst_ni_eco,hold_slack_ns,0.012828
+amethyst_ni_eco,inject_gbps,271.474
+amethyst_ni_eco,period_ns,0.943
+amethyst_ni_eco,power_mw,38.6012
+amethyst_ni_eco,setup_slack_ns,0.038532
+amethyst_ni_eco,synth_cells,17458
+amethyst_ni_eco,timed_endpoints,63514
+amethyst_ni_eco,wire_length_um,616420
 ni_tile,bench_req_per_cycle,1
 ni_tile,bench_store_req_per_cycle,0.5
 ni_tile,cell_area_um2,3696.9
@@ -30,3 +47,17 @@ ni_tile,setup_slack_ns,0.025126
 ni_tile,synth_cells,16352
 ni_tile,timed_endpoints,44516
 ni_tile,wire_length_um,141665
+ni_tile_eco,bench_req_per_cycle,1
+ni_tile_eco,bench_store_req_per_cycle,0.5
+ni_tile_eco,cell_area_um2,3711.16
+ni_tile_eco,core_area_um2,5879.82
+ni_tile_eco,die_area_um2,6215.75
+ni_tile_eco,excepted_endpoints,0
+ni_tile_eco,exceptions,1
+ni_tile_eco,hold_slack_ns,0.01041
+ni_tile_eco,period_ns,0.943
+ni_tile_eco,power_mw,2.91139
+ni_tile_eco,setup_slack_ns,0.027207
+ni_tile_eco,synth_cells,16265
+ni_tile_eco,timed_endpoints,44516
+ni_tile_eco,wire_length_um,141972
