@@ -118,6 +118,15 @@ change. A metal-only version of the same change would have needed 160 spare two-
 table before release 1.1 was routed, with their inputs tied off, and it would have rewired the
 same 161 nets and the 161 new ones on the metal layers alone.
 
+Checks of the stage
+-------------------
+
+``make release-1.1-layouts`` passed on the rebuilt DEFs. With the first digit of the tile's
+checksum changed in a copy of ``eco/release_1.1_layouts.sha256``, the same command reported the
+tile's DEF as FAILED and exited with 1. The stage stops unless it finds exactly 160 next tag flops,
+each with a connected D pin, and ``scripts/eco_picture.py`` exits with 1 when its patterns match
+another count of cells (seen on release 1.1's DEF, which has none of the new cells).
+
 Not covered
 -----------
 
