@@ -133,4 +133,5 @@ Not covered
 * The new reset paths were timed by sign-off and by our session at SS in ``func`` only. Capture
   and shift were timed by sign-off alone.
 * Release 1.1's worst reset paths were not compared at FF.
-* The top's frozen check passed only in the trial named above until ``release_6``.
+* Run ``release_6`` is the first whole top run with the stage's DEF header; its frozen check
+  passed with 0 cells added, removed or moved and no net rerouted.
