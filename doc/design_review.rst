@@ -683,6 +683,10 @@ sign-off configurations.
 Plan
 ----
 
+The plan stands as changed by the findings that follow it (ER-1 to ER-4), and the
+stage was run in this form in release run ``release_6`` (record "ECO 1: next tags
+clear in reset, on release 1.1's routed layouts").
+
 ECO-1. **The next tags clear in reset.** Each entry's ``next_tag`` takes
 ``if (!rst_n) next_tag[e] <= '0; else if (link_here) next_tag[e] <=
 append_tag;`` in place of the plain enable. After any reset of one cycle or
