@@ -7,9 +7,6 @@ include flow/top_scan.mk
 include flow/hierarchy.mk
 include flow/ir.mk
 include flow/eco.mk
-include flow/functional_eco.mk
-include flow/eco_bench_tile.mk
-include flow/eco_bench_top.mk
 include flow/handoff.mk
 include flow/invariants.mk
 include flow/workloads.mk
@@ -45,22 +42,18 @@ ci-tile:
 model:
 	$(MAKE) -C formal model
 
-# Landing checks: sign-off's function checks of the ECO's configurations on the patched RTL and
-# benches (lock, design, bench, coverage and mutants) and of release 1.1's (lock, design and bench;
-# its RTL and benches are locked, so its coverage and mutants can't move), the tile through
-# placement with its checks and equivalence, the top placed against the tile's placed views, the
-# early checks of both levels, and the four-state reset, SLVT share and channel checks. Every step
-# runs even after one fails, so that a landing sees all.
+# Landing checks: sign-off's function checks of both levels on the RTL and benches (lock, design,
+# bench, coverage and mutants, with the extra benches), the tile through placement with its checks
+# and equivalence, the top placed against the tile's placed views, the early checks of both levels,
+# and the four-state reset, SLVT share and channel checks. Every step runs even after one fails, so
+# that a landing sees all.
 CI_OUT := build/signoff/ci
 CI_JOBS ?= 8
 
 ci:
 	status=0; \
-	$(MAKE) eco-sources || status=1; \
-	signoff run signoff/ni_tile_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/ni_tile_eco || status=1; \
-	signoff run signoff/amethyst_ni_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/amethyst_ni_eco || status=1; \
-	signoff run signoff/ni_tile.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/ni_tile || status=1; \
-	signoff run signoff/amethyst_ni.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/amethyst_ni || status=1; \
+	signoff run signoff/ni_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/ni_tile || status=1; \
+	signoff run signoff/amethyst_ni.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/amethyst_ni || status=1; \
 	$(MAKE) ci-tile || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) top-place || status=1; \
@@ -68,41 +61,39 @@ ci:
 	$(MAKE) xcheck vt-share channels || status=1; \
 	exit $$status
 
-# Sign-off of release 1.2 from a clean checkout. Release 1.1's tile and top are rebuilt to GDS with
-# their ECO stages and held to release 1.1's layouts byte for byte, the patches in eco/ are applied
-# to a copy of the RTL and benches, and the functional ECO's stages run on copies of release 1.1's
-# databases. Both ECO configurations are signed off, and the project's own scripts then run on the
-# ECO's layouts and patched RTL, three at a time. Every step runs even after one fails, and only a
-# SIGNOFF PASS of both runs and passing scripts make the target pass. After a change that moves
-# the figures, SIGNOFF_OPTIONS=--record writes them to runs/signoff.csv. The joined boundary
-# parasitics are made first, because flat timing and skew both read them.
+# Sign-off of every level from a clean checkout: the tile to GDS and its repair stage with its whole
+# run, scan shift and views, then the top to GDS and its repair stage with its whole run, and the
+# project's own scripts on the routed levels, three at a time. Every step runs even after one
+# fails. Only a SIGNOFF PASS of both runs and passing scripts make the target pass. After a change
+# that moves the figures, SIGNOFF_OPTIONS=--record writes them to runs/signoff.csv. The joined
+# boundary parasitics are made first, because flat timing and skew both read them.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OPTIONS ?=
 SIGNOFF_LOGS := build/signoff-logs
+FINAL_CHECKS := top-scan flat-timing skew ir-map xcheck review-checks vt-share channels invariants \
+	invariants-bad workload-power cells
 FINAL_JOBS ?= 3
 
 signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(MAKE) tile-eco tile-views || status=1; \
+	$(MAKE) tile-eco || status=1; \
+	signoff run signoff/ni_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) | tee $(SIGNOFF_LOGS)/ni_tile.log; \
+	tail -1 $(SIGNOFF_LOGS)/ni_tile.log | grep -q "^SIGNOFF PASS" || status=1; \
+	$(MAKE) -k tile-scan tile-views || status=1; \
 	$(MAKE) top-eco || status=1; \
-	$(MAKE) release-1.1-layouts || status=1; \
-	$(MAKE) eco-sources || status=1; \
-	$(MAKE) tile-func-eco || status=1; \
-	$(MAKE) tile-func-eco-views eco-synth || status=1; \
-	signoff run signoff/ni_tile_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) | tee $(SIGNOFF_LOGS)/ni_tile_eco.log; \
-	tail -1 $(SIGNOFF_LOGS)/ni_tile_eco.log | grep -q "^SIGNOFF PASS" || status=1; \
-	$(MAKE) top-func-eco || status=1; \
-	signoff run signoff/amethyst_ni_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) | tee $(SIGNOFF_LOGS)/amethyst_ni_eco.log; \
-	tail -1 $(SIGNOFF_LOGS)/amethyst_ni_eco.log | grep -q "^SIGNOFF PASS" || status=1; \
-	$(MAKE) $(ECO_DIR)/hierarchy/boundary_SS.spef $(ECO_DIR)/hierarchy/boundary_FF.spef $(ECO_CHECK_VARS) || status=1; \
-	$(MAKE) -k -j $(FINAL_JOBS) $(ECO_FINAL_CHECKS) WORKLOAD_JOBS=4 $(ECO_CHECK_VARS) || status=1; \
+	signoff run signoff/amethyst_ni.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) | tee $(SIGNOFF_LOGS)/amethyst_ni.log; \
+	tail -1 $(SIGNOFF_LOGS)/amethyst_ni.log | grep -q "^SIGNOFF PASS" || status=1; \
+	$(MAKE) $(HIER_DIR)/boundary_SS.spef $(HIER_DIR)/boundary_FF.spef || status=1; \
+	$(MAKE) -k -j $(FINAL_JOBS) $(FINAL_CHECKS) WORKLOAD_JOBS=4 VT_TILE_DEF=build/ni_tile/final/ni_tile.def \
+	    VT_TOP_DEF=build/amethyst_ni/final/amethyst_ni.def CHANNELS_DEF=build/amethyst_ni/final/amethyst_ni.def \
+	    || status=1; \
 	exit $$status
 
-# Hand-off of release 1.2 to the chip: every file that the chip lead needs (flow/handoff.mk) from the
-# ECO's layouts, then the same files read back as the chip would read them
+# Hand-off to the chip: every file that the chip lead needs (flow/handoff.mk), then the same
+# files read back as the chip would read them
 handoff:
-	$(MAKE) handoff-files $(ECO_HANDOFF_VARS)
-	$(MAKE) handoff-check $(ECO_HANDOFF_VARS)
+	$(MAKE) handoff-files
+	$(MAKE) handoff-check
 
 .PHONY: signoff handoff

@@ -1,4 +1,4 @@
-include = ["signoff/amethyst_ni.limits.toml", "signoff/amethyst_ni.common.toml"]
+include = ["signoff/amethyst_ni.limits.toml", "signoff/amethyst_ni.common.toml", "signoff/amethyst_ni.benches.toml"]
 design = "design.json"
 
 # The tile's own whole run, which the levels check reads. Another run folder can be named with

@@ -1,4 +1,4 @@
-include = ["signoff/ni_tile.limits.toml", "signoff/ni_tile.common.toml"]
+include = ["signoff/ni_tile.limits.toml", "signoff/ni_tile.common.toml", "signoff/ni_tile.benches.toml"]
 design = "designs/ni_tile.json"
 
 [files]

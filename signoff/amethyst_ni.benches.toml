@@ -1,4 +1,4 @@
-# Benches that the ECO's test patch adds, which sign-off runs with the locked one
+# Extra benches of the top, which sign-off's coverage and mutants checks run beside the main bench
 
 # The next tags and thread counters after resets alone and in traffic (design review, ECO 1). The
 # coverage and mutants checks run it and fail when a run fails. The bench check does not run it,
@@ -7,8 +7,8 @@
 # +answer_delay=64 the homes answer after up to 66 cycles, which leaves more loads linked at a reset.
 [[extra_bench]]
 top = "amethyst_ni_eco_tb"
-files = ["model/ni_ref_pkg.sv", "build/eco/src/tb/amethyst_ni_tb_pkg.sv", "build/eco/src/tb/amethyst_ni_eco_probe.sv",
-         "build/eco/src/tb/amethyst_ni_eco_tb.sv"]
+files = ["model/ni_ref_pkg.sv", "tb/amethyst_ni_tb_pkg.sv", "tb/amethyst_ni_eco_probe.sv",
+         "tb/amethyst_ni_eco_tb.sv"]
 plusargs = [
     "+test=reset +seed=1",
     "+test=reset +seed=2 +verilator+rand+reset+2 +verilator+seed+12",

@@ -1,10 +1,10 @@
-# Benches that the ECO's test patch adds, which sign-off runs with the locked one
+# Extra benches of the tile, which sign-off's coverage and mutants checks run beside the main bench
 
 # The tracking table after reset (design review, ECO 1). The coverage and mutants checks run it,
 # the bench check does not, and a release counts only the locked bench.
 [[extra_bench]]
 top = "ni_tile_eco_tb"
-files = ["build/eco/src/tb/ni_tile_eco_tb.sv"]
+files = ["tb/ni_tile_eco_tb.sv"]
 plusargs = [
     "+test=power_up +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
     "+test=power_up +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
