@@ -361,6 +361,70 @@ buffers only and then repairs slew to 30% below the limit, because delay cells
 on the top's long link wires broke the slew limit at SS (424 ps against 320)
 while the stage's own session counted no violation.
 
+Clock balance across the hierarchy
+----------------------------------
+
+Skew across the hierarchy is the spread of the rising ``clk`` arrival over
+every register and latch clock pin of the block, tiles included, at SS on the
+extracted wires of both levels (``make skew``). In release 1.2 it is 96.9 ps
+(run ``release_6``), against 77.8 ps in release 1.0:
+
+=======================================  ==================  ==============
+sinks, release 1.2 at SS                 arrival (ps)        sinks
+=======================================  ==================  ==============
+tile clock pins                          446.3 to 480.3      8
+tile registers (pin plus the tile tree)  663.6 to 717.8      8 x 6,217
+top registers, mean 693.3                655.7 to 737.4      7,496
+lockup latches, earliest                 642.6               16
+``cfg_clk`` registers                    664.1 to 687.2      in the above
+=======================================  ==================  ==============
+
+The earliest pin is a lockup latch (``scan_lockup_13``) and the latest a corner
+buffer entry behind its clock gate (``g_injection[2].u_buffer``). The tiles lie
+inside the top's own spread, so the top's tree sets the figure. The tree
+builder balances on estimated wires, and the routed tree put the lockup latches
+13 ps ahead of the top's earliest register and the gated entries up to 45 ps
+behind the mean.
+
+Release 1.3 builds the top's tree in three steps and aims at 80 ps at SS,
+against the target of 85 ps and the limit of 100 ps:
+
+1. The tree builder balances the top's registers against each tile's clock pin
+   plus the tile's insertion delay, which it reads from the tile's slow timing
+   view (the minimum and maximum clock-tree path). Its skew stays bounded at
+   30 ps and its leaf clusters at 12 registers within 25 um, as in release 1.2.
+2. The ECO stage, on the extracted wires of the routed top at SS, measures
+   every sink group: each tile (its pin plus the mean insertion delay of the
+   view, as before), each lockup latch, and each leaf net of the top's tree
+   with the mean of its registers. It takes the latest group as the reference.
+   A tile, latch or leaf that arrives more than 60 ps before it gets a buffer
+   ahead of its clock pins (a BUFx4 before a tile pin, about 40 ps at SS, and a
+   BUFx2 before a latch or a leaf's registers, about 20 ps), and the stage
+   measures again, up to three rounds. Timing, hold and slew repair follow, as
+   in every ECO round, and then the clock nets are routed again.
+3. The lockup latches stay on the top's tree. A latch opens while ``clk`` is
+   low, so a later latch clock takes hold margin from the tile flop that
+   launches into it. The launching flop arrives at 663 ps or later and the
+   latch at about 643 ps, so 20 ps of delay on the latch leaves the path
+   where release 1.1 had it in shift, and the stage checks hold in ``shift``
+   on each such path before it keeps the buffer.
+
+Raising the early sinks leaves the latest group where it is, so the figure
+becomes the late tail of the gated entries (737.4 ps) less the new earliest
+sink. With the latches raised to the top's earliest register, release 1.2's
+layout would read 739.5 - 655.7 = 83.8 ps. The second rule raises the early
+leaves of the top as well, which brings the earliest to about 665 ps and the
+skew to about 75 ps.
+
+The delay goes on the capture side of paths into the raised registers, which
+helps their setup and costs their hold, and on the launch side of paths out of
+them. Setup into the tiles' core inputs (``u_tile*/core_req_*``) runs from the
+block's ports and does not pass the top's registers, so a tile pin buffer
+helps it and costs hold at those inputs, which the stage's hold repair covers.
+The top's setup was +38.5 ps at sign-off in release 1.2 and the hold margins
+of the ECO stage are those above. The new buffers count among the top's clock
+buffers and add a few of the top's placed cells.
+
 Floorplan
 =========
 
@@ -504,6 +568,127 @@ inputs, 8 ready bits and 72 response outputs), on the vertical layers M3, M5 and
 M7. At the same 38 usable tracks per um, the 11.448 um channel gives about 435
 tracks, which leaves room for repeaters, tap cells and straps.
 
+Spare cells
+===========
+
+Both levels carry groups of unused cells, so that a later functional change
+can be made in metal only: the base layers stay, the spare cells' inputs are
+cut from their tie and wired to the logic, and only the wiring is redone. Each
+group has the cells that such changes usually need. A change that needs more
+than one group takes cells from the groups nearest to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - cell
+     - count
+     - used for
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - a flop, on the level's ``clk`` and in a scan chain
+   * - ``AND2x2_ASAP7_75t_R``
+     - 1
+     - a two-input AND, or the synchronous reset in front of the spare flop
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 1 each
+     - two-input logic
+   * - ``AO21x1_ASAP7_75t_R``, ``OA21x2_ASAP7_75t_R``
+     - 1 each
+     - three-input AND-OR and OR-AND, or a 2:1 select with an inverter
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - inversion, or a select's complement
+   * - ``BUFx4_ASAP7_75t_R``
+     - 1
+     - a buffer for a long or heavy net
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - the tie of every input of the group
+   * - total
+     - 10
+     - 4.0 um of row, 1.08 um2
+
+The design's resets are synchronous and the kit has no scan flop with an
+asynchronous reset, so a flop with reset is the spare flop behind the group's
+AND2 (``D = d & rst_n``), which is how synthesis builds every resetting
+register of the RTL. The group needs no other flop.
+
+Every input of a group, the flop's ``D`` included, is tied low by the group's
+own ``TIELOx1``, and the gates' outputs are left unloaded. The flop is an
+ordinary scan flop: its ``CLK`` is on the level's ``clk`` before the tree is
+built, so the tree builder gives it a leaf like any other register, ``SE`` is on
+``scan_en``, and the scan stitch takes it into a chain by location. Full scan
+therefore holds with the spares, and no spare flop stands outside a chain. In
+capture the flop loads 0. A metal-only change that uses the flop takes ``D``
+off the tie; ``CLK``, ``SE`` and its chain stay as they are.
+
+Groups are named by number (``spare_<group>_<cell>``, with the tie net
+``spare_<group>_tie``), so that the change and its checks can find them.
+
+Placement
+---------
+
+The spare hook (``flow/spares.tcl``) runs at the start of placement, after
+the floorplan, the taps, the grid and the pins, and at the top after the tiles.
+It places each group as FIXED on two abutted row segments of about 2 um at the
+nearest free sites to its planned centre, then placement puts the logic around
+them. The gates and the tie are ``dont_touch``, so no repair sizes or removes
+them. The flop is not, because the tree builder must connect its clock pin,
+and its FIXED placement keeps it where the hook put it.
+
+The tile has 25 groups on a regular grid of 5 by 5 over its core, one group in
+the middle of each 15.336 um square. The top has groups over every row outside
+the tiles: the corner block, the bus corridor, the margins along the block's
+south and west edges, the strip beside the notch and the channels between
+tiles. Their centres come from a cover of the top's rows at the floorplan
+(``scripts/spare_sites.py``), which puts every row site within 23 um
+(Manhattan) of a centre. A group reaches 1.1 um across and 0.27 um up from its
+centre, so any cell in a row is then within 25 um of all ten cells of a group.
+On the rows of release 1.2's floorplan the cover takes 106 groups.
+
+============================  =============  =============
+figure                        tile           top
+============================  =============  =============
+groups                        25             106
+spare cells                   250            1,060
+placed cells with the spares  about 21,100   about 42,300
+spare share                   1.2%           2.5%
+============================  =============  =============
+
+The share must lie between 1% and 3% of each level's placed cells, and every
+placed cell of the level's own logic (taps, fill and decap aside, and the tiles
+at the top) must be within 25 um (Manhattan, from the cell's centre to each
+cell of the group) of a complete group. ``make spares`` measures both on the
+routed DEF of each level, and also that every input of every spare cell is on
+its group's tie net or on a logic net, never floating, and that the gates'
+outputs are unloaded.
+
+Utilization of the tile
+-----------------------
+
+The floorplan counts the spares with the synthesized cells. The 25 groups add
+27.0 um2 to the core of 5,879.8 um2, 0.46 points, so a netlist that filled the
+frozen core to 57.9% fills it to 58.4% with them, within one point of the
+planned 58%. The outline and the ``die_area_um2`` goal stay.
+
+Checks on the spares
+--------------------
+
+* Structure: the gates' outputs are unloaded and their inputs tied, which the
+  structure check reads as unused logic, not as a constant output or an unread
+  input of the design's ports.
+* Equivalence and RTL: the spares have no counterpart in the synthesized
+  netlist or in the RTL. The gates drive nothing. The flop's output goes only
+  to the next flop's scan input, which ``scan_en`` held at 0 leaves unread, so
+  the proofs see an extra register that no output depends on.
+* LVS and DRC: the spares are ordinary cells of the netlist, the DEF and the
+  GDS.
+* Power: the gates and ties leak only, and the flops add a clock pin each to
+  the tree, 25 in a tile of about 6,240 and 106 at the top.
+* Scan: the chains grow by the spare flops, and ``make tile-scan`` and ``make
+  top-scan`` shift through them.
+
 RTL freeze
 ==========
 
@@ -532,8 +717,11 @@ ECO 1       Release 1.2, the block's first change after sign-off. The
             review's payload check found them unknown after reset in every
             tile, because they kept the plain enable of PR-7. The change is a
             functional ECO on release 1.1's routed tile (design review, ECO
-            review): ``rtl/`` stays as release 1.1 has it, and make applies
-            the patch in ``eco/`` to a copy.
+            review): ``rtl/`` stayed as release 1.1 had it, and make applied
+            the patch to a copy.
+f271896     Release 1.3 folds ECO 1 into ``rtl/`` (the release 1.2 patch as
+            it applies), and the release 1.2 benches into ``tb/``. Both
+            levels are built again from ``rtl/``.
 ==========  ===============================================================
 
 Synthesis of the RTL after that change gives 16,691 cells per tile (16,459
