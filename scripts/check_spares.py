@@ -122,7 +122,7 @@ def read_def(path):
                 for index, word in enumerate(words):
                     if state is None:
                         if word != "-" or index + 1 >= len(words):
-                            raise SpareError(f"{path}:{number}: unreadable net: {line.strip()}")
+                            raise SpareError(f"{path}:{number}: unreadable net: {line.strip()[:200]}")
                         state = "name"
                     elif state == "name":
                         net = []
@@ -138,11 +138,11 @@ def read_def(path):
                         elif word == ";":
                             state = None
                         else:
-                            raise SpareError(f"{path}:{number}: unreadable net: {line.strip()}")
+                            raise SpareError(f"{path}:{number}: unreadable net: {line.strip()[:200]}")
                     elif state == "open":
                         if word == ")":
                             if len(connection) < 2:
-                                raise SpareError(f"{path}:{number}: unreadable connection: {line.strip()}")
+                                raise SpareError(f"{path}:{number}: unreadable connection: {line.strip()[:200]}")
                             net.append((connection[0], connection[1]))
                             state = "between"
                         else:
