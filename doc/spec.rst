@@ -631,7 +631,7 @@ Placement
 
 The spare hook (``flow/spares.tcl``) runs at the start of placement, after
 the floorplan, the taps, the grid and the pins, and at the top after the tiles.
-It places each group as FIXED on two abutted row segments of about 2 um at the
+It places each group, fixed, on two abutted row segments of about 2 um at the
 nearest free sites to its planned centre, then placement puts the logic around
 them. The gates and the tie are ``dont_touch``, so no repair sizes or removes
 them. The flop is not, because the tree builder must connect its clock pin,
@@ -642,18 +642,22 @@ the middle of each 15.336 um square. The top has groups over every row outside
 the tiles: the corner block, the bus corridor, the margins along the block's
 south and west edges, the strip beside the notch and the channels between
 tiles. Their centres come from a cover of the top's rows at the floorplan
-(``scripts/spare_sites.py``), which puts every row site within 23 um
-(Manhattan) of a centre. A group reaches 1.1 um across and 0.27 um up from its
-centre, so any cell in a row is then within 25 um of all ten cells of a group.
-On the rows of release 1.2's floorplan the cover takes 106 groups.
+(``scripts/spare_sites.py``), which puts every row site within 21.5 um
+(Manhattan) of a centre on a raster of 0.5 um. The hook then moves a centre by
+up to 1.5 um to free sites, and a group reaches about 1.2 um from its centre to
+its farthest cell, so any cell in a row is within 25 um of all ten cells of a
+group. Rows shorter than 3 um, which only the 2 um strip between tile 4 and the
+block's east edge has, cannot take a group and get a placement blockage
+instead, so no logic stands there. On the rows of release 1.2's floorplan the
+cover takes 120 groups.
 
 ============================  =============  =============
 figure                        tile           top
 ============================  =============  =============
-groups                        25             106
-spare cells                   250            1,060
-placed cells with the spares  about 21,100   about 42,300
-spare share                   1.2%           2.5%
+groups                        25             120
+spare cells                   250            1,200
+placed cells with the spares  about 21,100   about 42,400
+spare share                   1.2%           2.8%
 ============================  =============  =============
 
 The share must lie between 1% and 3% of each level's placed cells, and every
@@ -685,7 +689,7 @@ Checks on the spares
 * LVS and DRC: the spares are ordinary cells of the netlist, the DEF and the
   GDS.
 * Power: the gates and ties leak only, and the flops add a clock pin each to
-  the tree, 25 in a tile of about 6,240 and 106 at the top.
+  the tree, 25 in a tile of about 6,240 and 120 at the top.
 * Scan: the chains grow by the spare flops, and ``make tile-scan`` and ``make
   top-scan`` shift through them.
 

@@ -37,6 +37,12 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/bumps.tcl
 
+# spare groups over every row outside the tiles, fixed before global placement (specification,
+# Spare cells)
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(REPO_DIR)/flow/spares.tcl
+export SPARE_RADIUS = 21.5
+export SPARE_SITES_SCRIPT = $(REPO_DIR)/scripts/spare_sites.py
+
 # placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1

@@ -28,7 +28,8 @@ $(TOP_NETLIST): $(TOP_RTL) constraints/amethyst_ni.sdc $(TOP_TILE_VIEWS)/ni_tile
 		> $(TOP_DIR)/synth/synth.log 2>&1 || (tail -20 $(TOP_DIR)/synth/synth.log; false)
 	cat $(TOP_DIR)/synth/summary.txt
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) constraints/amethyst_ni.sdc $(wildcard flow/amethyst_ni/*.tcl flow/amethyst_ni/*.mk)
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) constraints/amethyst_ni.sdc $(wildcard flow/amethyst_ni/*.tcl flow/amethyst_ni/*.mk) \
+	flow/spares.tcl flow/spare_group.tcl scripts/spare_sites.py
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $@
 	cp constraints/amethyst_ni.sdc $(TOP_RESULTS)/1_2_yosys.sdc

@@ -31,6 +31,10 @@ export MAX_ROUTING_LAYER = M6
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
+# spare groups on a 5 x 5 grid, fixed before global placement (specification, Spare cells)
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_ROOT)/flow/spares.tcl
+export SPARE_GRID = 5 5
+
 # placement
 export PLACE_DENSITY = 0.66
 export PRE_GLOBAL_PLACE_TCL = $(TILE_FLOW)/place.tcl

@@ -26,6 +26,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * $to_um * [$master getHeight] * $to_um}]
 }
 
+# spare groups, counted with the cells
+source [file join [file dirname [info script]] .. spare_group.tcl]
+set group_area 0.0
+foreach {kind name} $spare_group_cells {
+    set master [$db findMaster $name]
+    set group_area [expr {$group_area + [$master getWidth] * $to_um * [$master getHeight] * $to_um}]
+}
+lassign $::env(SPARE_GRID) spare_columns spare_rows
+set spare_area [expr {$spare_columns * $spare_rows * $group_area}]
+set cell_area [expr {$cell_area + $spare_area}]
+
 # square core, taps included
 set side [expr {sqrt($cell_area / $utilization)}]
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -54,6 +65,6 @@ set die_height [expr {$core_height + 2 * $margin}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-puts [format "Outline: %d cells, %d flops to swap, %.1f um2 of cells and %.1f of taps, core %.3f x %.3f um, die %.3f x %.3f um, %.1f%% utilization" \
-    [llength [$block getInsts]] $flops $cell_area $tap_area $core_width $core_height $die_width $die_height \
+puts [format "Outline: %d cells, %d flops to swap, %.1f um2 of cells with %.1f of spares, %.1f of taps, core %.3f x %.3f um, die %.3f x %.3f um, %.1f%% utilization" \
+    [llength [$block getInsts]] $flops $cell_area $spare_area $tap_area $core_width $core_height $die_width $die_height \
     [expr {100.0 * $frozen_utilization}]]
