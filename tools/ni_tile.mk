@@ -30,7 +30,7 @@ TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # make -o keeps the flow from redoing its own synthesis, and also from seeing a new netlist,
 # so every run after a new netlist starts from an empty work folder.
-$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST) $(TILE_SDC) $(wildcard flow/ni_tile/*)
+$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST) $(TILE_SDC) $(wildcard flow/ni_tile/*) flow/spares.tcl flow/spare_group.tcl
 	rm -rf $(TILE_BUILD)/orfs
 	mkdir -p $(TILE_RESULTS)
 	cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
