@@ -13,3 +13,15 @@ plusargs = [
     "+test=short_reset +seed=5",
     "+test=short_reset +seed=6 +verilator+rand+reset+2 +verilator+seed+16",
 ]
+
+# Request fields and stale responses (release 1.3). The fields runs fail unless every bit of the
+# core request fields, and of each thread's hold register and sync slot, was taken both ways.
+[[extra_bench]]
+top = "ni_tile_fields_tb"
+files = ["model/ni_ref_pkg.sv", "tests/ni_tile_fields_tb.sv"]
+plusargs = [
+    "+test=fields +seed=1",
+    "+test=fields +seed=2 +interleave=4",
+    "+test=stale +seed=3",
+    "+test=stale +seed=4",
+]
