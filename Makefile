@@ -12,6 +12,7 @@ include flow/invariants.mk
 include flow/workloads.mk
 include flow/power.mk
 include flow/targets.mk
+include flow/spares.mk
 -include flow/amethyst_ni/rules.mk
 
 .PHONY: synth floorplan place equivalence views ci ci-tile tile-early tile-check-layout model
@@ -70,8 +71,8 @@ ci:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OPTIONS ?=
 SIGNOFF_LOGS := build/signoff-logs
-FINAL_CHECKS := top-scan flat-timing skew ir-map xcheck review-checks vt-share channels invariants \
-	invariants-bad workload-power cells
+FINAL_CHECKS := top-scan flat-timing skew ir-map xcheck review-checks vt-share channels spares spares-bad \
+	invariants invariants-bad workload-power cells
 FINAL_JOBS ?= 3
 
 signoff:
