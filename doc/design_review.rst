@@ -879,3 +879,304 @@ were not timed, and the forms in ER-1 were timed only with estimated wires and
 without a look at routing room for a 160-pin net. The reset in mid-traffic was
 worked from the RTL and not simulated, and the top's payload check was not run
 on the patched sources.
+
+Release 1.3 review
+==================
+
+Release 1.3 builds both levels again from ``rtl/`` (release 1.2's RTL, ECO 1
+folded in), with groups of spare cells for metal-only changes and with the
+clock balanced across the hierarchy. We reviewed the plan of commit ba8085a
+(specification, Spare cells, and Clocks and modes, Clock balance across the
+hierarchy) against the rest of the specification, "Amethyst-NI interface",
+the flow scripts and release 1.2's routed layouts of run ``release_6``. No 1.3
+layout exists yet, so every layout figure below comes from release 1.2 and
+says so.
+
+What we ran
+-----------
+
+* Synthesis of ``rtl/`` with the tile's synthesis script
+  (``tools/synth_ni_tile.tcl``, the sources in the Makefile's order), then
+  ``flow/ni_tile/outline.tcl`` on that netlist in OpenROAD. Synthesis gives
+  16,265 cells, as in ``release_6``'s synthesis of the patched RTL.
+* ``scripts/review_r13_spare_reach.tcl`` on release 1.2's routed tile and top
+  DEFs. It follows each level's reset from ``rst_n`` (tile) or the reset
+  register's output (top) through buffers and inverters, keeps each net's
+  polarity, and gives the nearest pin of each polarity to the 25 planned group
+  centres of the tile and to the centroids of the table, the counters and the
+  top's units.
+* ``scripts/review_r13_lockup_hold.tcl``, a flat session in ``sta`` on release
+  1.2's routed netlists with the flow's extraction, as ``make flat-timing``
+  loads them, in ``shift`` at FF, ``func`` at FF and ``func`` at SS. It gives
+  the worst setup and hold into and out of each lockup latch, the worst setup
+  and hold through each tile's ``core_req_*`` pins and the hold from each
+  ``scan_in`` port.
+* ``scripts/review_r13_spare_trial.tcl``, which adds the 25 planned groups to
+  release 1.2's routed tile DEF (cells at their grid centres without
+  legalizing, every input on the group's tie, the flop on the clock leaf and
+  ``scan_en`` net of the nearest flop and put into the chain after it), and then
+  ``signoff run --only structure,equiv,rtl`` on that DEF with a scratch copy of
+  the tile's configuration, against the synthesis above and ``rtl/``. With
+  ``REVIEW_BAD`` set, the same script also wires one register's D to a spare AND
+  gate, which the checks must refuse.
+* We read release 1.2's IR report, skew logs and flat timing logs, and the
+  sign-off reports of ``release_6``.
+
+We ran no layout flow, no scan simulation, no LVS and no IR analysis with
+spares, and neither the project's placed-netlist equivalence nor its RTL
+proof.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - case and finding
+     - severity
+     - change to the plan
+     - covered by
+   * - R13-1
+     - A metal-only change needs a flop with reset beside the tracking table,
+       the thread counters or the crossbar. Reach holds. In the tile every
+       point is within 15.3 um of a grid centre (half of 15.336 um each way)
+       and within 16.7 um of every cell of that group, and at the top the
+       cover gives 25 um. Clock and scan need no base-layer change, since the
+       spare flop is on a clock leaf and in a chain. The reset is the problem.
+       In release 1.2's tile the reset tree has 66 nets, 35 of them in the
+       true polarity, and the western part of the tile has none of their pins. From the group
+       centres of the two western columns (x = 8.7 and 24.1 um), the nearest
+       true-polarity pin is 19.5 to 60.9 um away, and an inverted one 19.8 to
+       67.4 um. In the middle column it is 5.0 to 30.3 um, and in the two
+       eastern columns at most 14.9 um. The table's registers have their
+       centroid at (42.1, 18.4) um, 19.3 um from the nearest true net, and that
+       net is the ECO's ``next_tag_reset``, which release 1.3 will not have.
+       The counters at (71.0, 64.4) um are 1.5 um from ``net1388`` (44 loads).
+       At the top the crossbar's port registers (centroid (47.3, 78.2) um)
+       are 2.2 um from ``net8771`` (21 loads), and the corner buffers, the
+       link registers and the handler are 1.0, 9.5 and 1.2 um from a true net.
+       The tile's reset has +27.2 ps at its worst endpoint (ER-2), and a new
+       branch of 40 to 60 um has not been timed. One group makes exactly one
+       flop with reset and enable: NOR2 of ``en`` and ``QN`` for the hold
+       term, AO21 for the select, AND2 for the reset and an inverter for a true
+       output.
+     - minor
+     - Say that in the tile the reset may lie 20 to 60 um from a western
+       group, so the change brings it through the group's BUFx4, and that an
+       inverted reset net serves through the NOR2. ``make spares`` should
+       list each group's nearest reset pin of each polarity, with its
+       distance.
+     - the first placed 1.3 tile, with ``scripts/review_r13_spare_reach.tcl``
+       (release 1.2 figures in the finding)
+   * - R13-2
+     - A spare flop in shift and capture. The tile's stitch takes every
+       ``SDFH*`` cell (``flow/ni_tile/scan_stitch.tcl``), so the spares join
+       the chains, and the reorder by leaf (``scan_leaf_order.tcl``) puts each
+       spare among the flops of its own leaf, nearest neighbour first. Its
+       ``QN`` to next ``SI`` link is then like any other link, which the hold
+       repair covers. In release 1.2 the worst hold in shift at FF is 11.2 ps,
+       on such a link in a tile. The scan benches take the chain lengths from
+       the chain lists (``+length<N>`` in the tile, ``+top``, ``+latch`` and
+       ``+tile`` at the top), so the locked benches need no change for longer
+       chains. In capture the spare loads 0, and the top's scan bench does not
+       predict captured values. The plan holds.
+     - none
+     - none
+     - ``make tile-scan`` and ``make top-scan`` on the first routed 1.3
+       layouts (not run here)
+   * - R13-3
+     - Spares at the IR map's worst spot. Release 1.2's worst VDD instance is
+       ``clkbuf_7_0__f_clk`` at (64.53, 79.65) um, 1.03% at 1.25 times the
+       virus power, and the worst VSS instance is ``output2500`` at (50.19,
+       75.06) um, 0.92%. Both lie in the corner block beside the crossbar. The
+       top alone drops 0.82% at the virus power against its share of 1.9%,
+       and the tile 0.11% against 0.5%. Groups there leak and draw nothing
+       else, because their inputs are tied. Each spare flop adds one clock
+       pin (106 to the top's 7,496 registers, 25 to the tile's 6,217). A used
+       spare switches like the logic that it replaces, a few cells against
+       the top's 13.9 mW of its own. The plan holds.
+     - none
+     - none
+     - ``make ir-map`` on the first routed 1.3 layouts
+   * - R13-4
+     - Equivalence and LVS with unloaded outputs, tied inputs and an extra
+       scan flop. On release 1.2's tile with the 25 groups added, sign-off's
+       ``structure`` passes 7 of 7 items with the same listed constant outputs
+       (28) and unread inputs (54) as in ``release_6``, so unloaded spare
+       outputs and tie nets are not flagged. ``equiv`` and ``rtl`` pass 5 of 5
+       items each, compared with ``scan_en`` at 0 as the ``[[inserted]]``
+       entry holds it, so the extra flop, whose ``QN`` only feeds a scan
+       input, is accepted. With one register's D on a spare AND gate both
+       checks must fail (see the note below the table). LVS was not run. The
+       ASAP7 check traces metal to the cells' pins, where a tie net and an
+       unloaded output are ordinary nets, so we expect it to pass. The
+       project's own proofs (the placed netlist against the synthesis words
+       file, and the RTL proof) were not run with spares.
+     - none
+     - Add to the plan that the ``[[inserted]]`` entry covers the spare flops
+       and that no ``[[allow]]`` entry is needed.
+     - run ``r13_trial`` (below); the equivalence proofs and LVS on the first
+       placed and routed 1.3 tile
+   * - R13-5
+     - The names. The first trial named the TIELOx1 of group 0 ``spare_0_tie``,
+       after its role, and its net ``spare_0_tie`` as the plan gives it.
+       Sign-off's netlist reading then stopped all three checks: "Cannot add
+       cell ``\spare_0_tie`` because a signal with the same name was already
+       created". The plan's ``spare_<group>_<cell>`` allows that name.
+     - minor
+     - Give each cell's name in full (``spare_<group>_flop``, ``_and``,
+       ``_nand``, ``_nor``, ``_ao``, ``_oa``, ``_inv0``, ``_inv1``, ``_buf``,
+       ``_tielo``) and say that no cell has the name of a net.
+     - run ``r13_trial``, first form
+   * - R13-6
+     - The tile's utilization against the frozen outline. 58.4% is release
+       1.1's netlist plus the spares. Release 1.2's floorplan log reads
+       "16352 cells, 6217 flops to swap, 3362.5 um2 of cells and 41.4 of taps
+       ... 57.9% utilization", and that is release 1.1's RTL, since 1.2 was an
+       ECO on the routed tile. The outline script on the synthesis of
+       ``rtl/`` reads "16265 cells, 6217 flops to swap, 3336.4 um2 of cells
+       and 41.4 of taps ... 57.4% utilization". The group is 3.996 um of row
+       and 1.079 um2 in the kit's LEF (1.35 + 4 x 0.324 + 2 x 0.378 + 2 x 0.216
+       + 0.162 um), so 25 groups add 26.97 um2, 0.46 points, and the 1.3 tile
+       fills the frozen core to 57.9%. The one-point check then has 1.1
+       points of room. The outline script counts only the netlist's cells at
+       the floorplan, and the hook adds the spares at placement, so the script
+       must add them itself. Release 1.2 placed at 60% ("Design area 3540 um^2
+       60% utilization"), so about 60.5% is expected with spares, inside the
+       layout check's 56% to 62%. The RTL freeze section's 58.0% for the
+       folded RTL is also not what its synthesis gives.
+     - minor
+     - Use 57.4% without and 57.9% with the spares, make
+       ``flow/ni_tile/outline.tcl`` add 25 groups' area before its one-point
+       check, and correct the 58.0% of the RTL freeze section.
+     - the outline line of the first 1.3 floorplan log
+   * - R13-7
+     - Step 3 on the lockup latches. The plan says that a tile flop launches
+       into each latch at 663 ps or later. It is the other way round. The
+       stitch runs ``scan_in`` through the top's segment, a latch and then two
+       tile chains to ``scan_out`` (``flow/amethyst_ni/scan_stitch.tcl``), and
+       in release 1.2 every latch's D comes from a top register (for example
+       ``g_injection[6].u_buffer.link_credit`` into ``scan_lockup_12``). Hold
+       into the latches is 23.3 ps (``scan_lockup_12``) to 43.7 ps at FF, the
+       same in ``shift`` and ``func``, and 65.4 to 113.0 ps at SS. From each
+       latch to the first flop of its tile, hold is 5,051 to 5,313 ps in
+       ``shift`` at FF, half of the shift period, and 522 to 785 ps in
+       ``func``. So only the paths into the latches limit a later latch
+       clock. Keeping the ECO stage's margin of 10.2 ps, a latch can take
+       23.3 - 10.2 = 13.1 ps at FF before hold repair is needed. One BUFx2
+       (about 10 ps at FF) fits and two do not. At FF the earliest clock pin
+       in release 1.2 is a top register (``g_port[0].u_injection.mesh_flit[36]``
+       at 344.3 ps), not a latch, and the skew at FF is 61.3 ps.
+     - major
+     - Base step 3 on the top register that launches into each latch. Allow
+       at most one BUFx2 per latch, or let the stage's hold repair take the
+       latch D paths and say so. Check hold at FF in both ``shift`` and
+       ``func``, since the paths are the same.
+     - our flat session at FF and SS on ``release_6``, then the stage's own
+       hold check
+   * - R13-8
+     - Raising a tile, and the setup into ``u_tile*/core_req_*``. A tile pin
+       buffer costs about 20 ps of hold at FF on every core input of that
+       tile. Today the hold through ``core_req_*`` at FF is, per tile 0 to 7,
+       14.9, 19.8, 20.0, 30.1, 14.5, 15.7, 17.4 and 17.4 ps in ``shift``, and
+       20.9, 25.9, 25.4, 35.7, 20.5, 16.5, 18.3 and 18.4 ps in ``func``. A
+       raised tile 7 would read about -2.6 ps, and every core input of a raised
+       tile below 30.4 ps today falls below the ECO margin of 10.2 ps. How
+       many those are was not counted. Setup through ``core_req_*`` at SS is
+       61.1, 43.3, 53.7, 40.2, 51.9, 48.7, 54.3 and 56.7 ps, and a raise only
+       adds to it. The plan does not treat the paths that a raised tile
+       launches. They lose the raise at SS, 40 ps. These are the links into
+       the corner, ``cfg_error`` into the configuration (+61.4 ps from tile 4
+       in release 1.2) and the core responses to the block's ports. Which
+       tiles get raised is also not settled. "Clocks and modes" still
+       raises a tile more than 20 ps ahead of the top's mean, and step 2
+       raises one more than 60 ps before the latest group. With release 1.2's
+       means (tile 7 672.6, tile 3 676.2, tile 0 680.1 ps at SS) and a latest
+       group near 735 to 739.5 ps, the threshold of step 2 lies at 675 to
+       680 ps, within a few ps of three tiles.
+     - major
+     - Keep one rule for the tiles and remove the other paragraph. Count the
+       core inputs that a raised tile leaves below the margin and the hold
+       buffers they take on the top's core wires. Time the tile's outgoing
+       paths at SS before the stage keeps a raise.
+     - our flat session at FF and SS on ``release_6`` (figures), then the
+       stage's own checks and ``make flat-timing`` on 1.3
+   * - R13-9
+     - The skew arithmetic and the 80 ps aim. The table gives the top's
+       registers up to 737.4 ps, the maximum on the top's region line of
+       release 1.2's skew log at SS. The text's 739.5 ps is the latest ``clk``
+       pin of the same log (``g_injection[2].u_buffer.g_entry[1].request[55]``),
+       which is also a top register. The log does not say why the two
+       differ, and the text uses both. With
+       the latest group's mean near 735 ps, a latch at 642.6 ps is about 92 ps
+       early. The rule then adds a BUFx2 in each of two rounds, 40 ps at SS
+       and 20 ps at FF, which is more than step 3 reasons about and more than
+       the 13.1 ps of R13-7. With the latches alone raised, release 1.2 reads
+       83.8 ps, above the aim. The aim therefore rests on raising the top's
+       early leaves, which the plan does not count (leaves, registers and
+       hold at FF, where the top's worst hold is 15.3 ps today). A raised leaf
+       also moves the mean of the top's registers, and every port budget
+       counts from that mean.
+     - minor
+     - Give the number of leaves, latches and tiles that release 1.2's
+       figures would raise, with each one's hold at FF. Keep 80 ps as an aim
+       and 100 ps as the limit. The aim is not a target, and missing it
+       fails nothing.
+     - ``make skew`` on the first routed 1.3 top
+   * - R13-10
+     - The share of 1% to 3% at the top. The table's 2.5% counts taps in the
+       placed cells (1,060 of about 42,300). The reach rule of the same
+       paragraph leaves taps out. Without taps, release 1.2's top has 30,745
+       placed cells, and 1,060 of 31,805 is 3.3%, above the range. In the
+       tile it is 250 of 20,132 (1.2%) either way. The block's count stays
+       far below its limit (208,275 + 8 x 250 + 1,060 = 211,335 of 224,000).
+     - minor
+     - Say that taps count in the share's denominator, or cover the top with
+       fewer groups.
+     - ``make spares`` on the first routed 1.3 top
+   * - R13-11
+     - The top's cover at 23 um. A group reaches 1.1 um across and 0.27 um up
+       from its centre, so 23 + 1.1 + 0.27 = 24.37 um leaves 0.63 um before
+       the 25 um rule fails. The hook puts a group at the nearest free sites
+       to its planned centre. In the 8 um margins and the 11.4 um channels,
+       with taps every 25 um and the port buffers at the edges, a move of more
+       than 0.63 um can happen, and the cover's worst sites then fail the
+       rule.
+     - minor
+     - Make the cover use 22 um, or have the hook fail when it moves a group
+       by more than 0.6 um.
+     - ``make spares`` on the first placed 1.3 top
+   * - R13-12
+     - The group's contents and the hook. AO21 (``A1 & A2 | B``) and OA21 make
+       no 2:1 select with an inverter alone. The second product term needs
+       another gate (the NOR2 or the AND2), as in R13-1. The flop is not
+       ``dont_touch``, so repair may size it. A larger flop is wider and its
+       fixed place then overlaps its neighbour. The hook runs after the tile's
+       scan swap, which leaves it alone, and before the first global
+       placement, after which the stitch takes it. That order is right. The
+       group's tie drives 16 inputs, which a tie cell can.
+     - minor
+     - Correct the table's "used for" column, and check the spare flops'
+       masters at the end of the flow or keep their size fixed.
+     - ``make spares`` (masters and places)
+
+Run ``r13_trial`` is the trial of R13-4 and R13-5, in two forms. Its bad form
+wires ``u_tracking_table.valid[3]``'s D to group 0's AND gate. There ``equiv``
+fails with "15 of 6506 registers' next states differ from the synthesised
+netlist" and ``rtl`` with "1 of 6242 registers' next states differ from the
+RTL: u_tracking_table.valid[3]", while ``structure`` still passes. So the
+equivalence checks do see the spares, and they pass the good form because no
+output or register depends on a spare. The equivalence checks took 36 s each
+on the good form, against 385 and 206 s in ``release_6``. That is consistent
+with the cells being pruned as unobserved, but we did not look into it.
+
+Several figures come from release 1.2's layouts, and these can move in 1.3.
+They are the reset tree's places (R13-1), the hold and setup slack (R13-7 and
+R13-8), the means that decide which sinks are raised (R13-8, R13-9) and the
+placed cell counts (R13-10). The first placed and routed 1.3 layouts settle
+them. We did not run the ECO stage of step 2, the spare hook, the cover
+script, ``make spares``, a scan simulation with spares, LVS with spares or
+the IR map with spares, because none of them exists yet or none has a 1.3
+layout to run on.
