@@ -595,7 +595,7 @@ than one group takes cells from the groups nearest to it.
      - two-input logic
    * - ``AO21x1_ASAP7_75t_R``, ``OA21x2_ASAP7_75t_R``
      - 1 each
-     - three-input AND-OR and OR-AND, or a 2:1 select with an inverter
+     - three-input AND-OR and OR-AND, or with the NOR2 a 2:1 select
    * - ``INVx2_ASAP7_75t_R``
      - 2
      - inversion, or a select's complement
@@ -623,8 +623,21 @@ therefore holds with the spares, and no spare flop stands outside a chain. In
 capture the flop loads 0. A metal-only change that uses the flop takes ``D``
 off the tie; ``CLK``, ``SE`` and its chain stay as they are.
 
-Groups are named by number (``spare_<group>_<cell>``, with the tie net
-``spare_<group>_tie``), so that the change and its checks can find them.
+Groups are numbered from 0. The cells are ``spare_<group>_<kind>`` with the
+kinds ``flop``, ``tie``, ``inv0``, ``inv1``, ``and2``, ``nand2``, ``nor2``,
+``ao21``, ``oa21`` and ``buf``, and the tie's net is ``spare_<group>_low``. No
+cell has the name of a net, because the netlist reader of sign-off stops on
+such a pair.
+
+One group makes one flop with reset and enable: the NOR2 of the enable and
+``QN`` for the hold term, the AO21 for the select, the AND2 for the reset and
+an inverter for a true output. The reset must be brought to the group. In
+release 1.2's tile the true-polarity reset nets reach the eastern and middle
+columns of the grid within 15 um and 30 um, but the western columns only
+within 20 to 61 um, so a change there takes the reset through the group's
+BUFx4. An inverted reset net serves through the NOR2. At the top the
+crossbar, the corner buffers, the link registers and the handler each lie
+within 10 um of a reset net.
 
 Placement
 ---------
@@ -635,7 +648,10 @@ It places each group, fixed, on two abutted row segments of about 2 um at the
 nearest free sites to its planned centre, then placement puts the logic around
 them. The gates and the tie are ``dont_touch``, so no repair sizes or removes
 them. The flop is not, because the tree builder must connect its clock pin,
-and its FIXED placement keeps it where the hook put it.
+and its fixed place keeps it where the hook put it. The flow bars every
+``SDF*`` master from repair, so no repair can resize it either, and ``make
+spares`` reads every spare's master in the final layout. A group that the hook
+can put only more than 1.8 um from its planned centre stops the flow.
 
 The tile has 25 groups on a regular grid of 5 by 5 over its core, one group in
 the middle of each 15.336 um square. The top has groups over every row outside
@@ -660,7 +676,9 @@ placed cells with the spares  about 21,100   about 42,400
 spare share                   1.2%           2.8%
 ============================  =============  =============
 
-The share must lie between 1% and 3% of each level's placed cells, and every
+The share must lie between 1% and 3% of each level's placed cells, counted as
+``make cells`` counts them (taps included, fill, decap and the tiles aside),
+and every
 placed cell of the level's own logic (taps, fill and decap aside, and the tiles
 at the top) must be within 25 um (Manhattan, from the cell's centre to each
 cell of the group) of a complete group. ``make spares`` measures both on the
@@ -671,10 +689,14 @@ outputs are unloaded.
 Utilization of the tile
 -----------------------
 
-The floorplan counts the spares with the synthesized cells. The 25 groups add
-27.0 um2 to the core of 5,879.8 um2, 0.46 points, so a netlist that filled the
-frozen core to 57.9% fills it to 58.4% with them, within one point of the
-planned 58%. The outline and the ``die_area_um2`` goal stay.
+The hook places the spares after the floorplan, so the outline script adds
+the 25 groups' area to the synthesized cells itself, before its one-point
+check. The 25 groups add 27.0 um2 to the core of 5,879.8 um2, 0.46 points.
+Release 1.3's RTL synthesizes to 16,265 cells per tile, which fill the frozen
+core to 57.4% with the scan flops and taps, and to 57.9% with the spares,
+within one point of the planned 58%. The outline and the ``die_area_um2``
+goal stay. Release 1.2's tile placed at 60%, so about 60.5% is expected after
+placement.
 
 Checks on the spares
 --------------------
@@ -684,8 +706,10 @@ Checks on the spares
   input of the design's ports.
 * Equivalence and RTL: the spares have no counterpart in the synthesized
   netlist or in the RTL. The gates drive nothing. The flop's output goes only
-  to the next flop's scan input, which ``scan_en`` held at 0 leaves unread, so
-  the proofs see an extra register that no output depends on.
+  to the next flop's scan input, which ``scan_en`` held at 0 by the
+  ``[[inserted]]`` entry of the configuration leaves unread, so the proofs see
+  an extra register that no output depends on, and no ``[[allow]]`` entry is
+  needed.
 * LVS and DRC: the spares are ordinary cells of the netlist, the DEF and the
   GDS.
 * Power: the gates and ties leak only, and the flops add a clock pin each to
@@ -730,7 +754,9 @@ f271896     Release 1.3 folds ECO 1 into ``rtl/`` (the release 1.2 patch as
 
 Synthesis of the RTL after that change gives 16,691 cells per tile (16,459
 before it) and 17,336 of the top's own. The tile's floorplan keeps the frozen
-outline below, which the new netlist fills to 58.0%.
+outline below, which the new netlist fills to 58.0%. Release 1.3's RTL gives
+16,265 cells per tile, which fill it to 57.4%, and to 57.9% with the spare
+cells.
 
 The outlines below are those of the routed layouts, in um, with the origin at
 the block's southwest corner. They join the limits with the freeze.

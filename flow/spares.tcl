@@ -170,7 +170,7 @@ set worst_shift 0
 foreach centre $centres {
     lassign $centre x y
     lassign [group_sites $x [expr {$y - [$tech_site getHeight]}]] lower lower_x upper upper_x
-    set tie_net [odb::dbNet_create $block spare_${group}_tie]
+    set tie_net [odb::dbNet_create $block spare_${group}_low]
     set placed {}
     foreach {row start kinds} [list $lower $lower_x $spare_lower_kinds $upper $upper_x $upper_kinds] {
         set row_y [[$row getBBox] yMin]
@@ -212,6 +212,10 @@ foreach centre $centres {
     set y0 [tcl::mathfunc::min {*}[lmap inst $placed { [$inst getBBox] yMin }]]
     set y1 [tcl::mathfunc::max {*}[lmap inst $placed { [$inst getBBox] yMax }]]
     set shift [expr {abs(($x0 + $x1) / 2 - $x) + abs(($y0 + $y1) / 2 - $y)}]
+    if {$shift > 1.8 * $dbu} {
+        error [format "spares.tcl: group %d lies %.2f um from its centre, beyond the cover's 1.8 um" \
+            $group [expr {double($shift) / $dbu}]]
+    }
     set worst_shift [expr {max($worst_shift, $shift)}]
     incr group
 }

@@ -367,7 +367,7 @@ def check_level(path, lefs, tile_master):
     tied = 0
     used = []
     for number in sorted(members):
-        tie = f"spare_{number}_tie"
+        tie = f"spare_{number}_low"
         for kind, name in sorted(members[number].items()):
             master = components[name][0]
             if master not in lefs:
