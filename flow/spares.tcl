@@ -1,5 +1,8 @@
 # Spare cell groups, placed and fixed before global placement
 
+# The flow sources hooks inside a procedure, so what the procedures below share is global.
+global db blocked rows_by_y row_heights site_width spare_group_cells spare_lower_kinds lower_width upper_width
+
 source [file join [file dirname [info script]] spare_group.tcl]
 
 set block [ord::get_db_block]
