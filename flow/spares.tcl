@@ -192,7 +192,7 @@ foreach centre $centres {
     foreach inst $placed {
         set kind [lindex [split [$inst getName] _] end]
         foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] ne "SIGNAL"} continue
+            if {[$iterm getSigType] in {POWER GROUND}} continue
             set pin [[$iterm getMTerm] getName]
             switch -- $kind {
                 tie  { if {$pin eq "L"} { $iterm connect $tie_net } }
