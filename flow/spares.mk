@@ -54,3 +54,15 @@ spares-bad:
 	( $(call spares_expect_fail,$(SPARES_INCOMPLETE),incomplete group $$group:) ) || status=1; \
 	( $(call spares_expect_fail,$(SPARES_FLOATING),spare_$${group}_and2 A floats) ) || status=1; \
 	exit $$status
+
+# Pictures of the routed levels with the spare groups framed in red (doc/pictures)
+SPARES_PICTURE_LEFS := $(foreach lef,$(SPARES_LEFS) build/ni_tile/views/ni_tile.lef,--lef $(lef))
+
+spare-pictures:
+	mkdir -p $(SPARES_DIR)
+	python3 scripts/spare_picture.py --def $(SPARES_TILE_DEF) $(SPARES_PICTURE_LEFS) --um-per-pixel 0.1 \
+	    --out $(SPARES_DIR)/ni_tile_spares.png
+	python3 scripts/spare_picture.py --def $(SPARES_TOP_DEF) $(SPARES_PICTURE_LEFS) --um-per-pixel 0.5 --frame 3 \
+	    --out $(SPARES_DIR)/amethyst_ni_spares.png
+
+.PHONY: spare-pictures
