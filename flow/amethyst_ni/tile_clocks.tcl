@@ -5,12 +5,12 @@
 # group's mean at the first measurement, and it stays fixed, so that raised groups can't pull it
 # up. A tile's registers spread by its view's shortest and longest clock-tree path around the mean.
 #
-# The window is 56 ps, not the 80 ps that we aim at. The skew figure takes the early arrival at
+# The window is 52 ps, not the 80 ps that we aim at. The skew figure takes the early arrival at
 # the earliest pin and the late arrival at the latest, and on release 1.2's layout these lie 9 to
 # 14 ps either side of the midway arrival that we measure here.
 source /opt/signoff/sdc.tcl
 
-set clock_window 56.0
+set clock_window 52.0
 set clock_rounds 3
 set clock_buffer BUFx2_ASAP7_75t_R
 set clock_reference ""
@@ -158,6 +158,38 @@ proc tile_clock_entry {pin} {
     return [list [list $pin] BUFx4_ASAP7_75t_R]
 }
 
+# The port budgets of the flow's constraints count from the register that the flow found nearest
+# the mean arrival at its tree, and routing left that register about 15 ps after the mean at the
+# slow corner. Sign-off takes the register nearest the mean of the final layout, which the new
+# buffers move. We add each port's delays against that register as well, so that the repairs that
+# follow read the tiles' core inputs no better than sign-off does.
+proc clock_port_reference {} {
+    set handle [open $::env(RESULTS_DIR)/6_final.sdc]
+    set lines [split [read $handle] \n]
+    close $handle
+    set pattern {^set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\] .*-reference_pin \[get_pins \{([^\}]+)\}\]}
+    set moved [dict create]
+    set count 0
+    foreach line $lines {
+        if {![regexp $pattern $line -> clock old]} continue
+        if {![dict exists $moved $old]} {
+            set words [at_mean_arrival $clock]
+            set index [lsearch -exact $words -reference_pin]
+            if {$index < 0} {
+                error "no register nearest the mean arrival of $clock"
+            }
+            set new [get_full_name [lindex $words $index+1]]
+            dict set moved $old $new
+            puts "Clock port reference $clock: $old, now also $new"
+        }
+        set new [dict get $moved $old]
+        if {$new eq $old} continue
+        eval [string map [list "\{$old\}" "\{$new\}"] $line]
+        incr count
+    }
+    puts "Clock port reference: $count port delays added"
+}
+
 proc eco_clock_repair {} {
     set added [dict create tile 0 latch 0 leaf 0]
     set latch_buffers [dict create]
@@ -206,5 +238,6 @@ proc eco_clock_repair {} {
             [llength $buffers] [latch_hold_slack $latch]]
     }
     clock_early_groups [clock_groups]
+    clock_port_reference
     puts "ECO: clock buffers added, [dict get $added tile] tile, [dict get $added latch] latch, [dict get $added leaf] leaf"
 }
