@@ -1,7 +1,7 @@
 # Spare cell groups, placed and fixed before global placement
 
 # The flow sources hooks inside a procedure, so what the procedures below share is global.
-global db blocked rows_by_y row_heights site_width spare_group_cells spare_lower_kinds lower_width upper_width
+global db tech_site blocked rows_by_y row_heights site_width spare_group_cells spare_lower_kinds lower_width upper_width
 
 source [file join [file dirname [info script]] spare_group.tcl]
 
@@ -11,21 +11,17 @@ set dbu [$block getDbUnitsPerMicron]
 set tech_site [[lindex [$block getRows] 0] getSite]
 set site_width [$tech_site getWidth]
 
-# Rows too short for a group get a placement blockage, so that no logic stands out of a group's
-# reach there (the strip between the last tile of the south leg and the block's east edge).
+# Rows too short for a group get a placement blockage between their fixed cells, so that no
+# logic stands out of a group's reach there (the strip between the last tile of the south leg and
+# the block's east edge).
 set short_rows {}
 foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box dx] < 3 * $dbu} {
-        odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        lappend short_rows $row
-    }
+    if {[[$row getBBox] dx] < 3 * $dbu} { lappend short_rows $row }
 }
 
 # rows by height, each with its occupied site spans
 set rows_by_y {}
 foreach row [$block getRows] {
-    if {$row in $short_rows} continue
     dict lappend rows_by_y [[$row getBBox] yMin] $row
 }
 set row_heights [lsort -integer [dict keys $rows_by_y]]
@@ -52,6 +48,21 @@ foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     block_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
+
+foreach row $short_rows {
+    set box [$row getBBox]
+    set from [$box xMin]
+    foreach span [lsort -integer -index 0 [expr {[dict exists $blocked $row] ? [dict get $blocked $row] : {}}]] {
+        lassign $span x0 x1
+        if {$x0 > $from} { odb::dbBlockage_create $block $from [$box yMin] $x0 [$box yMax] }
+        set from [expr {max($from, $x1)}]
+    }
+    if {$from < [$box xMax]} { odb::dbBlockage_create $block $from [$box yMin] [$box xMax] [$box yMax] }
+    set y [$box yMin]
+    dict set rows_by_y $y [lsearch -all -inline -not -exact [dict get $rows_by_y $y] $row]
+    if {![llength [dict get $rows_by_y $y]]} { dict unset rows_by_y $y }
+}
+set row_heights [lsort -integer [dict keys $rows_by_y]]
 
 # start of the free span of a row nearest to x, or {} when none fits
 proc free_start {row width x} {
@@ -104,7 +115,7 @@ set upper_width [span_width $upper_kinds]
 
 # the lower and upper row and start of a group near x y, or an error
 proc group_sites {x y} {
-    global row_heights lower_width upper_width
+    global row_heights lower_width upper_width tech_site
     set ranked [lsort -real -index 1 [lmap height [lrange $row_heights 0 end-1] {
         list $height [expr {abs($height - $y)}]
     }]]
@@ -113,6 +124,7 @@ proc group_sites {x y} {
         set lower_y [lindex $entry 0]
         set index [lsearch -exact -integer $row_heights $lower_y]
         set upper_y [lindex $row_heights [expr {$index + 1}]]
+        if {$upper_y - $lower_y != [$tech_site getHeight]} continue
         foreach lower [rows_at $lower_y] {
             set low [free_start $lower $lower_width $x]
             if {$low eq ""} continue
