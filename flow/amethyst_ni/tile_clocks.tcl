@@ -63,8 +63,8 @@ proc tile_clock_view {} {
 }
 
 # {name {kind pins earliest mean}} at the slow corner: each tile by its view, each lockup latch,
-# and each leaf net of the top's tree by the mean of its registers. Clock gates and the divider are
-# no sinks.
+# and each leaf net of the top's tree by the mean of its registers, which is also its earliest.
+# Clock gates and the divider are no sinks.
 proc clock_groups {} {
     set ::clock_tree_built 1
     set view [tile_clock_view]
