@@ -174,11 +174,9 @@ if {[info exists ::env(SPARE_GRID)] && $::env(SPARE_GRID) ne ""} {
 }
 
 # groups
-set clock_net [[$block findBTerm clk] getNet]
-set scan_enable [[$block findBTerm scan_en] getNet]
-if {$clock_net eq "NULL" || $scan_enable eq "NULL"} {
-    error "spares.tcl: clk or scan_en has no net"
-}
+# Every input is tied, the spare flop's clock and scan pins too: a flop on the tree cost the tile
+# 111 clock buffers in its first trial, and the top's spread ones long scan links and their hold
+# buffers. A change that uses the flop wires it to the nearest clock leaf.
 
 set group 0
 set worst_shift 0
@@ -208,13 +206,6 @@ foreach centre $centres {
             set pin [[$iterm getMTerm] getName]
             switch -- $kind {
                 tie  { if {$pin eq "L"} { $iterm connect $tie_net } }
-                flop {
-                    switch -- $pin {
-                        D   { $iterm connect $tie_net }
-                        CLK { $iterm connect $clock_net }
-                        SE  { $iterm connect $scan_enable }
-                    }
-                }
                 default { if {[$iterm isInputSignal]} { $iterm connect $tie_net } }
             }
         }

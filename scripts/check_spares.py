@@ -380,7 +380,7 @@ def check_level(path, lefs, tile_master):
                     if pin_net.get((name, pin)) != tie:
                         problems.append(f"{name} {pin} is on {pin_net.get((name, pin)) or 'no net'}, not {tie}")
                 continue
-            logic_inputs = [pin for pin in inputs if kind != "flop" or pin == "D"]
+            logic_inputs = inputs
             for pin in inputs:
                 net = pin_net.get((name, pin))
                 if net is None:
@@ -394,11 +394,7 @@ def check_level(path, lefs, tile_master):
                     problems.append(f"{name} {pin} is on the group's tie")
                 elif not driven(net, name):
                     problems.append(f"{name} {pin} is on {net}, which nothing drives")
-            if kind == "flop":
-                for pin in outputs:
-                    if not loaded(pin_net.get((name, pin)), name):
-                        problems.append(f"{name} {pin} drives nothing, so the flop is outside the scan chains")
-            elif all(pin_net.get((name, pin)) == tie for pin in logic_inputs):
+            if all(pin_net.get((name, pin)) == tie for pin in logic_inputs):
                 for pin in outputs:
                     if loaded(pin_net.get((name, pin)), name):
                         problems.append(f"{name} is tied and its {pin} drives {pin_net[name, pin]}")

@@ -70,7 +70,7 @@ proc untie {iterm} {
 # top flops in serpentine order
 set rows {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     lassign [center $inst] x y
     dict lappend rows [expr {$y / $row_height}] [list $inst $x]
 }
