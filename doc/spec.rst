@@ -586,7 +586,7 @@ than one group takes cells from the groups nearest to it.
      - used for
    * - ``SDFHx1_ASAP7_75t_R``
      - 1
-     - a flop, on the level's ``clk`` and in a scan chain
+     - a flop, tied off until a change uses it
    * - ``AND2x2_ASAP7_75t_R``
      - 1
      - a two-input AND, or the synchronous reset in front of the spare flop
@@ -614,14 +614,21 @@ asynchronous reset, so a flop with reset is the spare flop behind the group's
 AND2 (``D = d & rst_n``), which is how synthesis builds every resetting
 register of the RTL. The group needs no other flop.
 
-Every input of a group, the flop's ``D`` included, is tied low by the group's
-own ``TIELOx1``, and the gates' outputs are left unloaded. The flop is an
-ordinary scan flop: its ``CLK`` is on the level's ``clk`` before the tree is
-built, so the tree builder gives it a leaf like any other register, ``SE`` is on
-``scan_en``, and the scan stitch takes it into a chain by location. Full scan
-therefore holds with the spares, and no spare flop stands outside a chain. In
-capture the flop loads 0. A metal-only change that uses the flop takes ``D``
-off the tie; ``CLK``, ``SE`` and its chain stay as they are.
+Every input of a group is tied low by the group's own ``TIELOx1``, the spare
+flop's ``D``, ``CLK``, ``SE`` and ``SI`` included, and every output is left
+unloaded. The spare flops therefore stand outside the scan chains, and the
+stitch passes them by. They hold no function, so scan has nothing to test in
+them, and a flop on the tree is not free: in the first trial of release 1.3
+the 25 clocked spare flops of the tile took its tree from 564 to 675 buffers
+(0.27 mW at the virus, against a tile of 2.91 mW), and at the top the 120
+spread ones added about 200 clock buffers and, through their scan links across
+the margins, about 3,900 hold buffers. Full scan holds for every flop of the
+design's own logic.
+
+A metal-only change that uses a spare flop takes ``CLK`` to the nearest leaf
+net of the clock tree and ``D`` to its logic, and may put the flop into a chain
+by cutting one link near it (the neighbour's ``QN`` to the spare's ``SI``, the
+spare's ``QN`` to the next ``SI``, ``SE`` on ``scan_en``), all in metal.
 
 Groups are numbered from 0. The cells are ``spare_<group>_<kind>`` with the
 kinds ``flop``, ``tie``, ``inv0``, ``inv1``, ``and2``, ``nand2``, ``nor2``,
@@ -648,7 +655,8 @@ It places each group, fixed, on two abutted row segments of about 2 um at the
 nearest free sites to its planned centre, then placement puts the logic around
 them. The gates and the tie are ``dont_touch``, so no repair sizes or removes
 them. The flop is not, because the tree builder must connect its clock pin,
-and its fixed place keeps it where the hook put it. The flow bars every
+and its fixed place keeps it where the hook put it. The tree builder never
+sees it, because its clock pin is tied. The flow bars every
 ``SDF*`` master from repair, so no repair can resize it either, and ``make
 spares`` reads every spare's master in the final layout. A group that the hook
 can put only more than 1.8 um from its planned centre stops the flow.
@@ -705,17 +713,16 @@ Checks on the spares
   structure check reads as unused logic, not as a constant output or an unread
   input of the design's ports.
 * Equivalence and RTL: the spares have no counterpart in the synthesized
-  netlist or in the RTL. The gates drive nothing. The flop's output goes only
-  to the next flop's scan input, which ``scan_en`` held at 0 by the
-  ``[[inserted]]`` entry of the configuration leaves unread, so the proofs see
-  an extra register that no output depends on, and no ``[[allow]]`` entry is
-  needed.
+  netlist or in the RTL. No spare drives anything, so the proofs see extra
+  cells and an extra register that no output depends on, and no ``[[allow]]``
+  entry is needed.
 * LVS and DRC: the spares are ordinary cells of the netlist, the DEF and the
   GDS.
-* Power: the gates and ties leak only, and the flops add a clock pin each to
-  the tree, 25 in a tile of about 6,240 and 120 at the top.
-* Scan: the chains grow by the spare flops, and ``make tile-scan`` and ``make
-  top-scan`` shift through them.
+* Power: every spare leaks only, because every input is tied.
+* Timing: the spare flops' pins are unclocked and their data pins
+  unconstrained. The tile's placement gate accepts exactly those pins.
+* Scan: the chains are the design's flops alone, as ``make tile-scan`` and
+  ``make top-scan`` shift them.
 
 RTL freeze
 ==========
