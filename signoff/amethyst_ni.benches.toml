@@ -17,3 +17,18 @@ plusargs = [
     "+test=reset +seed=5 +answer_delay=64",
     "+test=reset +seed=6 +answer_delay=64 +traffic_resets=4 +verilator+rand+reset+2 +verilator+seed+16",
 ]
+
+# Ordering, entry accounting and turns (release 1.3). The bench judges the interface's ordering
+# rules at the mesh ports, counts each tile's entries and tags, and checks the round-robin turns,
+# the release grant's six edges, a tile's request rate and the ejection link register's pairs.
+[[extra_bench]]
+top = "amethyst_ni_order_tb"
+files = ["model/ni_ref_pkg.sv", "tb/amethyst_ni_tb_pkg.sv", "tests/amethyst_ni_order_tb.sv"]
+plusargs = [
+    "+test=order +seed=1",
+    "+test=order +seed=5 +answer_delay=64",
+    "+test=turns +seed=2",
+    "+test=timing +seed=4",
+    "+test=reset +seed=3",
+    "+test=reset +seed=6 +verilator+rand+reset+2 +verilator+seed+16",
+]
