@@ -83,6 +83,8 @@ proc clock_groups {} {
         if {[get_property $cell is_macro]} continue
         if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
         set name [get_full_name $cell]
+        # tied-off spare flops have no clock
+        if {[string match spare_*_flop $name]} continue
         if {[string match scan_lockup_* $name]} {
             set group $name
             dict set kinds $group latch
