@@ -307,11 +307,8 @@ fast corner), and we take their mean as the arrival of the tile's average
 register. The tree builder balances the top's registers against these delays,
 with its own skew bounded at 30 ps. It works on estimated wires, and once the
 tree is routed some tiles come out 20 to 35 ps ahead of the top's registers at
-the slow corner. The ECO stage of the top therefore measures every tile on the
-extracted wires and puts a BUFx4 before the clock pin of each tile whose
-registers are more than 20 ps ahead of the mean arrival at the top's own
-registers. One such buffer adds about 40 ps at the slow corner and 20 ps at the
-fast one, so a tile ends within about 20 ps of the top at both corners.
+the slow corner. The ECO stage of the top raises them on the extracted wires,
+by the rule of "Clock balance across the hierarchy" below.
 
 The clock nets are routed on M5 to M7. On M2 and M3, the estimate after global
 routing put about 50 ps more on the trunks to the corner's gated registers than
@@ -386,44 +383,49 @@ builder balances on estimated wires, and the routed tree put the lockup latches
 13 ps ahead of the top's earliest register and the gated entries up to 45 ps
 behind the mean.
 
-Release 1.3 builds the top's tree in three steps and aims at 80 ps at SS,
+Each pin's early and late arrival lie 19 to 27 ps apart in these analyses, and
+the figure takes the early arrival at the earliest pin and the late one at
+the latest, so it reads the spread of the groups' mean arrivals plus 9 to
+14 ps at each end ("amethyst_ni: clock balance across the hierarchy").
+
+Release 1.3 builds the top's tree in two steps and aims at 80 ps at SS,
 against the target of 85 ps and the limit of 100 ps:
 
 1. The tree builder balances the top's registers against each tile's clock pin
    plus the tile's insertion delay, which it reads from the tile's slow timing
    view (the minimum and maximum clock-tree path). Its skew stays bounded at
    30 ps and its leaf clusters at 12 registers within 25 um, as in release 1.2.
-2. The ECO stage, on the extracted wires of the routed top at SS, measures
-   every sink group: each tile (its pin plus the mean insertion delay of the
-   view, as before), each lockup latch, and each leaf net of the top's tree
-   with the mean of its registers. It takes the latest group as the reference.
-   A tile, latch or leaf that arrives more than 60 ps before it gets a buffer
-   ahead of its clock pins (a BUFx4 before a tile pin, about 40 ps at SS, and a
-   BUFx2 before a latch or a leaf's registers, about 20 ps), and the stage
-   measures again, up to three rounds. Timing, hold and slew repair follow, as
-   in every ECO round, and then the clock nets are routed again.
-3. The lockup latches stay on the top's tree. A latch opens while ``clk`` is
-   low, so a later latch clock takes hold margin from the tile flop that
-   launches into it. The launching flop arrives at 663 ps or later and the
-   latch at about 643 ps, so 20 ps of delay on the latch leaves the path
-   where release 1.1 had it in shift, and the stage checks hold in ``shift``
-   on each such path before it keeps the buffer.
+2. The ECO stage (``flow/amethyst_ni/tile_clocks.tcl``), on the extracted
+   wires of the routed top at SS, measures every sink group: each tile by its
+   pin plus the view's shortest clock-tree path for its earliest registers,
+   each lockup latch, and each leaf net of the top's tree by the mean of its
+   registers. The reference is the latest group's mean at the first
+   measurement, and it stays fixed, so that raised groups cannot pull it up.
+   Every group whose earliest registers lie more than 52 ps before it gets a
+   BUFx2 ahead of its clock pins, about 23 ps at SS and 12 ps at FF. For a tile
+   the BUFx2 goes ahead of the buffer that already drives its pin, since a
+   weak cell right at the pin slows the edge that the view's delay reads. The
+   stage measures again, up to three rounds.
 
-Raising the early sinks leaves the latest group where it is, so the figure
-becomes the late tail of the gated entries (737.4 ps) less the new earliest
-sink. With the latches raised to the top's earliest register, release 1.2's
-layout would read 739.5 - 655.7 = 83.8 ps. The second rule raises the early
-leaves of the top as well, which brings the earliest to about 665 ps and the
-skew to about 75 ps.
+The window is 52 ps, not 80 ps, for the 9 to 14 ps at each end above. Only
+early groups are raised and the late tail of the gated entries stays, so the
+earliest sink then sits about 52 ps plus those ends below the latest one.
 
-The delay goes on the capture side of paths into the raised registers, which
-helps their setup and costs their hold, and on the launch side of paths out of
-them. Setup into the tiles' core inputs (``u_tile*/core_req_*``) runs from the
-block's ports and does not pass the top's registers, so a tile pin buffer
-helps it and costs hold at those inputs, which the stage's hold repair covers.
-The top's setup was +38.5 ps at sign-off in release 1.2 and the hold margins
-of the ECO stage are those above. The new buffers count among the top's clock
-buffers and add a few of the top's placed cells.
+A lockup latch is launched into by a top register and launches into its tile's
+first flop. Hold into the latches at FF was 23.3 to 43.7 ps in release 1.2,
+and hold out of them half a shift period, so only the paths into the latches
+limit a later latch clock (design review, R13-7). A latch keeps its BUFx2 only
+where hold at its ``D`` stays above the ECO margin of 10.2 ps at both corners
+in the stage's session, and it gets at most one.
+
+A raised tile costs hold at its core inputs, about 12 ps at FF a buffer, and
+its outgoing paths lose the raise at SS (R13-8). The port budgets count from
+the register nearest the mean clock arrival, and the raised groups move that
+mean, so after the clock buffers the stage counts every port delay again from
+the register that is now nearest it, as sign-off will. Its hold and setup
+repair then see the ports as sign-off does. On release 1.2's top this stage
+read 78.3 ps at SS and 51.9 ps at FF, with setup +29.2 ps and hold +13.7 ps at
+sign-off and 940 hold buffers added (trial ``t6``).
 
 Floorplan
 =========
