@@ -1180,3 +1180,43 @@ them. We did not run the ECO stage of step 2, the spare hook, the cover
 script, ``make spares``, a scan simulation with spares, LVS with spares or
 the IR map with spares, because none of them exists yet or none has a 1.3
 layout to run on.
+
+Resolution
+----------
+
+The plan was changed as follows before the first layout of release 1.3, and
+the first layouts then changed it once more (R13-2 below).
+
+* R13-1: the specification (Spare cells) says how far the reset lies from the
+  western groups and that a change there brings it through the group's BUFx4.
+  ``make spares`` does not list the nearest reset pins; the review's script
+  does.
+* R13-2: the plan held for scan, but the first placed tile of release 1.3
+  showed what clocked spare flops cost: its tree had 675 buffers with them and
+  564 without (a trial with no spares at all), 0.27 mW at the virus, and the
+  first top had about 200 clock buffers and 3,900 hold buffers more than
+  release 1.2, from the 120 spread flops on the tree and their scan links
+  across the margins. The spare flops are therefore tied off like every other
+  spare input and stand outside the chains, which the specification lists with
+  that reason.
+* R13-4: the specification says that no ``[[allow]]`` entry is needed, since
+  no spare drives anything.
+* R13-5: the tie's net is ``spare_<group>_low``, and the cells keep their
+  kinds as names.
+* R13-6: the outline script adds the groups' area before its one-point check,
+  and the specification gives 57.4% and 57.9%. The first 1.3 floorplan log
+  reads "3363.4 um2 of cells with 27.0 of spares, 41.4 of taps ... 57.9%
+  utilization".
+* R13-7 to R13-9: the clock plan was rewritten (specification, Clock balance
+  across the hierarchy) to the ECO stage that was tried on release 1.2's top
+  ("amethyst_ni: clock balance across the hierarchy"): one latch buffer at
+  most and only where hold into the latch keeps the margin, one rule for the
+  tiles, a fixed reference, and the port delays counted again from the new
+  mean.
+* R13-10: the share counts taps, as ``make cells`` does, and the
+  specification says so.
+* R13-11: the cover uses 21.5 um, and the hook stops on a group that it moves
+  more than 1.8 um.
+* R13-12: the table's select needs the NOR2, and no repair can resize a spare
+  flop, since the flow bars every ``SDF*`` master from repair; ``make spares``
+  reads the masters.
