@@ -182,7 +182,17 @@ tile clock pins            446.3 to 480.3          469.3 to 486.3
 In the stage's own reading, the raised groups now start at 674.1 ps against the reference of
 726.1 ps. The seven raised latches all kept their buffer, with hold 13.9 to 45.2 ps at their D pins
 in the stage's session. The layout's constraints leave ``scan_en`` free, so the link from the tile
-flop into each latch is timed there as in ``shift``.
+flop into each latch is timed there as in ``shift``. The scan shift simulation (``make top-scan``
+with t6's netlist and release 1.2's tile, no delays) passes through all sixteen chains::
+
+    scan: PASS, 16 chains, 7695 cycles
+
+Sign-off's clock and routing checks pass on t6 as well (``--only clocks,routing,antenna``; the kit
+has no antenna rules). Skew at the port registers is 22.7 ps at SS against 47.2 ps allowed, and the
+clock slew at the typical corner is at most 50.0 ps against 60 ps::
+
+    PASS  routing      6 of 6 items passed, 430 s
+    PASS  clocks       21 of 21 items passed, 3085 s
 
 Kept
 ----
@@ -230,9 +240,9 @@ Open and not run
 * The port reference that t6 adds re-issues every port delay with the new register and
   ``-add_delay``. It cost 940 hold buffers against 398 in t5, and whether the repairs saw both
   references or only the new one was not checked.
-* Only sign-off's slack and electrical checks were run. Its clock, routing, DRC, LVS, antenna,
-  power and IR checks, the scan shift simulation through the new latch buffers and the flat timing
-  on sign-off's extraction were not.
+* Sign-off's slack and electrical checks were run on t4, t5 and t6, and its clock and routing
+  checks on t6 only. Its DRC, LVS, power and IR checks and the flat timing on sign-off's extraction
+  were not run on any trial.
 * A second run of the stage on t6's routed and extracted database (``t6b``) finds nothing to do
   (raised groups from 674.2 ps against the reference of 726.1 ps, setup +19.7 ps, hold +15.3 ps).
   Without new clock buffers it adds no port reference, so it reads the ports against the flow's
