@@ -7,7 +7,7 @@ import sys
 
 LEFT_OUT = ("FILLER", "DECAP")
 HOLD_PREFIX = "hold"
-CLOCK_PREFIXES = ("clkbuf", "tile_clock")
+CLOCK_PREFIXES = ("clkbuf", "tile_clock", "leaf_clock", "latch_clock")
 
 
 class CountError(Exception):
