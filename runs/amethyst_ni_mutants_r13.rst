@@ -238,7 +238,9 @@ Open and set aside
   are out, and then issues a store with two free entries and a load with one, which takes entry 31.
   We did not find out whether that state can be reached from reset. A trial tile run that streamed
   loads at a nearly full table, with releases in two threads and answer delays of 16 to 32 cycles,
-  put no load in entry 31. Both mutants stay open. If that state can be reached, a load is let in
+  put no load in entry 31, and a bounded search from reset with the same wrapper had reached 23
+  cycles, too few to fill the table, when we stopped it after 15 minutes. Both mutants stay open.
+  If that state can be reached, a load is let in
   after grants took the held-back entry, which the interface's rule that new requests wait until
   an entry is held back again does not allow, so the trace is worth a test of its own.
 * Top 97 lets an acquire be sent with fewer than three free entries. The interface keeps one entry
