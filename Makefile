@@ -13,6 +13,7 @@ include flow/workloads.mk
 include flow/power.mk
 include flow/targets.mk
 include flow/spares.mk
+include flow/mutant_proofs.mk
 -include flow/amethyst_ni/rules.mk
 
 .PHONY: synth floorplan place equivalence views ci ci-tile tile-early tile-check-layout model
@@ -72,7 +73,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_OPTIONS ?=
 SIGNOFF_LOGS := build/signoff-logs
 FINAL_CHECKS := top-scan flat-timing skew ir-map xcheck review-checks vt-share channels spares spares-bad \
-	invariants invariants-bad workload-power cells
+	invariants invariants-bad mutant-proofs workload-power cells
 FINAL_JOBS ?= 3
 
 signoff:
