@@ -169,11 +169,12 @@ proc clock_port_reference {} {
     set handle [open $::env(RESULTS_DIR)/6_final.sdc]
     set lines [split [read $handle] \n]
     close $handle
-    set pattern {^set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\] .*-reference_pin \[get_pins \{([^\}]+)\}\]}
+    set pattern {^set_(input|output)_delay .*-clock \[get_clocks \{(\S+)\}\] .*-reference_pin \[get_pins \{([^\}]+)\}\] (\[get_ports .*\])$}
     set moved [dict create]
-    set count 0
+    set changed [dict create]
+    set delays {}
     foreach line $lines {
-        if {![regexp $pattern $line -> clock old]} continue
+        if {![regexp $pattern $line -> direction clock old ports]} continue
         if {![dict exists $moved $old]} {
             set words [at_mean_arrival $clock]
             set index [lsearch -exact $words -reference_pin]
@@ -182,14 +183,30 @@ proc clock_port_reference {} {
             }
             set new [get_full_name [lindex $words $index+1]]
             dict set moved $old $new
-            puts "Clock port reference $clock: $old, now also $new"
+            puts "Clock port reference $clock: $old, now $new"
         }
         set new [dict get $moved $old]
-        if {$new eq $old} continue
-        eval [string map [list "\{$old\}" "\{$new\}"] $line]
+        set key [list $direction $clock $ports]
+        lappend delays [list $key [string map [list "\{$old\}" "\{$new\}"] $line]]
+        if {$new ne $old} {
+            dict set changed $key 1
+        }
+    }
+
+    # A port's old delays go first, since the repairs would otherwise meet both references where
+    # sign-off reads only the new one; every delay of such a port is then set again.
+    dict for {key value} $changed {
+        lassign $key direction clock ports
+        eval unset_${direction}_delay -clock $clock $ports
+    }
+    set count 0
+    foreach entry $delays {
+        lassign $entry key line
+        if {![dict exists $changed $key]} continue
+        eval $line
         incr count
     }
-    puts "Clock port reference: $count port delays added"
+    puts "Clock port reference: $count port delays set again on [dict size $changed] ports"
 }
 
 proc eco_clock_repair {} {
