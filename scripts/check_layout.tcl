@@ -179,15 +179,27 @@ proc source_of {iterm} {
 }
 
 # scan chains, traced from scan_in[N] to scan_out[N]
+# Spare flops stand outside the chains with every input on their group's tie.
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        dict set flops [$inst getName] 0
-        if {[source_of [$inst findITerm SE]] ne "scan_en"} {
-            fail "[$inst getName] has its scan enable off scan_en"
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[regexp {^spare_(\d+)_flop$} [$inst getName] -> group]} {
+        foreach pin {D CLK SE SI} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL" || [$net getName] ne "spare_${group}_low"} {
+                fail "[$inst getName] $pin is not on spare_${group}_low"
+            }
         }
+        incr spare_flops
+        continue
+    }
+    dict set flops [$inst getName] 0
+    if {[source_of [$inst findITerm SE]] ne "scan_en"} {
+        fail "[$inst getName] has its scan enable off scan_en"
     }
 }
+puts "spare flops: $spare_flops tied off"
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
