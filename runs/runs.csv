@@ -61,3 +61,10 @@ eco_tile_2,ni_tile,functional ECO with one reset buffer (sign-off figures),16265
 eco_top_1,amethyst_ni,release 1.1's routed top with the ECO tile (sign-off figures),17458,41243,,38.5,0.0,12.8,0,0 (sign-off drc),5094,amethyst_ni_eco_1.rst
 release_6_tile,ni_tile,functional ECO on release 1.1's tile (sign-off figures),16265,20879,63.6,27.2,0.0,10.4,0,0,3711,release_6.rst
 release_6_top,amethyst_ni,release 1.1's routed top with the ECO tile (sign-off figures),17458,41243,,38.5,0.0,12.8,0,0 (sign-off drc),5094,release_6.rst
+r13_tile_1,ni_tile,spare flops on the tree and in the chains (sign-off figures),16265,,,27.4,0.0,10.7,0,not run,3714.5,amethyst_ni_spares_r13.rst
+r13_tile_2,ni_tile,spare flops tied off (sign-off figures),16265,21048,63.3,24.6,0.0,9.0,0,0,3723.9,amethyst_ni_spares_r13.rst
+r13_tile_b,ni_tile,tile_2 with the tree's skew bound at 30 ps (sign-off slack),16265,,,19.5,0.0,10.7,0,not run,,amethyst_ni_spares_r13.rst
+r13_tile_c,ni_tile,tile_2 with leaf clusters of 12 within 25 um (sign-off slack),16265,,,19.0,0.0,7.5,0,not run,,amethyst_ni_spares_r13.rst
+r13_top_1,amethyst_ni,first top with tied-off spares before the port reference fix (sign-off figures),17438,,,33.9,0.0,14.9,0,0,5368.2,amethyst_ni_spares_r13.rst
+release_7_tile,ni_tile,release 1.3 tile from rtl/ with spares (sign-off figures),16265,21048,63.3,24.6,0.0,9.0,0,0,3723.9,release_7.rst
+release_7_top,amethyst_ni,release 1.3 top with spares and the clock balance stage (sign-off figures),17438,43709,,33.9,0.0,14.9,0,0,5365.7,release_7.rst
