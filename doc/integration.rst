@@ -10,34 +10,40 @@ corner. These notes give what the chip has to provide and what it gets back.
 The ports and registers are specified in "Amethyst-NI interface", and the design
 and its budgets in "Amethyst-NI specification".
 
-Release 1.2
+Release 1.3
 ===========
 
-Release 1.2 changes one thing inside the tile: the tracking table's next tags
-clear in reset, as a functional ECO on release 1.1's routed tile ("Amethyst-NI
-design review", ECO review). For the chip it changes no pin, outline, bump,
-grid, port budget or constraint, and the top's own layout is release 1.1's.
-What changes is this:
+Release 1.3 builds both levels again from the RTL, which now holds release 1.2's
+change (the tracking table's next tags clear in reset). For the chip it
+changes no pin, pin order, outline, bump, grid, port budget or constraint, so
+the chip integrates it as it did release 1.2. What changes is this:
 
-* The tile's layout, netlist and GDS, with 161 cells more, and the block's GDS,
-  which merges it. The tile's LEF is the same as release 1.1's, and its Liberty
-  views differ in a few port slews (``views/ni_tile_eco``). The block's views
-  come from the same routed top and show no change beyond those.
-* The reset behaviour of the tracking table: every next tag is 0 after reset
-  ("Amethyst-NI interface", State after reset). In release 1.1 they kept their
-  value, or were unknown from power-up, until an entry was linked. No port shows
-  the difference, so a chip's four-state gate-level simulation now sees no
-  unknown in those registers after reset.
-* Power at the virus rises by 0.01% in the tile and 0.005% at the block.
+* Both levels carry groups of spare cells for later metal-only changes: 25
+  groups in each tile and 120 at the top, ten cells a group ("Amethyst-NI
+  specification", Spare cells). They are ordinary cells in the netlists, the
+  GDS and the DEF, named ``spare_<group>_<kind>``, with every input on their
+  group's tie net ``spare_<group>_low`` and no output loaded. The spare flops
+  are unclocked and stand outside the scan chains. They draw leakage only and
+  no timing path runs through them, so the Liberty views show them only in
+  the areas.
+* The layouts, netlists, GDS and parasitics of both levels are new, and the
+  tile's Liberty views differ from release 1.2's in their clock-tree paths and
+  port arcs (``views/ni_tile``). The tile's LEF is unchanged.
+* The top's clock tree is balanced across the hierarchy in its repair stage:
+  the skew over every register of the block is 81.5 ps at SS (release 1.2:
+  96.9 ps). The block's insertion delay moves with it (Clocks, below).
+* Power at the virus rises by 2.9% at the block (Supply, below), most of it
+  in the hold buffers that the clock balance took.
 
-Release 1.1's layouts are still rebuilt by ``make`` from the release 1.2 commit,
-byte for byte those of run ``release_5``, and the ECO stages start from them.
+Release 1.2 was a functional ECO on release 1.1's routed tile, with the same
+change in the tracking table, and release 1.2's layouts are rebuilt only from
+its own commit.
 
 Placement and pins
 ==================
 
 The coordinates below are in um from the block's origin, its southwest corner.
-They are read from the routed top of run ``release_5`` (release 1.1), which release 1.2 keeps, whose outline is the
+They are read from the routed top of run ``release_7`` (release 1.3), whose outline is the
 frozen one of the specification's limits.
 
 The outline of the L runs through (0, 0), (552.42, 0), (552.42, 127.17),
@@ -145,7 +151,7 @@ Supply
 The block has one supply, VDD at 0.7 V nominal, with VSS. Bumps are on a 50 um
 grid with centres at 12 um plus multiples of 50 um from the block origin, VDD
 and VSS in a checkerboard with VDD at (12, 12), and only where a 20 um pad lies
-wholly inside the outline. The routed top of run ``release_5`` has 43 of them,
+wholly inside the outline. The routed top of run ``release_7`` has 43 of them,
 22 VDD and 21 VSS, and none over the notch. The chip's bump plan must line up
 with this grid.
 
@@ -173,30 +179,31 @@ current taken at 0.7 V, are:
      - at 1.25 times
      - from
    * - block power
-     - 38.6 mW
-     - 48.2 mW
-     - sign-off power check at TT, ``release_5``
+     - 39.7 mW
+     - 49.7 mW
+     - sign-off power check at TT, ``release_7``
    * - block power, flat, tile copies at their own activity
-     - 47.7 mW
-     - 59.6 mW
-     - ``make workload-power``, ``release_5``
+     - 48.8 mW
+     - 61.0 mW
+     - ``make workload-power``, ``release_7``
    * - current per rail (VDD in, VSS out), flat figure
-     - 68.1 mA
-     - 85.1 mA
+     - 69.7 mA
+     - 87.2 mA
      - the flat figure divided by 0.7 V
    * - mean current per bump, flat figure
-     - 3.1 mA VDD, 3.2 mA VSS
-     - 3.9 mA VDD, 4.1 mA VSS
+     - 3.2 mA VDD, 3.3 mA VSS
+     - 4.0 mA VDD, 4.2 mA VSS
      - the same, over 22 and 21 bumps
    * - one tile's power, in its own virus run
-     - 2.91 mW
-     - 3.64 mW
-     - tile sign-off, ``release_5``
+     - 2.95 mW
+     - 3.69 mW
+     - tile sign-off, ``release_7``
 
-Sign-off counts each tile copy at the 2.91 mW of the tile testbench's own virus,
-whose stores do not load, while the copies draw 4.12 to 4.13 mW in the top's
-virus (``make ir-map`` of ``release_5``). The chip should therefore plan with the
-flat figure. Release 1.0 drew 68.6 mW at sign-off and 65.3 mW flat. No run measures the current of a single bump.
+Sign-off counts each tile copy at the 2.95 mW of the tile testbench's own virus,
+whose stores do not load, while the copies draw 4.16 to 4.17 mW in the top's
+virus (``make ir-map`` of ``release_7``). The chip should therefore plan with the
+flat figure. Release 1.2 drew 38.6 mW at sign-off and 47.7 mW flat, release 1.0
+68.6 mW and 65.3 mW. No run measures the current of a single bump.
 
 The specification shares the 3% drop limit at 1.25 times the virus power out
 between the levels as 0.5% in the tile and 1.9% in the top, taken at the virus
@@ -205,19 +212,19 @@ power (0.5 + 1.9 = 2.4 = 3 / 1.25), because the drops of the two grids add.
 =================================  =====  ===============  ===============  ==============================
 level                              share  VDD              VSS              from
 =================================  =====  ===============  ===============  ==============================
-tile, at the virus                 0.5%   0.11%            0.11%            tile sign-off, ``release_5``
-top, at the virus                  1.9%   0.79% (5.5 mV)   0.74% (5.2 mV)   sign-off, ``release_5``
-tile and top added, at 1.25 times  3%     1.03% (7.2 mV)   0.92% (6.4 mV)   ``make ir-map``, ``release_5``
+tile, at the virus                 0.5%   0.15%            0.16%            tile sign-off, ``release_7``
+top, at the virus                  1.9%   0.86% (6.0 mV)   0.78% (5.5 mV)   sign-off, ``release_7``
+tile and top added, at 1.25 times  3%     1.11% (7.8 mV)   1.01% (7.1 mV)   ``make ir-map``, ``release_7``
 =================================  =====  ===============  ===============  ==============================
 
-The worst VDD instance is ``clkbuf_7_0__f_clk`` at (64.53, 79.65) and the worst
-VSS instance ``output2500`` at (50.19, 75.06), both in the corner block. The
-combined figures analyse the top with every copy at its own power in the top's
-virus (4.117 to 4.127 mW) rather than the tile run's 2.99 mW, and the tile at the
+The worst VDD instance is ``clkbuf_leaf_15_clk`` at (63.02, 99.09) and the worst
+VSS spot a filler at (56.38, 74.52), both in the corner block. The combined
+figures analyse the top with every copy at its own power in the top's virus
+(4.160 to 4.168 mW) rather than the tile run's 3.04 mW, and the tile at the
 activity of the busiest copy.
 The top's figures take each bump as an ideal source at the straps under its pad,
 and the tile's take its supply pins as ideal. The chip may therefore count on at
-most 1.03% (VDD) and 0.92% (VSS) of drop
+most 1.11% (VDD) and 1.01% (VSS) of drop
 from a bump to any cell of the block at 1.25 times the virus power. It must hold
 every bump at the nominal supply itself, since the drop of the package, the bumps
 and the chip's own grid above M9 is not in these figures.
@@ -228,8 +235,9 @@ Clocks
 The chip supplies one clock, ``clk``, at 943 ps. The block makes ``cfg_clk`` (1,886
 ps) from it with a clock gate and needs no second clock. The block's insertion
 delay is in its Liberty views. The mean arrival of ``clk`` at the block's
-registers is 702.8 ps at SS and 385.8 ps at FF, midway between the early and
-the late arrival of the reference register (hand-off of ``release_5``), and
+registers is 676.2 ps at SS and 375.5 ps at FF, midway between the early and
+the late arrival of the reference register (hand-off ``handoff_6`` of
+``release_7``), and
 the port budgets count from it. The chip's tree balances the block's ``clk`` pin
 against the cores and the router, whose port budgets (377 ps for the cores,
 472 ps for the router) already include the skew between them and the block.
@@ -302,14 +310,13 @@ Views handed off
 ================
 
 The ``handoff-files`` target (``flow/handoff.mk``) collects the hand-off in
-``build/handoff`` from the ECO's routed levels, with the block's files in
+``build/handoff`` from the routed levels, with the block's files in
 ``amethyst_ni/`` and the tile's in ``ni_tile/``, and writes ``manifest.txt``
-with the commit and a checksum for each file. The hand-off of release 1.2, run
-``handoff_5``, was made by ``make handoff`` on the clone of run ``release_6``
-(commit e04cef9), from its ECO layouts and their virus activity. Release 1.1's
-was ``handoff_4`` on the clone of ``release_5`` (commit 8e8b3c3). Its manifest notes changes not
-committed, which are the figures that the sign-off runs recorded in
-``runs/signoff.csv``.
+with the commit and a checksum for each file. The hand-off of release 1.3, run
+``handoff_6``, was made by ``make handoff`` on the clone of run ``release_7``
+(commit b985853). Release 1.2's was ``handoff_5`` on the clone of ``release_6``
+(commit e04cef9). Its manifest notes changes not committed, which are the
+figures that the sign-off runs recorded in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -321,52 +328,52 @@ committed, which are the figures that the sign-off runs recorded in
      - run and commit
    * - ``amethyst_ni.gds``
      - the block with the eight tiles merged
-     - ``make top-func-eco``
-     - ``release_6``, e04cef9
+     - ``make top-eco``
+     - ``release_7``, b985853
    * - ``amethyst_ni.v``
-     - the routed netlist with the scan chains stitched
-     - ``make top-func-eco``
-     - ``release_6``, e04cef9
+     - the routed netlist with the scan chains stitched and the spare cells
+     - ``make top-eco``
+     - ``release_7``, b985853
    * - ``amethyst_ni.spef``
      - parasitics of the routed top, extracted by OpenROAD with the platform's
        rules, as sign-off extracts them
      - ``make top-views``
-     - ``handoff_5``, e04cef9
+     - ``handoff_6``, b985853
    * - ``amethyst_ni.lef``
      - block abstract (L outline, pins, blockages up to M9)
      - ``make top-views``
-     - ``handoff_5``, e04cef9
+     - ``handoff_6``, b985853
    * - ``amethyst_ni_{slow,typical,fast}.lib``
      - timing views of the block in functional mode, one corner a session, for
        ``func`` and ``capture``
      - ``make top-views``
-     - ``handoff_5``, e04cef9
+     - ``handoff_6``, b985853
    * - ``amethyst_ni_shift_{slow,typical,fast}.lib``
      - timing views of the block in shift mode
      - ``make top-views``
-     - ``handoff_5``, e04cef9
+     - ``handoff_6``, b985853
    * - ``amethyst_ni_{func,capture,shift}_{slow,typical,fast}.sdc``
      - the block's constraints for one mode at one corner, with plain delays
      - ``make top-views``
-     - ``handoff_5``, e04cef9
+     - ``handoff_6``, b985853
    * - ``ni_tile.lef``, ``ni_tile_{slow,typical,fast}.lib``
-     - tile abstract and timing views, as committed in ``views/ni_tile_eco``
-     - ``make tile-func-eco-views``
-     - ``release_6``, e04cef9 (committed at 9d3be53)
+     - tile abstract and timing views, as committed in ``views/ni_tile``
+     - ``make tile-views``
+     - ``release_7``, b985853
    * - ``ni_tile.gds``, ``ni_tile.v``, ``ni_tile.spef``
-     - the routed tile and the router's parasitics of it
-     - ``make tile-func-eco``
-     - ``release_6``, e04cef9
+     - the routed tile with its spare cells, and the router's parasitics of it
+     - ``make tile-eco``
+     - ``release_7``, b985853
    * - ``amethyst_ni_virus.saif``
      - switching activity of the routed block in the power virus, cycles 1,004
        to 5,003 of the top testbench's virus run, at 943 ps
-     - ``make eco-check-virus-activity``
-     - ``release_6``, e04cef9
+     - ``make virus-activity``
+     - ``release_7``, b985853
    * - ``ni_tile_virus.saif``
      - switching activity of the routed tile in the tile testbench's virus run,
        cycles 2,007 to 6,006, at 943 ps
-     - ``make eco-check-virus-activity``
-     - ``release_6``, e04cef9
+     - ``make virus-activity``
+     - ``release_7``, b985853
 
 Timing the block by its views
 -----------------------------
@@ -378,8 +385,8 @@ constraint file gives the port budgets as plain delays from the ``clk`` edge at
 the block's pin. A budget counts from the clock arrival at the register nearest
 the mean arrival, and the file adds that register's late arrival to a maximum
 delay and its early arrival to a minimum, for inputs, and subtracts them for
-outputs. At SS in ``handoff_5`` the arrivals are 655.0 and 749.9 ps, so a core
-input's maximum delay is 377 + 749.9 = 1,126.9 ps and its minimum is 655.0 ps. The files of
+outputs. At SS in ``handoff_6`` the arrivals are 631.2 and 721.2 ps, so a core
+input's maximum delay is 377 + 721.2 = 1,098.2 ps and its minimum is 631.2 ps. The files of
 another corner hold that corner's arrivals, so they must not be mixed.
 
 The files also keep the port drivers and loads of the budgets and the 5%
@@ -389,13 +396,13 @@ pin, so the AXI4-Lite ports are timed on ``clk`` with two cycles for setup and
 none added for hold, as the master sees them through ``cfg_phase``. ``make
 handoff-check`` reads the hand-off in this way with a wrapper that gives every
 pin a port, and compares every port group's worst slack with sign-off's at SS
-and FF. In run ``handoff_5`` every group was within 3.4 ps of sign-off or below
-it in every mode, the most at the core outputs' hold at SS. In the earlier run
+and FF. In run ``handoff_6`` every group was within 3.4 ps of sign-off or below
+it in every mode, as in ``handoff_5``. In the earlier run
 ``handoff_1`` the figure was 1.6 ps in ``func`` and ``capture`` and 3.1 ps in
 ``shift``, in ``handoff_2`` 4.2 ps, and in ``handoff_3`` (on ``release_4``'s layouts,
 which ``release_5`` repeats) and ``handoff_4`` 3.4 ps. The AXI4-Lite inputs read
-up to 141 ps pessimistic at SS in ``handoff_5``, as in ``handoff_4``, against 96
-ps in ``handoff_2``.
+up to 110.8 ps pessimistic in ``handoff_6``, against 141 ps in ``handoff_5`` and
+``handoff_4`` and 96 ps in ``handoff_2``.
 
 The files are written for the views. A chip that times the routed netlist
 flat must declare ``cfg_clk`` itself, on the output of
