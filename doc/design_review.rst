@@ -1220,3 +1220,13 @@ the first layouts then changed it once more (R13-2 below).
 * R13-12: the table's select needs the NOR2, and no repair can resize a spare
   flop, since the flow bars every ``SDF*`` master from repair; ``make spares``
   reads the masters.
+
+The release run ``release_7`` then settled the points that the review left to
+the first layout: sign-off's ``structure``, ``equiv``, ``rtl`` and ``lvs`` pass
+at both levels with the spares and no entry for them (R13-4), the scan shift
+simulations pass through the chains without the spare flops (R13-2), the tile
+fills its core to 57.9% at the floorplan (R13-6), every logic cell lies within
+16.2 um of a group in the tile and 23.1 um at the top (R13-11), and the
+combined IR drop is 1.11% VDD and 1.01% VSS at 1.25 times the virus, within
+0.1 point of release 1.2 (R13-3). The clock stage raised every tile twice and
+kept all six latch buffers, with hold at sign-off +14.9 ps (R13-7, R13-8).

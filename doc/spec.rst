@@ -674,16 +674,17 @@ up to 1.5 um to free sites, and a group reaches about 1.2 um from its centre to
 its farthest cell, so any cell in a row is within 25 um of all ten cells of a
 group. Rows shorter than 3 um, which only the 2 um strip between tile 4 and the
 block's east edge has, cannot take a group and get a placement blockage
-instead, so no logic stands there. On the rows of release 1.2's floorplan the
-cover takes 120 groups.
+instead, so no logic stands there. On the rows of release 1.2's floorplan and
+of release 1.3's the cover takes 120 groups.
 
 ============================  =============  =============
-figure                        tile           top
+figure, run ``release_7``     tile           top
 ============================  =============  =============
 groups                        25             120
 spare cells                   250            1,200
-placed cells with the spares  about 21,100   about 42,400
-spare share                   1.2%           2.8%
+placed cells with the spares  21,048         43,709
+spare share                   1.19%          2.75%
+worst logic cell to a group   16.2 um        23.1 um
 ============================  =============  =============
 
 The share must lie between 1% and 3% of each level's placed cells, counted as
