@@ -39,6 +39,30 @@ the repair stage raised every tile twice and 15 latches and leaves once by the c
 and repaired the hold that this took from the tiles' core inputs with 1,524 buffers. The spares and
 their ties add nothing measurable (0.0002 mW at the top, leakage only).
 
+Before and after
+----------------
+
+=======================================  ====================  ====================
+figure                                   release 1.2           release 1.3
+                                         (``release_6``)       (``release_7``)
+=======================================  ====================  ====================
+tile setup SS, hold FF (sign-off)        +27.2, +10.4 ps       +24.6, +9.0 ps
+top setup SS, hold FF (sign-off)         +38.5, +12.8 ps       +33.9, +14.9 ps
+skew across the hierarchy, SS and FF     96.9, 61.3 ps         81.5, 54.5 ps
+tile skew, SS and FF                     39.8, 21.9 ps         46.1, 27.7 ps
+tile power at the virus                  2.9114 mW             2.9522 mW
+block power at the virus                 38.601 mW             39.724 mW
+spares and ties, leakage at TT           none                  0.03 uW a tile,
+                                                               0.15 uW at the top
+IR, tile and top added at 1.25 x         1.03% VDD, 0.92% VSS  1.11% VDD, 1.01% VSS
+placed cells, tile and top               20,879 and 41,243     21,048 and 43,709
+block placed cells                       208,275               212,093
+hold buffers, tile and top               638 and 4,857         639 and 6,207
+clock buffers, tile and top              603 and 965           627 and 1,024
+spare groups and cells, tile and top     none                  25 and 250, 120 and
+                                                               1,200
+=======================================  ====================  ====================
+
 Project scripts
 ---------------
 
