@@ -37,7 +37,7 @@ The top's power rose by 1.12 mW. The tiles draw 0.33 mW more in all (their trees
 against release 1.2's 603), and the top's own cells 0.81 mW more, 0.54 mW of it in hold buffers:
 the repair stage raised every tile twice and 15 latches and leaves once by the clock balance rule,
 and repaired the hold that this took from the tiles' core inputs with 1,524 buffers. The spares and
-their ties add nothing measurable (0.0002 mW at the top, leakage only).
+their ties add nothing measurable (leakage of 0.03 uW a tile and 0.15 uW at the top).
 
 Before and after
 ----------------
