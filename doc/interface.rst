@@ -250,7 +250,8 @@ following others.
    * - ``cfg_error``
      - 1
      - out
-     - one-cycle pulse for each dropped response
+     - one-cycle pulse for each dropped response and each store acknowledgment
+       with status error
    * - ``scan_en``
      - 1
      - in
@@ -362,7 +363,10 @@ core port (``core_req_ready``, ``core_rsp_valid``, ``core_rsp_tid``,
 completion is always ok, because it is given at the grant. An error that the
 handler finds later in the release (a release by a thread that does not own the
 lock) shows only in the LOCK_ERRORS register. A store acknowledgment with status
-error completes the store like any other and is not reported to the core.
+error completes the store like any other and is not reported to the core. The
+tile counts it instead, with a one-cycle ``cfg_error`` pulse (see `Tile
+errors`_). A release acknowledgment with status error completes the release as
+before and is not counted at the tile, because the handler counted it.
 
 The response port gives one response per cycle and has no backpressure. When
 several responses are due in one cycle they go in this order, and the others
@@ -430,7 +434,17 @@ Where requests meet
        The handler takes one request per cycle, round-robin between the two
        ports' request buffers, and in arrival order within a port.
    * - A thread acquires a lock that it already holds
-     - fail
+     - error, counted in LOCK_ERRORS, and the thread keeps the lock. The owner
+       is compared as for a release (node, tile and thread), so another thread
+       of the same tile, or the same thread number on another tile or node,
+       gets fail. Release 1.3 and earlier answer fail here.
+   * - A thread acquires a lock that it holds while its own release of that
+       lock waits in the handler's other request buffer
+     - A tile of this design never sends it, because an acquire waits for the
+       acknowledgments of the thread's earlier releases, but a requester on the
+       mesh can. The handler's round-robin order decides. Taken before the
+       release, the acquire gets error and the release then frees the lock.
+       Taken after it, the acquire gets ok. Both outcomes are allowed.
    * - A release completion and a load response are due in one cycle
      - The release completion goes first, the load in a later cycle. Nothing
        is dropped.
@@ -571,10 +585,22 @@ and ``payload``, the only fields that the tile reads, so ``cls``, ``kind``,
 delivered. A testbench that drives the tile alone may put any value in those
 bits. Outside ``ej_valid`` the flit's bits are not specified.
 
+Tile errors
+-----------
+
 The tile drops a response and pulses ``cfg_error`` for one cycle when its tag
 names no valid entry (including, in a table of fewer than 32 entries, a tag
 of ``TRACK_DEPTH`` or more) or when its ``msg`` is not the expected response to
 the entry's opcode. The ``thread`` field of a response is not checked.
+
+A store acknowledgment that matches its entry with status error (2) completes
+the store exactly like one with status ok, and also pulses ``cfg_error`` for
+one cycle. Status 1 and 3 on a store acknowledgment are not counted. Each
+response reaches the tile's head stage alone, one per cycle, so a dropped
+response and a store error in consecutive cycles give two pulses in
+consecutive cycles, and the pulse follows the response's head cycle by one
+``clk`` cycle. Acknowledgments of loads, acquires and releases are never counted
+at the tile. Release 1.3 and earlier count only dropped responses.
 
 Mesh ports
 ==========
@@ -638,8 +664,11 @@ owner of a held lock is the requester's ``src_node``, ``src_tile`` and ``thread`
    * - acquire in the region, lock free
      - acquire result, ok
      - held by the requester
-   * - acquire in the region, lock held (by anyone, the owner too)
+   * - acquire in the region, lock held by another
      - acquire result, fail
+     - unchanged
+   * - acquire in the region by the owner
+     - acquire result, error, counted
      - unchanged
    * - release in the region by the owner
      - release ack, ok
@@ -715,7 +744,8 @@ address   name          access              bits                                
 0x020     CREDITS       RO                  [3:0] port 0 request, [7:4] port 0         0x6666
                                             response, [11:8] port 1 request,
                                             [15:12] port 1 response
-0x024     TILE_ERRORS   RO, write clears    [15:0] dropped responses, all tiles        0
+0x024     TILE_ERRORS   RO, write clears    [15:0] dropped responses and store         0
+                                            errors, all tiles
 0x028     LOCK_ERRORS   RO, write clears    [15:0] handler errors                      0
 ========  ============  ==================  =========================================  ============
 
@@ -732,8 +762,11 @@ Error counters
 --------------
 
 Both counters are 16 bits and saturate at 0xFFFF. TILE_ERRORS adds the
-``cfg_error`` pulses of all eight tiles, up to eight in one ``clk`` cycle.
-LOCK_ERRORS adds one for each error response of the handler.
+``cfg_error`` pulses of all eight tiles, up to eight in one ``clk`` cycle, so it
+counts dropped responses and store acknowledgments with error. LOCK_ERRORS adds
+one for each error response of the handler, an acquire by the lock's owner
+included. Both rules are release 1.4's (ECO 2). Release 1.3 and earlier count
+no store errors and answer an owner's acquire with fail.
 
 Reset
 =====
