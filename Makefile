@@ -7,6 +7,7 @@ include flow/top_scan.mk
 include flow/hierarchy.mk
 include flow/ir.mk
 include flow/eco.mk
+include flow/eco2/rules.mk
 include flow/handoff.mk
 include flow/invariants.mk
 include flow/workloads.mk

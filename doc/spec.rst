@@ -727,6 +727,233 @@ Checks on the spares
 * Scan: the chains are the design's flops alone, as ``make tile-scan`` and
   ``make top-scan`` shift them.
 
+ECO 2
+=====
+
+Release 1.4 changes two behaviours after the tape-out of release 1.3, in metal
+only, on release 1.3's routed layouts (interface, Tile errors and
+Synchronization handler):
+
+* Tile: a store acknowledgment that matches its entry with status error
+  completes the store as before and also pulses ``cfg_error`` for one cycle,
+  so TILE_ERRORS counts it.
+* Top: an acquire in the lock region by the lock's owner (node, tile and
+  thread, compared as for a release) is answered error and counted in
+  LOCK_ERRORS, and the lock table keeps its entry.
+
+``rtl/``, ``tb/`` and ``tests/`` stay as release 1.3 has them. The RTL change
+is ``eco/rtl.patch``, and ``eco/tests.patch`` changes the expectations of the
+locked benches, cases and models that the new behaviour contradicts. ``make
+eco-sources`` applies both to a copy under ``build/eco/src``, which the ECO
+configurations (``signoff/ni_tile_eco2.toml``, ``signoff/amethyst_ni_eco2.toml``)
+read. The edit is made on the routed databases that ``make`` builds from
+``rtl/`` and holds to release_7's checksums (``make release-1.3-layouts``).
+
+The RTL
+-------
+
+In the depacketizer the register of ``cfg_error`` takes
+
+``(head_valid & head_free & !head_match) | (head_fire & head_store & head_status == 2)``
+
+where ``head_store`` is ``!head_load & !head_acquire & !(|head_release_done)``.
+A matched head that is neither a load, nor an acquire, nor a release is a
+store, and release acknowledgments are left out because the handler counts
+their errors. Both terms are decided in the head stage, where exactly one
+response stands in a cycle, so a dropped response and a store error never
+share a pulse.
+
+In the handler the acquire branch answers ``!held ? ok : owner_match ? error
+: fail``. ``owner_match`` is the release's own comparison, and LOCK_ERRORS
+already counts every error answer, so nothing else changes.
+
+The tile's cone
+---------------
+
+Synthesis built ``cfg_error``'s register input as one AND4 (``_25963_``) of
+the reset, ``head_free``, ``head_valid`` and ``head_match``'s inverted output.
+Every register of this library has only an inverted output, so the nets that
+the change needs are the QN nets of the head registers. The edit moves
+``_25963_``'s D pin from ``!head_match`` to ``!head_match | store_error``, an
+AND-OR tree of twelve inputs built from eleven spare cells:
+
+===========================  ==================================  ========
+input                        net in release 1.3's netlist        layers
+===========================  ==================================  ========
+``!head_release_done[0:7]``  ``_05900_`` to ``_05907_`` (QN)     M1 to M4
+``!head_load``               ``_06007_`` (QN)                    M1 to M5
+``!head_acquire``            ``_06009_`` (QN)                    M1 to M4
+``!head_status[1]``          ``_00100_`` (QN)                    M1 to M5
+``head_status[0]``           ``_08018_``, output of ``_17925_``  M1 to M4
+``!head_match``              ``_06008_`` (QN)                    M1 to M3
+===========================  ==================================  ========
+
+``head_status[0]``'s own QN net runs on M5, so its inverter's output is taken
+instead. No input that the change needs was swept by synthesis: the head
+registers are kept by name, and the equivalence check reads them.
+
+==================  =====  ======================================  ==================
+cell                group  function                                to its inputs (um)
+==================  =====  ======================================  ==================
+``spare_18_oa21``   18     ``!rd0 & !rd1``, A2 stays tied          7.2, 6.8
+``spare_18_ao21``   18     ``!rd2 & !rd3``, B stays tied           5.9, 7.1
+``spare_18_nand2``  18     NAND of the two                         1.0, 0.6
+``spare_23_and2``   23     ``!rd4 & !rd5``                         12.1, 12.3
+``spare_23_oa21``   23     ``!rd6 & !rd7``, A2 stays tied          13.7, 15.5
+``spare_23_nand2``  23     NAND of the two                         0.3, 1.0
+``spare_18_nor2``   18     no release done, NOR of both NANDs      0.3, 15.7
+``spare_18_and2``   18     ``!head_load & !head_acquire``          7.6, 6.0
+``spare_13_nor2``   13     ``head_status == 2``                    4.4, 10.6
+``spare_13_and2``   13     store with status 2                     15.4, 0.6
+``spare_23_ao21``   23     ``no_release & store_status | !match``  15.7, 31.8, 8.4
+==================  =====  ======================================  ==================
+
+The distances are Manhattan, from each cell's centre to the centre of the
+driver of each input. Groups 18 and 23 stand in the tile's middle column at
+y = 54.8 and 70.2 um, beside the head registers, and group 13 at y = 39.4 um
+beside ``head_status[1]``.
+
+The top's cone
+--------------
+
+The handler's status decode was built around one NOR3 (``remap10794``,
+net ``net10652``) that gives ``msg == release & in region & held & owner
+match``. The term ``!msg[0]`` enters it only as input D of the OR4
+``_25814_``. Tying that input low turns the NOR3 into ``(acquire or release)
+& in region & held & owner match``. An AND2 with ``msg[0]`` gives the old
+release test back to its one load (``remap10795``). An AO21 with both A inputs
+on the new term gives ``msg[0] | term``, which replaces ``msg[0]`` at the two
+gates that decode the answer's status: the OA21 ``_26007_`` of the error bit,
+which LOCK_ERRORS also counts, and the OR3 ``_25791_`` of the fail bit. For an
+acquire by the owner the error bit rises and the fail bit falls, and every
+other request sees ``msg[0]`` as before.
+
+=================  =====  ======================================  ==================
+cell               group  function                                to its inputs (um)
+=================  =====  ======================================  ==================
+``spare_26_and2``  26     old release test for ``remap10795``     4.9, 6.9
+``spare_26_ao21``  26     ``msg[0] | owner term`` for the decode  3.9, 3.9, 5.9
+=================  =====  ======================================  ==================
+
+``_25814_``'s D pin goes to ``spare_26_low``, the group's tie net. The
+stage register's ``msg[0]`` and its inverter (``_25790_``) are kept by name.
+
+Nets cut and dead logic
+-----------------------
+
+===============================================  =============================  =============================================
+level, net                                       pin that leaves it             what stays on the net
+===============================================  =============================  =============================================
+tile ``_06008_``                                 ``_25963_/D``                  ``head_match``'s other loads and the new AO21
+tile ``spare_13_low``, ``_18_low``, ``_23_low``  the used spares' inputs        the groups' unused inputs
+top ``_05967_``                                  ``_25814_/D``                  ``_25790_``, ``_27496_`` and a scan input
+top ``net10652``                                 ``remap10795/A``               the two new spares
+top ``_16155_``                                  ``_26007_/A1``, ``_25791_/C``  six queue entries and the spares
+top ``spare_26_low``                             the used spares' inputs        ``_25814_/D`` and the unused inputs
+===============================================  =============================  =============================================
+
+No cell loses its last load, so no logic is left dead. The spare flops of
+the used groups stay tied.
+
+New nets
+--------
+
+Lengths are those of the routed ECO layouts. The slack is the worst through
+the net, at SS for setup and at FF for hold, with the final report's
+extraction (``make eco2-nets``, run ``eco2_plan``).
+
+==================================  ===========  ==============  =============
+net                                 length (um)  setup (ps, SS)  hold (ps, FF)
+==================================  ===========  ==============  =============
+tile ``eco2_error_term``            9.4          387.3           57.3
+tile ``eco2_store_status``          33.8         387.3           112.1
+tile ``eco2_no_release``            16.0         476.8           98.6
+tile ``eco2_no_load_acquire``       15.6         434.5           112.1
+tile ``eco2_release_busy_4567``     16.8         476.8           115.2
+tile, six short nets                0.1 to 1.3   387.3 to 524.5  98.6 to 118.0
+top ``eco2_status_select``          4.4          172.7           115.2
+top ``eco2_release_owner``          5.2          65.0            126.9
+==================================  ===========  ==============  =============
+
+The tile's new paths run from head registers to ``cfg_error`` within one
+cycle and keep more than 380 ps of setup. At the top the release test gains
+one AND2 on its way to the lock entries, and keeps 65 ps.
+
+The edit
+--------
+
+The ECO RTL is synthesized again as the equivalence reference (``make
+eco-synth``), and ``files.synth`` of each ECO configuration names it, so the
+equiv and rtl checks prove the edited layouts against ECO 2, register by
+register. The edit is a script on the routed database of each level
+(``flow/eco2/ni_tile.tcl``, ``flow/eco2/amethyst_ni.tcl``, with the commands
+in ``flow/eco2/edit.tcl``). It runs as a stage of a flow variant named
+``eco2`` on a copy of release 1.3's final database (``make tile-eco2``,
+``make top-eco2``):
+
+1. Each cell that the plan names is checked against its master and its
+   connections, and each spare against its tie, before any pin moves.
+2. The spare cells lose ``dont_touch`` for the edit and get it back after it.
+   Pins are disconnected and connected, within one session of incremental
+   global routing.
+3. Nets that lost a pin lose their wires, except where the net keeps wires
+   above M4. Such a net keeps all its wires, and the router mends the old
+   branch, which now ends on another net's pin, where it stands (at the top,
+   ``_05967_``).
+4. Every touched net whose wires stay within M2 to M4 is held to M2 to M4 for
+   the route. A net with wires above M4 cannot be held without the router
+   taking those wires up, so it is routed free (``_06007_`` and ``_00100_`` in
+   the tile).
+5. The detailed router routes what has no wires and mends what it must,
+   antenna faults by metal alone. No cell is added, moved or resized, and the
+   fill stays, because no spare moves.
+6. The flow's final report and GDS stage runs in the variant, and the tile's
+   views are written again (the LEF is unchanged, the Liberty new).
+
+The layers that ``[frozen]`` holds at both levels are M5 to M9 and V4 to V8,
+with ``base_layers``, ``pins``, ``pin_order``, ``outline`` and ``ports``.
+
+Masks
+-----
+
+At the top the edit stays within M1 to M4, V1 to V3. In the tile the new
+input of ``spare_18_and2`` takes ``!head_load`` from a net that runs down a
+column on M5 directly above group 18, and the router drops one VIA45 from that
+wire. The M5 landing of that via lies inside the existing M5 wire, so the M5
+mask is unchanged and only V4 gains one cut (``make mask-diff``). We tried
+three ways to keep it out:
+
+1. Every touched net held to M2 to M4: the three nets that had M5 wires were
+   routed again below M4, which took their M5 wires and vias away.
+2. Those nets left free and the gates placed as above, and ``head_status[0]``
+   taken from its inverter's net, which is routed below M4: only
+   ``_06007_`` gains the via. Kept.
+3. The AND2 moved to group 19, east of the column, with global-routing
+   capacity on M5 and M6 cut there: the router went up to M6 from the column
+   instead and down through M5 at group 19, one via more on each.
+
+``!head_load`` exists only on nets with M5 wires (its register's QN net, its
+two inverters' outputs and one AND2's output), and the M5 use around the head
+registers leaves no room to block that layer locally. The tile therefore
+re-spins the V4 mask together with M1 to M4 and V1 to V3, and the top's own
+masks M1 to M4 and V1 to V3. The ``[frozen]`` layers check of the tile lists
+the via, and its row stays in ``signoff/pending``.
+
+Scan, power and IR
+------------------
+
+No flop is used, so the chains are release 1.3's and ``make tile-eco2-scan``
+and ``make top-scan`` shift them on the ECO netlists. The new cells sit on
+functional data paths into ``cfg_error``'s register and the handler's status
+registers, which take ``SI`` in shift, so the new nets are not on a shift path.
+Their hold at FF in every mode is the sign-off's slack check. In capture the
+new cells are ordinary logic that scan can test. The thirteen used spares
+switch with the head registers and the handler's stage, a few uW, so power
+and the IR maps are measured again (``make workload-power``, ``make ir-map``)
+and are expected within 0.5% and 0.05 point of release 1.3's. The top's
+worst IR spots of release_7 (VDD at (63.0, 99.1) um, VSS at (56.4, 74.5) um)
+lie more than 20 um from group 26.
+
 RTL freeze
 ==========
 
@@ -760,6 +987,12 @@ ECO 1       Release 1.2, the block's first change after sign-off. The
 f271896     Release 1.3 folds ECO 1 into ``rtl/`` (the release 1.2 patch as
             it applies), and the release 1.2 benches into ``tb/``. Both
             levels are built again from ``rtl/``.
+ECO 2       Release 1.4. A store acknowledgment with error pulses
+            ``cfg_error``, and an acquire by the lock's owner is answered
+            error, both asked for after release 1.3's tape-out. A
+            metal-only change on release 1.3's layouts (ECO 2): ``rtl/``
+            stays as release 1.3 has it, and make applies the patch to a
+            copy.
 ==========  ===============================================================
 
 Synthesis of the RTL after that change gives 16,691 cells per tile (16,459

@@ -1,0 +1,136 @@
+# Release 1.4: ECO 2 in metal only on release 1.3's routed layouts
+#
+# rtl/, tb/ and tests/ stay as release 1.3 has them. eco/rtl.patch (the design change) and
+# eco/tests.patch (the expectations that ECO 2 changes) are applied with patch -p1 to copies under
+# build/eco/src, which the ECO configurations read. A patch that does not apply exactly stops the
+# target.
+
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_RTL_PATCH := eco/rtl.patch
+ECO_TEST_PATCH := eco/tests.patch
+ECO_SOURCE_DIRS := rtl tb tests model formal
+
+.PHONY: eco-sources release-1.3-layouts
+
+eco-sources: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(shell find $(ECO_SOURCE_DIRS) -type f) $(ECO_RTL_PATCH) $(ECO_TEST_PATCH)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_SOURCE_DIRS) $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $(ECO_RTL_PATCH)
+	patch -d $(ECO_SRC) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $(ECO_TEST_PATCH)
+	touch $@
+
+# Release 1.3's routed layouts, which make rebuilds from rtl/ and this commit's flow, must be
+# those of its release run release_7 byte for byte. The GDS files carry the time they were
+# written, so the DEF and netlist stand for them.
+release-1.3-layouts:
+	sha256sum --check eco/release_1.3_layouts.sha256
+
+# Layouts of the ECO
+# Release 1.3's final routed databases are copied into a flow variant named eco2, and the stages
+# below work on the copies, so that release 1.3's own files stay as make built them. Only signal
+# layers up to M4 carry the new wires, so that M5 and above keep release 1.3's masks.
+ECO2_LAYERS ?= M2-M4
+ECO2_ARGS = ECO2_EDIT=$(abspath flow/eco2/edit.tcl) ECO2_LAYERS=$(ECO2_LAYERS)
+
+ECO_TILE := $(ECO_DIR)/ni_tile
+ECO_TILE_VIEWS := $(ECO_TILE)/views
+ECO_TILE_FINAL := $(ECO_TILE)/final
+ECO_TILE_RESULTS := $(CURDIR)/$(TILE_BUILD)/orfs/results/asap7/ni_tile/eco2
+ECO_TILE_VARIANT_DIRS = $(foreach kind,results logs reports objects,$(CURDIR)/$(TILE_BUILD)/orfs/$(kind)/asap7/ni_tile/eco2)
+
+ECO_TOP := $(ECO_DIR)/amethyst_ni
+ECO_TOP_FINAL := $(ECO_TOP)/final
+ECO_TOP_RESULTS = $(patsubst %/base,%/eco2,$(TOP_RESULTS))
+ECO_TOP_VARIANT_DIRS = $(foreach kind,results logs reports objects,$(abspath $(TOP_DIR))/$(kind)/asap7/amethyst_ni/eco2)
+
+.PHONY: tile-eco2 tile-eco2-views tile-eco2-scan top-eco2 eco2-layouts
+
+# Tile: the edit and the route of the touched nets (flow/eco2/ni_tile.tcl), then the final
+# report, with the extraction, and the GDS in the variant
+tile-eco2: tile-eco
+	$(MAKE) --no-print-directory release-1.3-layouts
+	rm -rf $(ECO_TILE_VARIANT_DIRS) $(ECO_TILE_FINAL)
+	mkdir -p $(ECO_TILE_RESULTS) $(ECO_TILE_FINAL)
+	cp $(TILE_RESULTS)/6_final.odb $(ECO_TILE_RESULTS)/6_0_start.odb
+	cp $(TILE_RESULTS)/6_final.sdc $(ECO_TILE_RESULTS)/6_0_start.sdc
+	cp $(TILE_RESULTS)/6_final.sdc $(ECO_TILE_RESULTS)/6_1_fill.sdc
+	$(TILE_FLOW) FLOW_VARIANT=eco2 $(ECO2_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco2/ni_tile.tcl RUN_LOG_NAME_STEM=6_eco2 \
+	    run > $(ECO_TILE)/eco2.log 2>&1 || { tail -20 $(ECO_TILE)/eco2.log; exit 1; }
+	grep -E "^ECO 2" $(ECO_TILE)/eco2.log
+	$(TILE_FLOW) FLOW_VARIANT=eco2 do-6_report do-gds > $(ECO_TILE)/finish.log 2>&1 \
+	    || { tail -20 $(ECO_TILE)/finish.log; exit 1; }
+	cp $(ECO_TILE_RESULTS)/6_0_start.sdc $(ECO_TILE_RESULTS)/6_final.sdc
+	cp $(ECO_TILE_RESULTS)/6_final.def $(ECO_TILE_FINAL)/ni_tile.def
+	cp $(ECO_TILE_RESULTS)/6_final.gds $(ECO_TILE_FINAL)/ni_tile.gds
+	cp $(ECO_TILE_RESULTS)/6_final.v $(ECO_TILE_FINAL)/ni_tile.v
+
+tile-eco2-views:
+	$(MAKE) --no-print-directory tile-views TILE_VIEWS=$(ECO_TILE_VIEWS) TILE_VIEW_RESULTS=$(ECO_TILE_RESULTS) \
+	    TILE_VIEW_TARGET=tile-eco2-views
+
+# The chains are release 1.3's, so its chain list serves.
+tile-eco2-scan:
+	scripts/tile_scan_shift.sh $(ECO_TILE_FINAL)/ni_tile.v $(TILE_RESULTS)/scan_chains.txt $(ECO_TILE)/scan
+
+# Top: the edit in the synchronization handler (flow/eco2/amethyst_ni.tcl) on release 1.3's
+# final top, timed with the ECO tile's views, and the GDS merged with the ECO tile's
+top-eco2: top-eco
+	$(MAKE) --no-print-directory release-1.3-layouts
+	rm -rf $(ECO_TOP_VARIANT_DIRS) $(ECO_TOP_FINAL)
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.odb $(ECO_TOP_RESULTS)/6_0_start.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/6_0_start.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc
+	$(TOP_FLOW) FLOW_VARIANT=eco2 TILE_VIEWS=$(abspath $(ECO_TILE_VIEWS)) ADDITIONAL_GDS=$(abspath $(ECO_TILE_FINAL)/ni_tile.gds) \
+	    $(ECO2_ARGS) RUN_SCRIPT=$(abspath flow/eco2/amethyst_ni.tcl) RUN_LOG_NAME_STEM=6_eco2 \
+	    run > $(ECO_TOP)/eco2.log 2>&1 || { tail -20 $(ECO_TOP)/eco2.log; exit 1; }
+	grep -E "^ECO 2" $(ECO_TOP)/eco2.log
+	$(TOP_FLOW) FLOW_VARIANT=eco2 TILE_VIEWS=$(abspath $(ECO_TILE_VIEWS)) ADDITIONAL_GDS=$(abspath $(ECO_TILE_FINAL)/ni_tile.gds) \
+	    do-6_report do-gds > $(ECO_TOP)/finish.log 2>&1 || { tail -20 $(ECO_TOP)/finish.log; exit 1; }
+	cp $(ECO_TOP_RESULTS)/6_0_start.sdc $(ECO_TOP_RESULTS)/6_final.sdc
+	cp $(ECO_TOP_RESULTS)/6_final.def $(ECO_TOP_FINAL)/amethyst_ni.def
+	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_FINAL)/amethyst_ni.gds
+	cp $(ECO_TOP_RESULTS)/6_final.v $(ECO_TOP_FINAL)/amethyst_ni.v
+
+eco2-layouts:
+	$(MAKE) --no-print-directory tile-eco2
+	$(MAKE) --no-print-directory tile-eco2-views
+	$(MAKE) --no-print-directory top-eco2
+
+include tools/eco2.mk
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_TILE_NETLIST) $(ECO_TOP_NETLIST)
+
+# New nets of each level: length and the worst paths through them (flow/eco2/nets.tcl)
+.PHONY: eco2-nets
+
+eco2-nets:
+	$(TILE_FLOW) FLOW_VARIANT=eco2 RUN_SCRIPT=$(CURDIR)/flow/eco2/nets.tcl RUN_LOG_NAME_STEM=6_eco2_nets run \
+	    > $(ECO_TILE)/nets.log 2>&1 || { tail -20 $(ECO_TILE)/nets.log; exit 1; }
+	$(TOP_FLOW) FLOW_VARIANT=eco2 TILE_VIEWS=$(abspath $(ECO_TILE_VIEWS)) RUN_SCRIPT=$(abspath flow/eco2/nets.tcl) \
+	    RUN_LOG_NAME_STEM=6_eco2_nets run > $(ECO_TOP)/nets.log 2>&1 || { tail -20 $(ECO_TOP)/nets.log; exit 1; }
+	grep -h "^ECO 2 net:\|^ECO 2 slack:" $(ECO_TILE)/nets.log $(ECO_TOP)/nets.log
+
+# Masks that the ECO changes, each level against release 1.3's GDS, every layer flattened. The
+# top is compared without the tile's cell, which the tile's own comparison covers. Layers other
+# than M1 to M4 and V1 to V3 fail the target.
+MASK_LAYERS := M1,M2,M3,M4,V1,V2,V3
+MASK_LYP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+
+.PHONY: mask-diff
+
+mask-diff:
+	mkdir -p $(ECO_DIR)/masks
+	status=0; \
+	python3 scripts/mask_diff.py --before $(TILE_FINAL)/ni_tile.gds --after $(ECO_TILE_FINAL)/ni_tile.gds \
+	    --top ni_tile --lyp $(MASK_LYP) --allow $(MASK_LAYERS) --out $(ECO_DIR)/masks/ni_tile.txt || status=1; \
+	python3 scripts/mask_diff.py --before $(TOP_DIR)/final/amethyst_ni.gds --after $(ECO_TOP_FINAL)/amethyst_ni.gds \
+	    --top amethyst_ni --blank ni_tile --lyp $(MASK_LYP) --allow $(MASK_LAYERS) --out $(ECO_DIR)/masks/amethyst_ni.txt \
+	    || status=1; \
+	exit $$status
