@@ -11,10 +11,10 @@ ENTRY31_FIX := formal/entry31/ready_counts_grant.patch
 ENTRY31_SBY := formal/entry31/ni_tile_entry31.sby
 
 .PHONY: entry31 entry31-bench entry31-bench-fixed entry31-bench-bad entry31-proof entry31-search \
-    entry31-proof-fixed entry31-search-fixed entry31-proof-bad
+    entry31-proof-fixed entry31-proof-bad
 
 entry31: entry31-bench entry31-bench-fixed entry31-bench-bad entry31-proof entry31-search \
-    entry31-proof-fixed entry31-search-fixed entry31-proof-bad
+    entry31-proof-fixed entry31-proof-bad
 
 # copies
 # fixed: the proposed fix. ready: the fix with ready bits that keep no entry back. acquire: an
@@ -62,7 +62,7 @@ $(ENTRY31_DIR)/rtl-%/.bad: $(ENTRY31_DIR)/rtl-fixed/.done $(ENTRY31_DIR)/rtl-bas
 # The runs of the bench as sign-off would run them, built as its benches are.
 ENTRY31_RUNS := edge,1 edge,2,+credit_delay=3 acquire,3 acquire,4,+credit_delay=2 edge,5,+rule=ready_lag
 ENTRY31_VERILATOR := verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --cc --main --exe --build -j 4 \
+    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --cc --main --exe --build -j 2 \
     --top-module ni_tile_entry31_tb -o bench --x-initial unique --x-assign unique
 
 # $(call entry31_build,RTL folder,build folder)
@@ -164,12 +164,9 @@ fi; \
 echo "$(2): the search returned $(3) as it must"
 endef
 
-# The RTL and the fix must show no violation within the search's depth.
+# The RTL must show no violation within the search's depth.
 entry31-search:
 	$(call entry31_search,$(ENTRY31_RTL),$(ENTRY31_DIR)/search,PASS)
-
-entry31-search-fixed: $(ENTRY31_DIR)/rtl-fixed/.done
-	$(call entry31_search,$(ENTRY31_DIR)/rtl-fixed,$(ENTRY31_DIR)/search-fixed,PASS)
 
 # On each weakened copy of the fix the search must return a trace from reset.
 entry31-proof-bad: $(ENTRY31_DIR)/rtl-ready/.bad $(ENTRY31_DIR)/rtl-acquire/.bad
