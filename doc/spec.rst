@@ -939,6 +939,34 @@ re-spins the V4 mask together with M1 to M4 and V1 to V3, and the top's own
 masks M1 to M4 and V1 to V3. The ``[frozen]`` layers check of the tile lists
 the via, and its row stays in ``signoff/pending``.
 
+The held-back entry
+-------------------
+
+Release 1.3 left open whether a load can take the tracking entry that the
+ready bits keep back for a release grant. It can, from reset, as the directed
+tile test and a bounded search of 60 steps show (record "ni_tile: a load in
+the held-back entry 31"). ``resource_ok``, which sets the next cycle's ready
+bits, does not count a release grant of its own cycle, so after a grant takes
+the held-back entry while ready bits are out, one more request is taken at the
+next edge and takes the last free entry. This breaks the interface's row for
+a release grant at an otherwise full table, and a release that falls due just
+then is granted a cycle late. No data or ordering rule is broken.
+
+Two fixes were weighed. The exact one adds ``|grant`` to both sums of
+``resource_ok`` (a 7-bit and a 4-bit compare) and is proved by a 1-induction.
+Its compare cannot be built from a few spare gates. A coarser one holds every
+ready bit low for one cycle after each grant (``core_req_ready`` takes
+``resource_ok & !(|replay_wanted) & !(|grant)``), which one AO21 of group 17
+builds: ``|grant`` is ``_07678_`` (on M1 to M3, at 716 ps at SS in release
+1.3), ORed into the B input of the AOI21 ``_17670_`` that gives the ready
+flops their common term, 7.3 um from the group. Both fixes make the locked
+tile bench's ``entries`` run (seed 7) fail its own completeness check, "a
+release never took some entries" (entry 5), because the table no longer fills
+as far in that run. The bench's stimulus cannot change within ECO 2, and a
+weaker check is not allowed, so the fix is left for the next all-layer
+release, with the exact form and the bench's stimulus changed together. The
+held-back entry tests stay in as a listed miss (``make entry31``).
+
 Scan, power and IR
 ------------------
 
