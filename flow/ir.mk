@@ -61,14 +61,17 @@ activity_files = python3 -c 'import json, os, sys; \
 
 IR_CELL_FILES = $(IR_CELLS) $(IR_DIR)/cells_L.v $(IR_DIR)/cells_SL.v
 
+IR_TILE_JSON ?= designs/ni_tile.json
+IR_TOP_JSON ?= design.json
+
 $(IR_DIR)/ni_tile_virus.saif: $(IR_TILE_NETLIST) $(IR_DIR)/cells_L.v tb/ni_tile_activity_tb.sv tb/ni_tile_tb.sv \
-    designs/ni_tile.json
-	$(call activity_files,designs/ni_tile.json,$(IR_CELL_FILES) $(IR_TILE_NETLIST) rtl/ni_pkg.sv,tb/ni_tile_activity_tb.sv,$(IR_DIR)/ni_tile_activity.f)
+    $(IR_TILE_JSON)
+	$(call activity_files,$(IR_TILE_JSON),$(IR_CELL_FILES) $(IR_TILE_NETLIST) rtl/ni_pkg.sv,tb/ni_tile_activity_tb.sv,$(IR_DIR)/ni_tile_activity.f)
 	$(call activity_run,$(IR_DIR)/ni_tile_activity.f,ni_tile_activity_tb,bench.dut,$(IR_TILE_FROM_PS),$(IR_TILE_CYCLES),$@,$(IR_DIR)/ni_tile_activity.log)
 
 $(IR_DIR)/amethyst_ni_virus.saif: $(IR_TOP_NETLIST) $(IR_TILE_NETLIST) $(IR_DIR)/cells_L.v tb/amethyst_ni_activity_tb.sv \
-    tb/amethyst_ni_tb.sv tb/amethyst_ni_tb_pkg.sv design.json
-	$(call activity_files,design.json,$(IR_CELL_FILES) $(IR_TILE_NETLIST) $(IR_TOP_NETLIST) rtl/ni_pkg.sv,tb/amethyst_ni_activity_tb.sv,$(IR_DIR)/amethyst_ni_activity.f)
+    tb/amethyst_ni_tb.sv tb/amethyst_ni_tb_pkg.sv $(IR_TOP_JSON)
+	$(call activity_files,$(IR_TOP_JSON),$(IR_CELL_FILES) $(IR_TILE_NETLIST) $(IR_TOP_NETLIST) rtl/ni_pkg.sv,tb/amethyst_ni_activity_tb.sv,$(IR_DIR)/amethyst_ni_activity.f)
 	$(call activity_run,$(IR_DIR)/amethyst_ni_activity.f,amethyst_ni_activity_tb,bench.dut,$(IR_TOP_FROM_PS),$(IR_TOP_CYCLES),$@,$(IR_DIR)/amethyst_ni_activity.log)
 
 VIRUS_ACTIVITY := $(IR_DIR)/amethyst_ni_virus.saif $(IR_DIR)/ni_tile_virus.saif

@@ -52,10 +52,12 @@ $(WORKLOAD_DIR)/cells_L.v $(WORKLOAD_DIR)/cells_SL.v: $(WORKLOAD_CELLS)
 	done
 
 # netlists, the package, the bench files of the design JSON and the wrapper
+WORKLOAD_JSON ?= design.json
+
 $(WORKLOAD_DIR)/activity.f: $(WORKLOAD_DIR)/cells_L.v $(WORKLOAD_TILE_NETLIST) $(WORKLOAD_TOP_NETLIST) rtl/ni_pkg.sv \
-    design.json tb/amethyst_ni_tb.sv tb/amethyst_ni_tb_pkg.sv tb/amethyst_ni_workload_tb.sv
+    $(WORKLOAD_JSON) tb/amethyst_ni_tb.sv tb/amethyst_ni_tb_pkg.sv tb/amethyst_ni_workload_tb.sv
 	python3 -c 'import json, os, sys; \
-	    bench = json.load(open("design.json"))["bench"]["files"]; \
+	    bench = json.load(open("$(WORKLOAD_JSON)"))["bench"]["files"]; \
 	    files = sys.argv[1:] + bench + ["tb/amethyst_ni_workload_tb.sv"]; \
 	    missing = [f for f in files if not os.path.isfile(f)]; \
 	    missing and sys.exit("workload-power: missing " + " ".join(missing)); \

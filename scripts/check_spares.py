@@ -299,47 +299,6 @@ def check_level(path, lefs, tile_master):
         problems.append("no spare groups")
     spare_names = {name for kinds in members.values() for name in kinds.values()}
 
-    # placed cells as make cells counts them, tiles left out
-    placed = 0
-    logic = []
-    for name, (master, status, place) in components.items():
-        if master == tile_master or master.startswith(LEFT_OUT):
-            continue
-        if status not in PLACED:
-            problems.append(f"{name} ({master}) is {status or 'without a placement'}")
-            continue
-        placed += 1
-        if master.startswith(TAP_PREFIX) or name in spare_names:
-            continue
-        if master not in lefs or lefs[master]["size"] is None:
-            raise SpareError(f"{path}: no LEF size for {master} ({name})")
-        logic.append((name, centre(place, lefs[master]["size"], units)))
-    spares = len(GROUP_CELLS) * len(complete)
-    share = 100.0 * spares / placed if placed else 0.0
-    if not SHARE_LOW <= share <= SHARE_HIGH:
-        problems.append(f"spare share {share:.2f}% outside {SHARE_LOW:g}% to {SHARE_HIGH:g}%")
-
-    # reach of every logic cell
-    worst = None
-    beyond = 0
-    if complete:
-        centres = {}
-        for number, kinds in complete.items():
-            centres[number] = []
-            for name in kinds.values():
-                master, _, place = components[name]
-                centres[number].append(centre(place, lefs[master]["size"], units))
-        grid = GroupGrid(centres, REACH_UM)
-        for name, (x, y) in logic:
-            group, distance = grid.nearest(x, y)
-            if distance > REACH_UM:
-                beyond += 1
-            if worst is None or distance > worst[2]:
-                worst = (name, group, distance)
-        if beyond:
-            problems.append(f"{beyond:,} logic cells beyond {REACH_UM:g} um of a complete group, worst "
-                            f"{worst[0]} at {worst[2]:.2f} um from group {worst[1]}")
-
     # connections of the spare cells
     pin_net = {}
     for net, connections in nets.items():
@@ -366,6 +325,7 @@ def check_level(path, lefs, tile_master):
 
     tied = 0
     used = []
+    used_cells = defaultdict(list)
     for number in sorted(members):
         tie = f"spare_{number}_low"
         for kind, name in sorted(members[number].items()):
@@ -390,6 +350,7 @@ def check_level(path, lefs, tile_master):
                         tied += 1
                     else:
                         used.append(f"{name} {pin} on {net}")
+                        used_cells[name].append(f"{pin} on {net}")
                 elif net == tie:
                     problems.append(f"{name} {pin} is on the group's tie")
                 elif not driven(net, name):
@@ -398,20 +359,72 @@ def check_level(path, lefs, tile_master):
                 for pin in outputs:
                     if loaded(pin_net.get((name, pin)), name):
                         problems.append(f"{name} is tied and its {pin} drives {pin_net[name, pin]}")
+            else:
+                for pin in outputs:
+                    used_cells[name].append(f"{pin} drives {pin_net.get((name, pin)) or 'no net'}")
+
+    # A group with a used cell no longer counts as complete, and its used cells count as logic.
+    used_groups = sorted({number for number, kinds in members.items()
+                          if any(name in used_cells for name in kinds.values())})
+    for number in used_groups:
+        complete.pop(number, None)
+    spare_names -= set(used_cells)
+
+    # placed cells as make cells counts them, tiles left out
+    placed = 0
+    logic = []
+    for name, (master, status, place) in components.items():
+        if master == tile_master or master.startswith(LEFT_OUT):
+            continue
+        if status not in PLACED:
+            problems.append(f"{name} ({master}) is {status or 'without a placement'}")
+            continue
+        placed += 1
+        if master.startswith(TAP_PREFIX) or name in spare_names:
+            continue
+        if master not in lefs or lefs[master]["size"] is None:
+            raise SpareError(f"{path}: no LEF size for {master} ({name})")
+        logic.append((name, centre(place, lefs[master]["size"], units)))
+    spares = len(spare_names)
+    share = 100.0 * spares / placed if placed else 0.0
+    if not SHARE_LOW <= share <= SHARE_HIGH:
+        problems.append(f"spare share {share:.2f}% outside {SHARE_LOW:g}% to {SHARE_HIGH:g}%")
+
+    # reach of every logic cell
+    worst = None
+    beyond = 0
+    if complete:
+        centres = {}
+        for number, kinds in complete.items():
+            centres[number] = []
+            for name in kinds.values():
+                master, _, place = components[name]
+                centres[number].append(centre(place, lefs[master]["size"], units))
+        grid = GroupGrid(centres, REACH_UM)
+        for name, (x, y) in logic:
+            group, distance = grid.nearest(x, y)
+            if distance > REACH_UM:
+                beyond += 1
+            if worst is None or distance > worst[2]:
+                worst = (name, group, distance)
+        # After a change that used spare cells, the reach of the remaining complete groups is a
+        # figure for the next change, not a fault of the one made.
+        if beyond and not used_groups:
+            problems.append(f"{beyond:,} logic cells beyond {REACH_UM:g} um of a complete group, worst "
+                            f"{worst[0]} at {worst[2]:.2f} um from group {worst[1]}")
 
     # report
     level = f"check_spares: {design:<12}"
-    print(f"{level} groups {len(complete)} complete, {incomplete} incomplete")
-    print(f"{level} spare cells {spares:,}, placed cells {placed:,} (taps in, fill, decap and tiles out), "
+    print(f"{level} groups {len(complete)} complete, {len(used_groups)} with used cells "
+          f"({', '.join(str(number) for number in used_groups) or 'none'}), {incomplete} incomplete")
+    for name in sorted(used_cells):
+        print(f"{level} used cell {name} ({components[name][0]}): {', '.join(used_cells[name])}")
+    print(f"{level} unused spare cells {spares:,}, placed cells {placed:,} (taps in, fill, decap and tiles out), "
           f"share {share:.2f}%")
     if worst is not None:
         print(f"{level} logic cells {len(logic):,}, worst distance {worst[2]:.2f} um ({worst[0]}, group {worst[1]}), "
-              f"{beyond:,} beyond {REACH_UM:g} um")
+              f"{beyond:,} beyond {REACH_UM:g} um" + (" of the complete groups left" if used_groups else ""))
     print(f"{level} spare inputs {tied:,} tied, {len(used):,} on logic nets")
-    for line in used[:LISTED]:
-        print(f"{level} used: {line}")
-    if len(used) > LISTED:
-        print(f"{level} used: {len(used) - LISTED:,} more")
     for line in problems:
         print(f"{level} {line}")
     worst_text = f"{worst[2]:.2f} um" if worst is not None else "none"

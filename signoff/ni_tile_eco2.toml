@@ -11,13 +11,15 @@ def = "build/eco/ni_tile/final/ni_tile.def"
 gds = "build/eco/ni_tile/final/ni_tile.gds"
 
 # Release 1.3's final routed tile, which make rebuilds and holds to release_7's checksums. Only
-# spare cells already placed are wired, so every cell, its place and the fill stay, and no wire
-# above M4 may change.
+# spare cells already placed are wired, so every cell, its place and the fill stay. The edit needs
+# one VIA45 from head_load's M5 wire, whose M5 landing lies inside that wire (specification, ECO 2,
+# Masks; make mask-diff compares the M5 mask itself), so V4 and M5 are left out here and every
+# layer from M6 and V5 up is held.
 [frozen]
 start = "build/ni_tile/final/ni_tile.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
-reason = "ECO 2 is a metal-only change on release 1.3's tile: M5 and above keep their masks"
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+reason = "ECO 2 is a metal-only change on release 1.3's tile: every layer from M6 and V5 up keeps its mask"
 
 [[goal]]
 figure = "cells_added"

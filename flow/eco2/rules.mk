@@ -118,9 +118,11 @@ eco2-nets:
 	grep -h "^ECO 2 net:\|^ECO 2 slack:" $(ECO_TILE)/nets.log $(ECO_TOP)/nets.log
 
 # Masks that the ECO changes, each level against release 1.3's GDS, every layer flattened. The
-# top is compared without the tile's cell, which the tile's own comparison covers. Layers other
-# than M1 to M4 and V1 to V3 fail the target.
+# top is compared without the tile's cell, which the tile's own comparison covers. A layer outside
+# the plan's fails the target: M1 to M4 and V1 to V3 at both levels, and V4 in the tile, where one
+# via joins head_load's M5 wire (specification, ECO 2, Masks).
 MASK_LAYERS := M1,M2,M3,M4,V1,V2,V3
+MASK_LAYERS_TILE := $(MASK_LAYERS),V4
 MASK_LYP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 
 .PHONY: mask-diff
@@ -129,8 +131,58 @@ mask-diff:
 	mkdir -p $(ECO_DIR)/masks
 	status=0; \
 	python3 scripts/mask_diff.py --before $(TILE_FINAL)/ni_tile.gds --after $(ECO_TILE_FINAL)/ni_tile.gds \
-	    --top ni_tile --lyp $(MASK_LYP) --allow $(MASK_LAYERS) --out $(ECO_DIR)/masks/ni_tile.txt || status=1; \
+	    --top ni_tile --lyp $(MASK_LYP) --allow $(MASK_LAYERS_TILE) --out $(ECO_DIR)/masks/ni_tile.txt || status=1; \
 	python3 scripts/mask_diff.py --before $(TOP_DIR)/final/amethyst_ni.gds --after $(ECO_TOP_FINAL)/amethyst_ni.gds \
 	    --top amethyst_ni --blank ni_tile --lyp $(MASK_LYP) --allow $(MASK_LAYERS) --out $(ECO_DIR)/masks/amethyst_ni.txt \
 	    || status=1; \
 	exit $$status
+
+# The project's scripts on the ECO's layouts and patched RTL and benches, each in a folder under
+# build/eco. The chain lists are release 1.3's, because the ECO changes no chain.
+ECO_CHECK_VARS = \
+	VT_TILE_DEF=$(ECO_TILE_FINAL)/ni_tile.def VT_TOP_DEF=$(ECO_TOP_FINAL)/amethyst_ni.def \
+	CHANNELS_DEF=$(ECO_TOP_FINAL)/amethyst_ni.def CHANNELS_LEF=$(ECO_TILE_VIEWS)/ni_tile.lef \
+	XCHECK_DIR=$(ECO_DIR)/checks/xcheck XCHECK_TILE_JSON=designs/ni_tile_eco2.json \
+	XCHECK_TOP_JSON=designs/amethyst_ni_eco2.json XCHECK_BENCHES=$(ECO_SRC)/tb \
+	XCHECK_NETLIST=$(ECO_TILE_NETLIST) \
+	REVIEW_DIR=$(ECO_DIR)/review-checks REVIEW_RTL=$(ECO_SRC)/rtl \
+	INVARIANTS_DIR=$(ECO_DIR)/formal-inv INVARIANT_RTL=$(ECO_SRC)/rtl \
+	TOP_SCAN_DIR=$(ECO_DIR)/top-scan TOP_SCAN_NETLIST=$(ECO_TOP_FINAL)/amethyst_ni.v \
+	TOP_SCAN_TILE_NETLIST=$(ECO_TILE_FINAL)/ni_tile.v \
+	HIER_DIR=$(ECO_DIR)/hierarchy HIER_TILE_NETLIST=$(ECO_TILE_RESULTS)/6_final.v \
+	HIER_TOP_NETLIST=$(ECO_TOP_RESULTS)/6_final.v HIER_TILE_SPEF_SS=$(ECO_TILE_RESULTS)/6_final.spef \
+	HIER_TILE_SPEF_FF=$(ECO_TILE_RESULTS)/6_final.spef HIER_TOP_SPEF_SS=$(ECO_TOP_RESULTS)/6_final.spef \
+	HIER_TOP_SPEF_FF=$(ECO_TOP_RESULTS)/6_final.spef \
+	IR_DIR=$(ECO_DIR)/ir IR_TILE_NETLIST=$(ECO_TILE_FINAL)/ni_tile.v IR_TILE_DEF=$(ECO_TILE_FINAL)/ni_tile.def \
+	IR_TILE_SPEF=$(ECO_TILE_RESULTS)/6_final.spef IR_TILE_LEF=$(ECO_TILE_VIEWS)/ni_tile.lef \
+	IR_TILE_LIB=$(ECO_TILE_VIEWS)/ni_tile_typical.lib IR_TOP_NETLIST=$(ECO_TOP_FINAL)/amethyst_ni.v \
+	IR_TOP_DEF=$(ECO_TOP_FINAL)/amethyst_ni.def IR_TOP_SPEF=$(ECO_TOP_RESULTS)/6_final.spef \
+	IR_TILE_JSON=designs/ni_tile_eco2.json IR_TOP_JSON=designs/amethyst_ni_eco2.json \
+	WORKLOAD_DIR=$(ECO_DIR)/workloads WORKLOAD_TILE_NETLIST=$(ECO_TILE_FINAL)/ni_tile.v \
+	WORKLOAD_TOP_NETLIST=$(ECO_TOP_FINAL)/amethyst_ni.v WORKLOAD_TILE_SPEF=$(ECO_TILE_RESULTS)/6_final.spef \
+	WORKLOAD_TOP_SPEF=$(ECO_TOP_RESULTS)/6_final.spef WORKLOAD_JSON=designs/amethyst_ni_eco2.json \
+	SPARES_DIR=$(ECO_DIR)/spares SPARES_TILE_DEF=$(ECO_TILE_FINAL)/ni_tile.def \
+	SPARES_TOP_DEF=$(ECO_TOP_FINAL)/amethyst_ni.def \
+	CELLS_TILE_DEF=$(ECO_TILE_FINAL)/ni_tile.def CELLS_TOP_DEF=$(ECO_TOP_FINAL)/amethyst_ni.def
+
+ECO_FINAL_CHECKS := tile-eco2-scan top-scan flat-timing skew ir-map xcheck review-checks vt-share channels \
+	spares spares-bad invariants invariants-bad mutant-proofs workload-power cells mask-diff
+
+# A check's target with the ECO's inputs, such as make eco-check-skew
+eco-check-%:
+	$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS)
+
+# Hand-off of the ECO's layouts: the tile's committed ECO views and layout, the ECO top's views,
+# and the virus activity of the ECO's netlists
+ECO_HANDOFF_VARS = $(ECO_CHECK_VARS) HANDOFF_TOP_FINAL=$(ECO_TOP_FINAL) HANDOFF_TILE_FINAL=$(ECO_TILE_FINAL) \
+	HANDOFF_TILE_SPEF=$(ECO_TILE_RESULTS)/6_final.spef HANDOFF_TILE_VIEWS=views/ni_tile_eco2 \
+	TOP_VIEWS=$(ECO_TOP)/views TOP_RESULTS=$(ECO_TOP_RESULTS) TOP_TILE_VIEWS=$(ECO_TILE_VIEWS) \
+	HANDOFF_SIGNOFF=build/signoff/amethyst_ni_eco2/timing
+
+# The committed views of the ECO tile, which the ECO top's configuration holds equal under
+# [[rebuilt]]
+tile-eco2-views-commit: tile-eco2-views
+	mkdir -p views/ni_tile_eco2
+	cp $(ECO_TILE_VIEWS)/ni_tile.lef $(foreach corner,slow fast typical,$(ECO_TILE_VIEWS)/ni_tile_$(corner).lib) views/ni_tile_eco2/
+
+.PHONY: tile-eco2-views-commit
