@@ -795,21 +795,21 @@ registers are kept by name, and the equivalence check reads them.
 ==================  =====  ======================================  ==================
 cell                group  function                                to its inputs (um)
 ==================  =====  ======================================  ==================
-``spare_18_oa21``   18     ``!rd0 & !rd1``, A2 stays tied          7.2, 6.8
-``spare_18_ao21``   18     ``!rd2 & !rd3``, B stays tied           5.9, 7.1
+``spare_18_oa21``   18     ``!rd0 & !rd1``, A2 stays tied          6.8, 6.3
+``spare_18_ao21``   18     ``!rd2 & !rd3``, B stays tied           5.4, 6.6
 ``spare_18_nand2``  18     NAND of the two                         1.0, 0.6
-``spare_23_and2``   23     ``!rd4 & !rd5``                         12.1, 12.3
-``spare_23_oa21``   23     ``!rd6 & !rd7``, A2 stays tied          13.7, 15.5
+``spare_23_and2``   23     ``!rd4 & !rd5``                         11.6, 11.8
+``spare_23_oa21``   23     ``!rd6 & !rd7``, A2 stays tied          13.2, 15.0
 ``spare_23_nand2``  23     NAND of the two                         0.3, 1.0
 ``spare_18_nor2``   18     no release done, NOR of both NANDs      0.3, 15.7
-``spare_18_and2``   18     ``!head_load & !head_acquire``          7.6, 6.0
-``spare_13_nor2``   13     ``head_status == 2``                    4.4, 10.6
+``spare_18_and2``   18     ``!head_load & !head_acquire``          8.1, 6.5
+``spare_13_nor2``   13     ``head_status == 2``                    3.9, 10.7
 ``spare_13_and2``   13     store with status 2                     15.4, 0.6
-``spare_23_ao21``   23     ``no_release & store_status | !match``  15.7, 31.8, 8.4
+``spare_23_ao21``   23     ``no_release & store_status | !match``  15.7, 31.8, 8.9
 ==================  =====  ======================================  ==================
 
 The distances are Manhattan, from each cell's centre to the centre of the
-driver of each input. Groups 18 and 23 stand in the tile's middle column at
+driver of each input, as the edit stage prints them (``make tile-eco2``). Groups 18 and 23 stand in the tile's middle column at
 y = 54.8 and 70.2 um, beside the head registers, and group 13 at y = 39.4 um
 beside ``head_status[1]``.
 
@@ -831,8 +831,8 @@ other request sees ``msg[0]`` as before.
 =================  =====  ======================================  ==================
 cell               group  function                                to its inputs (um)
 =================  =====  ======================================  ==================
-``spare_26_and2``  26     old release test for ``remap10795``     4.9, 6.9
-``spare_26_ao21``  26     ``msg[0] | owner term`` for the decode  3.9, 3.9, 5.9
+``spare_26_and2``  26     old release test for ``remap10795``     5.0, 6.8
+``spare_26_ao21``  26     ``msg[0] | owner term`` for the decode  4.1, 4.1, 5.9
 =================  =====  ======================================  ==================
 
 ``_25814_``'s D pin goes to ``spare_26_low``, the group's tie net. The
@@ -860,7 +860,8 @@ New nets
 
 Lengths are those of the routed ECO layouts. The slack is the worst through
 the net, at SS for setup and at FF for hold, with the final report's
-extraction (``make eco2-nets``, run ``eco2_plan``).
+extraction (``make eco2-nets`` on the trial layouts of the plan, which the
+stages rebuild exactly).
 
 ==================================  ===========  ==============  =============
 net                                 length (um)  setup (ps, SS)  hold (ps, FF)

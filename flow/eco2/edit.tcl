@@ -120,7 +120,8 @@ proc eco2_center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
 }
 
-# Each used spare cell with its place and the pins that its nets join, for the record
+# Each used spare cell with its place, and for each pin its net and the Manhattan distance from
+# the cell's centre to the net's driver (inputs) or farthest load (the output), for the record
 proc eco2_report {} {
     foreach inst $::eco2_spares {
         lassign [eco2_center $inst] x y
@@ -131,6 +132,7 @@ proc eco2_report {} {
             set far 0.0
             foreach other [$net getITerms] {
                 if {[$other getInst] eq $inst} continue
+                if {[$iterm isInputSignal] && ![$other isOutputSignal]} continue
                 lassign [eco2_center [$other getInst]] ox oy
                 set far [expr {max($far, abs($ox - $x) + abs($oy - $y))}]
             }
