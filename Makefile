@@ -15,6 +15,7 @@ include flow/power.mk
 include flow/targets.mk
 include flow/spares.mk
 include flow/mutant_proofs.mk
+include flow/entry31.mk
 -include flow/amethyst_ni/rules.mk
 
 .PHONY: synth floorplan place equivalence views ci ci-tile tile-early tile-check-layout model

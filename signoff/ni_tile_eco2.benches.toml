@@ -25,3 +25,17 @@ plusargs = [
     "+test=stale +seed=3",
     "+test=stale +seed=4",
 ]
+
+# The held-back tracking entry at a full table (release 1.4, record "ni_tile: a load in the
+# held-back entry 31"). These runs pass with the fault that lets a request take the last entry one
+# edge after a grant: the edge test under the weaker rule, which still checks every load word in
+# entry 31, and the acquire beside a grant. The edge runs under the interface's own rule fail until
+# the fix, and stay out of sign-off as a listed miss (make entry31).
+[[extra_bench]]
+top = "ni_tile_entry31_tb"
+files = ["build/eco/src/model/ni_ref_pkg.sv", "build/eco/src/tests/ni_tile_entry31_tb.sv"]
+plusargs = [
+    "+test=edge +seed=5 +rule=ready_lag",
+    "+test=acquire +seed=3",
+    "+test=acquire +seed=4 +credit_delay=2",
+]
