@@ -39,3 +39,9 @@ plusargs = [
     "+test=acquire +seed=3",
     "+test=acquire +seed=4 +credit_delay=2",
 ]
+
+# Store acknowledgments with error and the cfg_error pulse (release 1.4, ECO 2)
+[[extra_bench]]
+top = "ni_tile_eco2_tb"
+files = ["build/eco/src/tests/ni_tile_eco2_tb.sv"]
+plusargs = ["+test=all +seed=1", "+test=all +seed=2", "+test=all +seed=3", "+test=all +seed=4"]
