@@ -250,11 +250,13 @@ What was not run, and what is weak
 
 * "Store errors on all eight tiles in one clk cycle" is not reachable from the ports. The two
   ejection ports deliver two flits a cycle, so store acknowledgments reach at most two tiles per
-  cycle, and only a waiting acquire result at a tile's head can hold a later response back. Holding
-  eight tiles' heads and letting them go in one cycle needs about four flits a cycle through the
-  ports for the lower threads' results and the second acquires, twice what they carry. The top
-  bench therefore puts the eight errors on two tiles per cycle over four cycles. The count of 8,
-  the adder's two-at-a-time sums and the clear are checked; eight pulses in one cycle are not.
+  cycle, and only a waiting acquire result at a tile's head can hold a later response back. A
+  tile's core port stays busy without the mesh for at most seven cycles (one release completion
+  of each other thread), and every further busy cycle needs one more acquire result through the
+  ports. Holding eight heads until one common cycle therefore needs about four flits a cycle,
+  twice what the ports carry. This is reasoned, not tried. The top bench puts the eight errors on
+  two tiles per cycle over four cycles, so the count of 8, the adder's sums of two and the clear
+  are checked, and eight pulses in one cycle are not.
 * The pulse times of the tile bench, and the top bench's dating of a store error by its release
   completion, follow the specification's pipeline (head one cycle after the ``ej_`` register, pulse
   and grant from the head cycle, completion one edge later). The interface states only the pulse's
