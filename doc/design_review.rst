@@ -1230,3 +1230,246 @@ fills its core to 57.9% at the floorplan (R13-6), every logic cell lies within
 combined IR drop is 1.11% VDD and 1.01% VSS at 1.25 times the virus, within
 0.1 point of release 1.2 (R13-3). The clock stage raised every tile twice and
 kept all six latch buffers, with hold at sign-off +14.9 ps (R13-7, R13-8).
+
+Release 1.4 review
+==================
+
+Release 1.4 makes ECO 2 in metal only on release 1.3's routed layouts. The
+plan is the specification's ECO 2 section as of commit 5e7752d, with the
+interface's new rules (commit a94466f), ``eco/rtl.patch`` and the edit scripts
+under ``flow/eco2``. We read it against the interface and release 1.3's routed
+netlists and DEFs, and against trial layouts of the edit.
+
+What we ran
+-----------
+
+* A reader of the release 1.3 and edited netlists that takes each cell's
+  function from the kit's Liberty files and builds the changed cones back to
+  register outputs and ports, and z3 on each cone against the patched RTL,
+  with every register output free, so that each result holds for all register
+  values. Each proof was made to fail once: the release 1.3 netlist against
+  the patched RTL, a specification that also counts release acknowledgments,
+  and owner comparisons without the thread, the node or the tile. These were
+  scratch scripts and are not kept.
+* Netlist and DEF comparisons of the trial layouts against release 1.3's, the
+  reach of the spare groups without the used ones, and a timing session at FF
+  with the flow's constraints and extraction before and after the edit (not
+  sign-off).
+* Sign-off's drc check on the trial tile with ``--seed 22``, and the same
+  draw on release 1.3's tile.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - case and finding
+     - severity
+     - change to the plan
+     - covered by
+   * - R14-1
+     - DRC windows. Sign-off reads a sample of windows. In the tile,
+       window 57 (x 49.3 to 59.1, y 69.0 to 78.8 um) holds group 23 and
+       new wires of twelve touched nets, and the default draw never reads
+       it, nor did any of release 1.3's five draws. At the top no DRC of
+       the edited layout had been run.
+     - medium
+     - The ECO's DRC record names the windows that hold rerouted nets and
+       shows each read: tile windows 53 to 57 (default draw and seed 22),
+       and the top's window around group 26.
+     - sign-off drc, default draw and further seeds (record "ECO 2 in
+       metal only")
+   * - R14-2
+     - Six new markers of the stock rule M4.S.5 (parallel run under 44
+       nm) at the edit, four in window 55 at group 18 (824 to 828) and
+       two in window 57 at group 23 (806 to 808, seed 22). Sign-off does
+       not judge the rule, which stock blocks break as well.
+     - low
+     - Recorded, not rerouted.
+     - record "ECO 2 in metal only"
+   * - R14-3
+     - Spare reach at the top after the edit. Group 26 is no longer
+       complete, and 476 logic cells of the handler's neighbourhood lie
+       more than 25 um from a complete group (worst 33.5 um). The tile
+       keeps its reach (23.7 um).
+     - medium
+     - The specification and README give the reach after the edit, and
+       what group 26 still holds.
+     - make spares
+   * - R14-4
+     - Frozen layers. The plan said M5 to M9 and V4 to V8 at both levels
+       while the tile's configuration holds M6 and V5 up, and nothing
+       held the tile's V4 change to the one planned cut. A route with
+       another seed could add a second VIA45 and pass.
+     - medium
+     - The plan states the tile's layers, and ``make mask-diff`` fails on
+       more than one changed V4 shape.
+     - make mask-diff (fails with a bound of 0 on the planned cut)
+   * - R14-5
+     - The figures of the new nets and the three via trials had no run
+       record.
+     - medium
+     - Record added.
+     - record "ECO 2 in metal only", runs table
+   * - R14-6
+     - The top's edited layout had only the frozen check, and the ECO
+       tile's views were not committed, so ``[[rebuilt]]`` could not
+       pass.
+     - medium
+     - Views committed, whole sign-off of both ECO configurations.
+     - sign-off of both ECO configurations
+   * - R14-7
+     - Twelve touched tile nets are scan links (QN to SI): the QN nets of
+       ``head_release_done[0:7]``, ``head_load``, ``head_acquire``,
+       ``head_match`` and ``head_status[1]``. ``_06008_`` lost all its
+       wires and was routed again. At the top ``_05967_`` (``stage[17]``
+       to ``mesh_flit[127]``'s SI) lost a branch. The chain order is
+       unchanged.
+     - low
+     - The plan lists these links. Their hold in shift at FF is sign-
+       off's slack check.
+     - sign-off slack, shift at FF, both levels
+   * - R14-8
+     - Testability. ``spare_26_ao21`` has both A inputs on one net, so a
+       stuck-at-1 on one of them alone cannot be seen, and the tied
+       inputs (``spare_18_oa21/A2``, ``spare_23_oa21/A2``,
+       ``spare_18_ao21/B``, ``_25814_/D``) cannot be tested for stuck-
+       at-0.
+     - low
+     - The plan says so.
+     - none (no ATPG in the project)
+   * - R14-9
+     - Masks. M1 is unchanged at both levels. The block holds eight tile
+       copies, so its own V4 mask changes with the tile's. The
+       integration notes said nothing of release 1.4.
+     - low
+     - Re-spin lists corrected (tile M2 to M4 and V1 to V4, top M2 to M4
+       and V1 to V3, block M2 to M4 and V1 to V4), integration notes
+       added.
+     - make mask-diff
+   * - R14-10
+     - A store that reaches the handler is answered with a store
+       acknowledgment with error and counted in LOCK_ERRORS. With ECO 2
+       the tile counts it again in TILE_ERRORS, which the interface did
+       not say.
+     - low
+     - The interface says that such a store counts in both.
+     - interface only
+   * - R14-11
+     - "The pulse follows the response's head cycle by one cycle" is
+       ambiguous when a stray response stalls in the head behind an
+       acquire result. The groups stand in the fourth of five columns,
+       not the middle one.
+     - low
+     - Reworded: one cycle after the cycle in which the response leaves
+       the head.
+     - tile ECO 2 bench, store error behind a waiting acquire result
+   * - R14-12
+     - The case "store errors on all eight tiles in one ``clk`` cycle"
+       cannot be driven from the ports: two ejection ports deliver two
+       flits a cycle, and holding eight heads for one common cycle needs
+       about four. Reasoned, not tried. The top bench puts the eight
+       errors on two tiles a cycle over four cycles and checks the count,
+       the clearing write and saturation.
+     - low
+     - None. The counter adds up to eight pulses a cycle, which ECO 2
+       does not change.
+     - top ECO 2 bench, counters and saturation
+
+Cases that hold: the tile's register input equals the patched RTL for every
+value of its 31 leaves. At the top ``!msg[0]`` enters ``net10652``'s cone only
+through ``_25814_/D``, ``_16372_`` is the error bit and ``_16156_`` the inverted
+fail bit of all six queue entries and ``lock_error``, the 416 lock-entry bits
+are unchanged, and the 12 queue status bits and ``lock_error`` match the
+patched RTL. The owner's thread and tile numbers on another node, another
+thread of the same tile and the same thread number on another tile get fail.
+A self-acquire outside the region is still an error. Against its own release
+on the other port there is no bypass hazard, because the stage reads the table
+after the previous request's write. A dropped response and a store error in
+consecutive cycles give two pulses in either order, and the top counts both.
+The clearing write and saturation logic of the counters is unchanged. Only
+the pins that the plan names change, no cell moves, the fill is identical, no
+cell loses its last load, and no new or rerouted wire lies over either IR hot
+spot (the nearest, ``_16155_``, is 18.1 um from the VSS spot).
+
+The test patch
+--------------
+
+The locked benches, the reference model and the protocol model encode both
+old behaviours in these places, and ``eco/tests.patch`` changes each
+expectation and nothing else (record "ECO 2 benches").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 40 24
+
+   * - hunk
+     - file, place
+     - change
+     - interface rule
+   * - 1
+     - ``model/ni_ref_pkg.sv``, lock service
+     - the owner's acquire returns error and counts, another holder still
+       gets fail
+     - Synchronization handler, owner row
+   * - 2
+     - ``model/ni_ref_pkg.sv``, tile responses
+     - a matched store acknowledgment with error expects one
+       ``cfg_error`` pulse
+     - Tile errors
+   * - 3
+     - ``tb/amethyst_ni_tb.sv``, lock table model
+     - an owner's acquire expects error
+     - Synchronization handler, Where requests meet
+   * - 4
+     - ``tb/amethyst_ni_tb.sv``, register model
+     - a store acknowledgment with error adds one to the expected
+       TILE_ERRORS
+     - Error counters
+   * - 5
+     - ``tb/amethyst_ni_tb.sv``, lock test
+     - the owner's second acquire expects error, not fail
+     - Where requests meet
+   * - 6
+     - ``tb/amethyst_ni_eco_tb.sv``, bench handler
+     - an acquire of a held word is answered error
+     - Synchronization handler
+   * - 7
+     - ``tests/amethyst_ni_order_tb.sv``, bench handler
+     - the same
+     - Synchronization handler
+   * - 8
+     - ``tests/ni_tile_fields_tb.sv``, bench handler
+     - the same
+     - Synchronization handler
+   * - 9
+     - ``formal/ni_messages.m``, handler
+     - held lock and owner match give error, otherwise fail
+     - Synchronization handler
+
+``tests/cases/`` needs no hunk, since no case has a thread acquire a lock that
+it holds. Hunk 4 is reached but never judged, because the locked top bench's
+lock test ends before its last counter reads complete.
+
+The held-back entry
+-------------------
+
+The same release settled the entry-31 question (record "ni_tile: a load in the
+held-back entry 31"): a request can take the last free entry one edge after a
+release grant took the held-back one, from reset. The exact fix and a
+one-gate metal fix both make the locked tile bench's ``entries`` run fail its
+completeness check, so neither joins ECO 2 (specification, ECO 2, The held-back
+entry), and the tests stay in as a listed miss.
+
+Resolution
+----------
+
+R14-1, R14-2 and R14-5 went into the record of the edit, R14-3, R14-4, R14-7,
+R14-8 and R14-9 into the specification's ECO 2 section, and R14-10 and R14-11
+into the interface. ``make mask-diff`` now fails when the tile's V4 mask
+differs in more than the one planned cut (R14-4), and it was seen to fail with
+a bound of 0. The ECO tile's views are committed and both ECO configurations
+are signed off whole (R14-6).

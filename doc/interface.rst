@@ -596,11 +596,14 @@ the entry's opcode. The ``thread`` field of a response is not checked.
 A store acknowledgment that matches its entry with status error (2) completes
 the store exactly like one with status ok, and also pulses ``cfg_error`` for
 one cycle. Status 1 and 3 on a store acknowledgment are not counted. Each
-response reaches the tile's head stage alone, one per cycle, so a dropped
-response and a store error in consecutive cycles give two pulses in
-consecutive cycles, and the pulse follows the response's head cycle by one
-``clk`` cycle. Acknowledgments of loads, acquires and releases are never counted
-at the tile. Release 1.3 and earlier count only dropped responses.
+response leaves the tile's head stage alone, one per cycle, and its pulse
+comes in the next ``clk`` cycle, so a dropped response and a store error in
+consecutive cycles give two pulses in consecutive cycles. A response that
+waits in the head behind an acquire result pulses one cycle after it leaves.
+Acknowledgments of loads, acquires and releases are never counted at the tile.
+A store that reaches the synchronization handler is answered with a store
+acknowledgment with error, which LOCK_ERRORS counts, so such a store counts in
+both registers. Release 1.3 and earlier count only dropped responses.
 
 Mesh ports
 ==========

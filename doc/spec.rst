@@ -809,8 +809,8 @@ cell                group  function                                to its inputs
 ==================  =====  ======================================  ==================
 
 The distances are Manhattan, from each cell's centre to the centre of the
-driver of each input, as the edit stage prints them (``make tile-eco2``). Groups 18 and 23 stand in the tile's middle column at
-y = 54.8 and 70.2 um, beside the head registers, and group 13 at y = 39.4 um
+driver of each input, as the edit stage prints them (``make tile-eco2``). Groups 18 and 23 stand in the fourth of the five columns (x = 54 um), at
+y = 54.8 and 70.2 um beside the head registers, and group 13 at y = 39.4 um
 beside ``head_status[1]``.
 
 The top's cone
@@ -911,8 +911,12 @@ in ``flow/eco2/edit.tcl``). It runs as a stage of a flow variant named
 6. The flow's final report and GDS stage runs in the variant, and the tile's
    views are written again (the LEF is unchanged, the Liberty new).
 
-The layers that ``[frozen]`` holds at both levels are M5 to M9 and V4 to V8,
-with ``base_layers``, ``pins``, ``pin_order``, ``outline`` and ``ports``.
+``[frozen]`` keeps ``base_layers``, ``pins``, ``pin_order``, ``outline`` and
+``ports`` at both levels, and holds the layers M5 to M9 and V4 to V8 at the
+top and M6 to M9 and V5 to V8 in the tile, where the edit needs one VIA45 (see
+Masks). ``make mask-diff`` compares every mask of each level with release
+1.3's GDS and fails on any layer outside M1 to M4 and V1 to V3, and in the
+tile on more than one changed V4 shape.
 
 Masks
 -----
@@ -921,8 +925,8 @@ At the top the edit stays within M1 to M4, V1 to V3. In the tile the new
 input of ``spare_18_and2`` takes ``!head_load`` from a net that runs down a
 column on M5 directly above group 18, and the router drops one VIA45 from that
 wire. The M5 landing of that via lies inside the existing M5 wire, so the M5
-mask is unchanged and only V4 gains one cut (``make mask-diff``). We tried
-three ways to keep it out:
+mask is unchanged and only V4 gains one cut (``make mask-diff``). M1 changes
+at neither level. We tried three ways to keep the via out:
 
 1. Every touched net held to M2 to M4: the three nets that had M5 wires were
    routed again below M4, which took their M5 wires and vias away.
@@ -936,9 +940,9 @@ three ways to keep it out:
 ``!head_load`` exists only on nets with M5 wires (its register's QN net, its
 two inverters' outputs and one AND2's output), and the M5 use around the head
 registers leaves no room to block that layer locally. The tile therefore
-re-spins the V4 mask together with M1 to M4 and V1 to V3, and the top's own
-masks M1 to M4 and V1 to V3. The ``[frozen]`` layers check of the tile lists
-the via, and its row stays in ``signoff/pending``.
+re-spins M2 to M4 and V1 to V4, and the top's own layout M2 to M4 and V1 to
+V3. The block, which holds eight tile copies, re-spins M2 to M4 and V1 to V4.
+The miss of the aim stands in ``signoff/pending``.
 
 The held-back entry
 -------------------
@@ -968,6 +972,19 @@ weaker check is not allowed, so the fix is left for the next all-layer
 release, with the exact form and the bench's stimulus changed together. The
 held-back entry tests stay in as a listed miss (``make entry31``).
 
+Spares after the edit
+---------------------
+
+Groups 13, 18 and 23 of the tile and group 26 of the top are no longer
+complete. ``make spares`` names every used cell, finds the other groups
+complete and measures the reach of those left. In the tile every logic cell
+stays within 23.7 um of a complete group (22 groups). At the top 476 logic
+cells around the handler are more than 25 um from a complete group (119
+groups), the worst 33.5 um (``u_sync_handler.g_queue[0].count[0]``, group 3).
+Group 26 still has its flop, tie, two inverters, NAND2, NOR2, OA21 and BUFx4,
+so a later change in the handler has those at hand and complete groups 3 and 25
+farther away.
+
 Scan, power and IR
 ------------------
 
@@ -975,8 +992,17 @@ No flop is used, so the chains are release 1.3's and ``make tile-eco2-scan``
 and ``make top-scan`` shift them on the ECO netlists. The new cells sit on
 functional data paths into ``cfg_error``'s register and the handler's status
 registers, which take ``SI`` in shift, so the new nets are not on a shift path.
-Their hold at FF in every mode is the sign-off's slack check. In capture the
-new cells are ordinary logic that scan can test. The thirteen used spares
+Twelve touched tile nets are scan links all the same, because a register's QN
+net also feeds the next register's ``SI``: those of ``head_release_done[0:7]``,
+``head_load``, ``head_acquire``, ``head_match`` and ``head_status[1]``.
+``_06008_`` (``head_match``) is routed again whole. At the top ``_05967_``
+(``stage[17]`` to ``mesh_flit[127]``'s ``SI``) loses the branch to ``_25814_``.
+The chain order is unchanged, and the hold of these links in shift at FF is
+sign-off's slack check. In capture the new cells can be tested like other
+logic, with two exceptions: a stuck-at-1 on one of ``spare_26_ao21``'s two A
+pins alone cannot be seen, because both are on one net, and the inputs that
+stay tied (``spare_18_oa21/A2``, ``spare_23_oa21/A2``, ``spare_18_ao21/B``,
+``_25814_/D``) cannot be tested for stuck-at-0. The thirteen used spares
 switch with the head registers and the handler's stage, a few uW, so power
 and the IR maps are measured again (``make workload-power``, ``make ir-map``)
 and are expected within 0.5% and 0.05 point of release 1.3's. The top's

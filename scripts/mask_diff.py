@@ -33,12 +33,18 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--lyp", required=True, help="layer properties file of the platform, for layer names")
     parser.add_argument("--allow", default="", help="comma-separated layer names that may differ")
+    parser.add_argument("--at-most", action="append", default=[],
+                        help="LAYER=N: that layer may differ in at most N shapes")
     parser.add_argument("--blank", action="append", default=[], help="cell whose contents are left out")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     names = layer_names(args.lyp)
     allowed = {name for name in args.allow.split(",") if name}
+    limits = {}
+    for entry in args.at_most:
+        layer, count = entry.split("=")
+        limits[layer] = int(count)
     before = db.Layout()
     before.read(args.before)
     after = db.Layout()
@@ -65,12 +71,17 @@ def main():
         layer = names.get(key, f"{key[0]}/{key[1]}")
         area = difference.area() * dbu * dbu
         rows.append((args.top, layer, key, a.count(), b.count(), area))
-        if layer.split(".")[0] not in allowed:
+        base = layer.split(".")[0]
+        if base not in allowed:
             faults.append(f"layer {layer} ({key[0]}/{key[1]}) differs by {area:.4f} um2")
+        elif base in limits and difference.count() > limits[base]:
+            faults.append(f"layer {layer} differs in {difference.count()} shapes, more than {limits[base]}")
 
     with open(args.out, "w") as out:
         out.write(f"# {args.before} -> {args.after}, top cell {args.top}\n")
         out.write(f"# layers allowed to differ: {','.join(sorted(allowed)) or 'none'}\n")
+        for layer, count in sorted(limits.items()):
+            out.write(f"# {layer} in at most {count} shapes\n")
         out.write(f"{'cell':24s} {'layer':18s} {'gds':8s} {'before':>8s} {'after':>8s} {'xor um2':>10s}\n")
         for name, layer, key, count_a, count_b, area in rows:
             out.write(f"{name:24s} {layer:18s} {key[0]}/{key[1]:<5d} {count_a:8d} {count_b:8d} {area:10.4f}\n")

@@ -119,8 +119,8 @@ eco2-nets:
 
 # Masks that the ECO changes, each level against release 1.3's GDS, every layer flattened. The
 # top is compared without the tile's cell, which the tile's own comparison covers. A layer outside
-# the plan's fails the target: M1 to M4 and V1 to V3 at both levels, and V4 in the tile, where one
-# via joins head_load's M5 wire (specification, ECO 2, Masks).
+# the plan's fails the target: M1 to M4 and V1 to V3 at both levels, and in the tile one V4 cut,
+# the via that joins head_load's M5 wire (specification, ECO 2, Masks).
 MASK_LAYERS := M1,M2,M3,M4,V1,V2,V3
 MASK_LAYERS_TILE := $(MASK_LAYERS),V4
 MASK_LYP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
@@ -131,7 +131,7 @@ mask-diff:
 	mkdir -p $(ECO_DIR)/masks
 	status=0; \
 	python3 scripts/mask_diff.py --before $(TILE_FINAL)/ni_tile.gds --after $(ECO_TILE_FINAL)/ni_tile.gds \
-	    --top ni_tile --lyp $(MASK_LYP) --allow $(MASK_LAYERS_TILE) --out $(ECO_DIR)/masks/ni_tile.txt || status=1; \
+	    --top ni_tile --lyp $(MASK_LYP) --allow $(MASK_LAYERS_TILE) --at-most V4=1 --out $(ECO_DIR)/masks/ni_tile.txt || status=1; \
 	python3 scripts/mask_diff.py --before $(TOP_DIR)/final/amethyst_ni.gds --after $(ECO_TOP_FINAL)/amethyst_ni.gds \
 	    --top amethyst_ni --blank ni_tile --lyp $(MASK_LYP) --allow $(MASK_LAYERS) --out $(ECO_DIR)/masks/amethyst_ni.txt \
 	    || status=1; \
