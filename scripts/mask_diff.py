@@ -36,6 +36,7 @@ def main():
     parser.add_argument("--at-most", action="append", default=[],
                         help="LAYER=N: that layer may differ in at most N shapes")
     parser.add_argument("--blank", action="append", default=[], help="cell whose contents are left out")
+    parser.add_argument("--changes", help="GDS file that takes the shapes that differ, layer by layer")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -60,6 +61,9 @@ def main():
 
     rows = []
     faults = []
+    changes = db.Layout()
+    changes.dbu = dbu
+    changed = changes.create_cell(args.top)
     old_regions = flat_regions(before, before.cell(args.top))
     new_regions = flat_regions(after, after.cell(args.top))
     for key in sorted(set(old_regions) | set(new_regions)):
@@ -68,6 +72,7 @@ def main():
         difference = a ^ b
         if difference.is_empty():
             continue
+        changed.shapes(changes.layer(key[0], key[1])).insert(difference)
         layer = names.get(key, f"{key[0]}/{key[1]}")
         area = difference.area() * dbu * dbu
         rows.append((args.top, layer, key, a.count(), b.count(), area))
@@ -77,6 +82,8 @@ def main():
         elif base in limits and difference.count() > limits[base]:
             faults.append(f"layer {layer} differs in {difference.count()} shapes, more than {limits[base]}")
 
+    if args.changes:
+        changes.write(args.changes)
     with open(args.out, "w") as out:
         out.write(f"# {args.before} -> {args.after}, top cell {args.top}\n")
         out.write(f"# layers allowed to differ: {','.join(sorted(allowed)) or 'none'}\n")

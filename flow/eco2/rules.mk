@@ -131,9 +131,11 @@ mask-diff:
 	mkdir -p $(ECO_DIR)/masks
 	status=0; \
 	python3 scripts/mask_diff.py --before $(TILE_FINAL)/ni_tile.gds --after $(ECO_TILE_FINAL)/ni_tile.gds \
-	    --top ni_tile --lyp $(MASK_LYP) --allow $(MASK_LAYERS_TILE) --at-most V4=1 --out $(ECO_DIR)/masks/ni_tile.txt || status=1; \
+	    --top ni_tile --lyp $(MASK_LYP) --allow $(MASK_LAYERS_TILE) --at-most V4=1 \
+	    --changes $(ECO_DIR)/masks/ni_tile_changes.gds --out $(ECO_DIR)/masks/ni_tile.txt || status=1; \
 	python3 scripts/mask_diff.py --before $(TOP_DIR)/final/amethyst_ni.gds --after $(ECO_TOP_FINAL)/amethyst_ni.gds \
-	    --top amethyst_ni --blank ni_tile --lyp $(MASK_LYP) --allow $(MASK_LAYERS) --out $(ECO_DIR)/masks/amethyst_ni.txt \
+	    --top amethyst_ni --blank ni_tile --lyp $(MASK_LYP) --allow $(MASK_LAYERS) \
+	    --changes $(ECO_DIR)/masks/amethyst_ni_changes.gds --out $(ECO_DIR)/masks/amethyst_ni.txt \
 	    || status=1; \
 	exit $$status
 
@@ -186,3 +188,38 @@ tile-eco2-views-commit: tile-eco2-views
 	cp $(ECO_TILE_VIEWS)/ni_tile.lef $(foreach corner,slow fast typical,$(ECO_TILE_VIEWS)/ni_tile_$(corner).lib) views/ni_tile_eco2/
 
 .PHONY: tile-eco2-views-commit
+
+# DRC of the changed shapes. Sign-off's drc check reads a drawn sample of windows, so the draws of
+# further seeds, each in a folder of its own, join the default draw of the ECO configurations'
+# sign-off runs until every shape that the ECO changed lies in a window that was read. The seeds
+# are those that cover the changed windows (record "ECO 2 in metal only").
+ECO2_DRC_SEEDS_ni_tile := 22
+ECO2_DRC_SEEDS_amethyst_ni := 31
+ECO2_DRC_JOBS ?= 8
+ECO2_DRC_DIR := $(ECO_DIR)/drc-seeds
+
+.PHONY: eco2-drc-seeds eco2-drc-windows
+
+eco2-drc-seeds:
+	mkdir -p $(ECO2_DRC_DIR)
+	status=0; \
+	for level in ni_tile amethyst_ni; do \
+	    for seed in $(ECO2_DRC_SEEDS_ni_tile:%=ni_tile:%) $(ECO2_DRC_SEEDS_amethyst_ni:%=amethyst_ni:%); do \
+	        test "$${seed%%:*}" = "$$level" || continue; \
+	        out=$(ECO2_DRC_DIR)/$${level}_seed$${seed##*:}; \
+	        signoff run signoff/$${level}_eco2.toml --only drc --seed $${seed##*:} -j $(ECO2_DRC_JOBS) --out $$out \
+	            > $$out.log 2>&1 || status=1; \
+	        tail -1 $$out.log; \
+	    done; \
+	done; \
+	exit $$status
+
+eco2-drc-windows:
+	status=0; \
+	python3 scripts/drc_windows.py --changes $(ECO_DIR)/masks/ni_tile_changes.gds \
+	    --drc build/signoff/ni_tile_eco2/drc $(foreach seed,$(ECO2_DRC_SEEDS_ni_tile),$(ECO2_DRC_DIR)/ni_tile_seed$(seed)/drc) \
+	    --out $(ECO2_DRC_DIR)/ni_tile_windows.txt || status=1; \
+	python3 scripts/drc_windows.py --changes $(ECO_DIR)/masks/amethyst_ni_changes.gds \
+	    --drc build/signoff/amethyst_ni_eco2/drc $(foreach seed,$(ECO2_DRC_SEEDS_amethyst_ni),$(ECO2_DRC_DIR)/amethyst_ni_seed$(seed)/drc) \
+	    --out $(ECO2_DRC_DIR)/amethyst_ni_windows.txt || status=1; \
+	exit $$status
