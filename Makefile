@@ -96,8 +96,7 @@ signoff:
 	$(MAKE) top-eco2 || status=1; \
 	signoff run signoff/amethyst_ni_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) | tee $(SIGNOFF_LOGS)/amethyst_ni_eco2.log; \
 	tail -1 $(SIGNOFF_LOGS)/amethyst_ni_eco2.log | grep -q "^SIGNOFF PASS" || status=1; \
-	$(MAKE) $(ECO_DIR)/hierarchy/boundary_SS.spef $(ECO_DIR)/hierarchy/boundary_FF.spef $(ECO_CHECK_VARS) || status=1; \
-	$(MAKE) -k -j $(FINAL_JOBS) $(ECO_FINAL_CHECKS) WORKLOAD_JOBS=4 $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) eco2-checks || status=1; \
 	exit $$status
 
 # Hand-off of release 1.4 to the chip: every file that the chip lead needs (flow/handoff.mk) from

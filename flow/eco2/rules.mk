@@ -223,3 +223,27 @@ eco2-drc-windows:
 	    --drc build/signoff/amethyst_ni_eco2/drc $(foreach seed,$(ECO2_DRC_SEEDS_amethyst_ni),$(ECO2_DRC_DIR)/amethyst_ni_seed$(seed)/drc) \
 	    --out $(ECO2_DRC_DIR)/amethyst_ni_windows.txt || status=1; \
 	exit $$status
+
+# The project's scripts on the ECO's layouts, three at a time, after the joined boundary
+# parasitics that flat timing and skew both read
+.PHONY: eco2-checks
+
+eco2-checks:
+	status=0; \
+	$(MAKE) $(ECO_DIR)/hierarchy/boundary_SS.spef $(ECO_DIR)/hierarchy/boundary_FF.spef $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) -k -j $(FINAL_JOBS) $(ECO_FINAL_CHECKS) WORKLOAD_JOBS=4 $(ECO_CHECK_VARS) || status=1; \
+	exit $$status
+
+# Pictures of both levels after the edit: used spare cells red, the other spares orange, changed
+# wires and vias blue (the shapes that make mask-diff finds), the top around the handler
+ECO2_PICTURE_LEFS = $(foreach lef,$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_[RL]_1x_*.lef)),--lef $(lef)) \
+	--lef $(ECO_TILE_VIEWS)/ni_tile.lef
+
+.PHONY: eco2-pictures
+
+eco2-pictures:
+	python3 scripts/eco_picture.py --def $(ECO_TILE_FINAL)/ni_tile.def $(ECO2_PICTURE_LEFS) \
+	    --changes $(ECO_DIR)/masks/ni_tile_changes.gds --um-per-pixel 0.08 --out $(ECO_DIR)/ni_tile_eco2.png
+	python3 scripts/eco_picture.py --def $(ECO_TOP_FINAL)/amethyst_ni.def $(ECO2_PICTURE_LEFS) \
+	    --changes $(ECO_DIR)/masks/amethyst_ni_changes.gds --window 15 60 55 95 --um-per-pixel 0.04 \
+	    --out $(ECO_DIR)/amethyst_ni_eco2.png
