@@ -10,6 +10,47 @@ corner. These notes give what the chip has to provide and what it gets back.
 The ports and registers are specified in "Amethyst-NI interface", and the design
 and its budgets in "Amethyst-NI specification".
 
+Release 1.4
+===========
+
+Release 1.4 is release 1.3 with one metal-only change, ECO 2 ("Amethyst-NI
+specification", ECO 2), made on release 1.3's routed layouts after its
+tape-out. Every cell, its place and the fill stay, so the chip re-spins only
+these masks of each block copy:
+
+=================  ===========================  ==================================
+level              masks that change            what changed
+=================  ===========================  ==================================
+``ni_tile``        M2, M3, M4, V1, V2, V3, V4   11 spare cells wired in, 27 nets
+                                                routed again, one new V4 cut
+``amethyst_ni``    M2, M3, M4, V1, V2, V3       2 spare cells wired in, 6 nets
+(own cells)                                     routed again
+block with its     M2, M3, M4, V1, V2, V3, V4   both of the above
+eight tiles
+=================  ===========================  ==================================
+
+M1, M5 to M9, V5 to V8 and every base layer are release 1.3's (``make
+mask-diff``). The LEF of the block and of the tile, the pins and their order,
+the outline, the bumps, the power grid, the port budgets and the constraints
+are unchanged. The GDS, the netlists, the Liberty views and the SPEF of both
+levels are new, and the virus activity file is written again from the new
+netlists. The tile's slow and fast timing views differ from release 1.3's by
+at most 0.6 ps in any table value, from the wires routed again near its
+ports' paths (``views/ni_tile_eco2``).
+
+For software, two registers change meaning ("Amethyst-NI interface",
+Configuration registers and Synchronization handler):
+
+* TILE_ERRORS counts a store acknowledgment with status error as well as a
+  dropped response. A store that the synchronization handler answers (a store
+  sent to a lock word's node by mistake) therefore counts in both TILE_ERRORS
+  and LOCK_ERRORS.
+* An acquire of a lock that the requesting thread already holds (same node,
+  tile and thread) is answered with status error and counted in LOCK_ERRORS,
+  and the thread keeps the lock. Release 1.3 answered fail, on which a core
+  that retries would spin forever. Another thread, or the same thread number
+  elsewhere, still gets fail.
+
 Release 1.3
 ===========
 
