@@ -1473,3 +1473,9 @@ into the interface. ``make mask-diff`` now fails when the tile's V4 mask
 differs in more than the one planned cut (R14-4), and it was seen to fail with
 a bound of 0. The ECO tile's views are committed and both ECO configurations
 are signed off whole (R14-6).
+
+The release run ``release_8`` then signed off both ECO configurations with
+SIGNOFF PASS, frozen layers and cell goals included, equiv and rtl against
+the patched RTL, and the hold of every touched scan link within sign-off's
+slack check in shift (R14-7). Its DRC of the changed shapes is in
+``runs/release_8.rst`` (R14-1).

@@ -1003,9 +1003,10 @@ logic, with two exceptions: a stuck-at-1 on one of ``spare_26_ao21``'s two A
 pins alone cannot be seen, because both are on one net, and the inputs that
 stay tied (``spare_18_oa21/A2``, ``spare_23_oa21/A2``, ``spare_18_ao21/B``,
 ``_25814_/D``) cannot be tested for stuck-at-0. The thirteen used spares
-switch with the head registers and the handler's stage, a few uW, so power
-and the IR maps are measured again (``make workload-power``, ``make ir-map``)
-and are expected within 0.5% and 0.05 point of release 1.3's. The top's
+switch with the head registers and the handler's stage, a few uW. Run
+``release_8`` measured the block at 39.73 mW at the virus (release 1.3:
+39.724 mW) and the tile at 2.9528 mW (2.9522 mW), and the combined IR map at
+1.11% VDD and 1.01% VSS, as release 1.3. The top's
 worst IR spots of release_7 (VDD at (63.0, 99.1) um, VSS at (56.4, 74.5) um)
 lie more than 20 um from group 26.
 

@@ -109,6 +109,17 @@ The edit adds markers of one stock rule that sign-off does not judge, M4.S.5 (pa
 (54.85 to 55.00, 54.94 to 55.63) um beside group 18, found by comparing the two runs'
 ``violations.txt``. No other rule's count changed.
 
+Whole sign-off of the trials
+----------------------------
+
+The trial tile passed every check of ``signoff/ni_tile_eco2.toml`` but ``record``, which a run
+without ``--record`` cannot pass, with setup +23.9 ps, hold +9.0 ps and 2.9528 mW (row
+``eco2_tile_trial``). Before the test patch its first run failed the locked bench's ``errors``
+run, ``REF FAIL tile: error pulse 13 with only 12 responses to drop``, which is the changed
+behaviour as the old expectation sees it. The trial top's run passed every check that it reached,
+up to gatesim, frozen, equiv, rtl and slack among them, and then stopped without a verdict or
+figures, for a reason that its log does not give. The release run signed off both.
+
 Not run
 -------
 

@@ -68,3 +68,7 @@ r13_tile_c,ni_tile,tile_2 with leaf clusters of 12 within 25 um (sign-off slack)
 r13_top_1,amethyst_ni,first top with tied-off spares before the port reference fix (sign-off figures),17438,,,33.9,0.0,14.9,0,0,5368.2,amethyst_ni_spares_r13.rst
 release_7_tile,ni_tile,release 1.3 tile from rtl/ with spares (sign-off figures),16265,21048,63.3,24.6,0.0,9.0,0,0,3723.9,release_7.rst
 release_7_top,amethyst_ni,release 1.3 top with spares and the clock balance stage (sign-off figures),17438,43709,,33.9,0.0,14.9,0,0,5365.7,release_7.rst
+eco2_tile_trial,ni_tile,ECO 2 trial stage on release 1.3's tile (run 10; sign-off figures),16230,21048,,23.9,0.0,9.0,0,0,3723.9,amethyst_ni_eco2.rst
+eco2_top_trial,amethyst_ni,ECO 2 trial stage on release 1.3's top (sign-off frozen; run stopped before its figures),17397,43709,,not recorded,,not recorded,0,not run,,amethyst_ni_eco2.rst
+release_8_tile,ni_tile,release 1.4 tile: ECO 2 in metal only on release 1.3's (sign-off figures),16230,21048,,23.9,0.0,9.0,0,0,3723.9,release_8.rst
+release_8_top,amethyst_ni,release 1.4 top: ECO 2 in metal only on release 1.3's with the ECO tile (sign-off figures),17397,43709,,33.9,0.0,14.9,0,0,5365.7,release_8.rst

@@ -33,6 +33,23 @@ amethyst_ni_eco,setup_slack_ns,0.038532
 amethyst_ni_eco,synth_cells,17458
 amethyst_ni_eco,timed_endpoints,63514
 amethyst_ni_eco,wire_length_um,616420
+amethyst_ni_eco2,bench_ack_release_cycles,6
+amethyst_ni_eco2,bench_eject_flits_per_cycle,2
+amethyst_ni_eco2,bench_inject_flits_per_cycle,2
+amethyst_ni_eco2,cell_area_um2,5365.73
+amethyst_ni_eco2,core_area_um2,221940
+amethyst_ni_eco2,die_area_um2,221940
+amethyst_ni_eco2,eject_gbps,271.474
+amethyst_ni_eco2,excepted_endpoints,128
+amethyst_ni_eco2,exceptions,4
+amethyst_ni_eco2,hold_slack_ns,0.01493
+amethyst_ni_eco2,inject_gbps,271.474
+amethyst_ni_eco2,period_ns,0.943
+amethyst_ni_eco2,power_mw,39.7296
+amethyst_ni_eco2,setup_slack_ns,0.033885
+amethyst_ni_eco2,synth_cells,17397
+amethyst_ni_eco2,timed_endpoints,63514
+amethyst_ni_eco2,wire_length_um,626381
 ni_tile,bench_req_per_cycle,1
 ni_tile,bench_store_req_per_cycle,0.5
 ni_tile,cell_area_um2,3723.91
@@ -61,3 +78,17 @@ ni_tile_eco,setup_slack_ns,0.027207
 ni_tile_eco,synth_cells,16265
 ni_tile_eco,timed_endpoints,44516
 ni_tile_eco,wire_length_um,141972
+ni_tile_eco2,bench_req_per_cycle,1
+ni_tile_eco2,bench_store_req_per_cycle,0.5
+ni_tile_eco2,cell_area_um2,3723.91
+ni_tile_eco2,core_area_um2,5879.82
+ni_tile_eco2,die_area_um2,6215.75
+ni_tile_eco2,excepted_endpoints,0
+ni_tile_eco2,exceptions,1
+ni_tile_eco2,hold_slack_ns,0.009031
+ni_tile_eco2,period_ns,0.943
+ni_tile_eco2,power_mw,2.95285
+ni_tile_eco2,setup_slack_ns,0.023887
+ni_tile_eco2,synth_cells,16230
+ni_tile_eco2,timed_endpoints,44516
+ni_tile_eco2,wire_length_um,139897
