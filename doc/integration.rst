@@ -38,6 +38,13 @@ netlists. The tile's slow and fast timing views differ from release 1.3's by
 at most 0.6 ps in any table value, from the wires routed again near its
 ports' paths (``views/ni_tile_eco2``).
 
+The hand-off of release 1.4, ``handoff_7``, was made by ``make handoff`` on the
+clone of run ``release_8`` (commit 78cf914). Its manifest notes changes not
+committed, which are the sign-off figures that the release run recorded in
+``runs/signoff.csv``. Read back as the chip reads it, every port group lies
+within 3.4 ps of sign-off or below it, and the AXI4-Lite inputs read up to
+110.8 ps more pessimistic, as in release 1.3.
+
 For software, two registers change meaning ("Amethyst-NI interface",
 Configuration registers and Synchronization handler):
 
