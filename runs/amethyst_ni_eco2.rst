@@ -100,7 +100,8 @@ y 69.0 to 78.8 um) is not drawn::
 
 Seed 22 draws it, and the two draws together read all 464 shapes. At the top a probe of seeds
 started sign-off's drc with ``--seed N``, waited for its window files and stopped it. Seed 31
-alone holds all 130 changed shapes, in three windows. ``make eco2-drc-seeds`` runs the tile's seed
+alone holds all 130 changed shapes, in three windows. The release run later showed that the
+top's default draw holds the same three windows. ``make eco2-drc-seeds`` runs the tile's seed
 22 and the top's seed 31 whole, and ``make eco2-drc-windows`` checks the union with each level's
 default draw. The release run's figures are in ``release_8``'s record.
 

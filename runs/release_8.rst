@@ -60,6 +60,26 @@ placed cells, block                      212,093               212,093
 complete spare groups, tile and top      25 and 120            22 and 119
 =======================================  ====================  ====================
 
+DRC of the changed shapes
+-------------------------
+
+``make eco2-drc-seeds`` ran sign-off's drc on the same clone with the tile's seed 22 (230 s) and
+the top's seed 31 (1,846 s), both passing, and ``make eco2-drc-windows`` then found every shape
+that ``make mask-diff`` counts as changed in a window of a run that was read::
+
+    # 72 windows in 2 runs against build/eco/masks/ni_tile_changes.gds, 0 without M2 and M3 not located
+    drc_windows: PASS, 464 changed shapes, 0 not in any window read
+    # 920 windows in 2 runs against build/eco/masks/amethyst_ni_changes.gds, 296 without M2 and M3 not located
+    drc_windows: PASS, 130 changed shapes, 0 not in any window read
+
+In the tile the default draw's windows 11, 13, 14 and 25 and seed 22's windows 9 and 21 hold the
+changes, and the default draw alone leaves 97 shapes around group 23 unread. At the top the
+default draw's windows 34, 43 and 51 already hold all 130, and seed 31 draws the same three, so
+its run reads them again and adds nothing for them. The script cannot locate the 296 top windows
+that hold no M2 or M3 shape, and credits them with nothing; where they lie was not looked at. The default draws' markers differ
+from release_7's in one unjudged stock rule, M4.S.5, by four in each level: at (54.85 to 55.00,
+54.94 to 55.63) um in the tile, and at the same place of the tile copy ``u_tile3`` at the top.
+
 Project scripts
 ---------------
 
