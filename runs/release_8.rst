@@ -13,6 +13,9 @@ ran on the same clone after it.
 
 The edit stages printed the same cells, distances and nets as the trial runs of
 ``runs/amethyst_ni_eco2.rst``, and the edited DEFs and netlists equal the trial's byte for byte.
+``make eco2-nets`` on the same clone gave the new nets' lengths and slacks of the specification's
+table (worst through the new cones: setup +387.3 ps in the tile and +65.0 ps at the top, hold
++57.3 ps and +115.2 ps).
 
 Sign-off
 --------
