@@ -683,6 +683,8 @@ ruleset p : port_t do
       case MSG_ACQUIRE:
         if flit.address != ADDRESS_LOCK then
           response_flit(response, flit, MSG_ACQUIRE_RESULT, STATUS_ERROR);
+        elsif lock_held & owner_matches(flit.tile) then
+          response_flit(response, flit, MSG_ACQUIRE_RESULT, STATUS_ERROR);
         elsif lock_held then
           response_flit(response, flit, MSG_ACQUIRE_RESULT, STATUS_FAIL);
         else

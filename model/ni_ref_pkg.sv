@@ -132,6 +132,10 @@ package ni_ref_pkg;
       index = int'(request.payload[7:3]);
       who = {request.src_node, request.src_tile, request.thread};
       if (request.msg == MSG_ACQUIRE && in_region(request.payload[ADDR_W-1:0])) begin
+        if (held[index] && owner[index] == who) begin
+          errors++;
+          return STATUS_ERROR;
+        end
         if (held[index])
           return STATUS_FAIL;
         held[index] = 1;
@@ -358,6 +362,11 @@ package ni_ref_pkg;
       access.answered = 1;
       access.status = flit.status;
       access.result = flit.payload;
+
+      // A store acknowledgment with status error completes the store and pulses cfg_error as a
+      // dropped response does.
+      if (access.op == OP_STORE && flit.status == STATUS_ERROR)
+        drops_expected++;
 
       // A store or release entry is freed at once. An acquire's entry may be freed before its result
       // reaches the core, so its tag is let go here too.
