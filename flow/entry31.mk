@@ -1,6 +1,7 @@
 # The tracking entry held back for release grants: the tile bench of the full table and the proofs
-# that no load, store or acquire takes that entry, on the RTL, on a copy with the proposed fix and
-# on copies of the fix with a weakened free-entry test
+# that no load, store or acquire takes that entry, on the RTL (which holds the fix since release
+# 1.5), on a copy without the fix (release 1.4's RTL) and on copies of the fix with a weakened
+# free-entry test
 
 ENTRY31_DIR := build/entry31
 ENTRY31_RTL ?= rtl
@@ -10,16 +11,14 @@ ENTRY31_FILES := ni_pkg.sv ni_clock_gate.sv ni_tile_depacketizer.sv ni_tile_pack
 ENTRY31_FIX := formal/entry31/ready_counts_grant.patch
 ENTRY31_SBY := formal/entry31/ni_tile_entry31.sby
 
-.PHONY: entry31 entry31-bench entry31-bench-fixed entry31-bench-bad entry31-proof entry31-search \
-    entry31-proof-fixed entry31-proof-bad
+.PHONY: entry31 entry31-bench entry31-bench-bad entry31-proof entry31-search entry31-proof-bad
 
-entry31: entry31-bench entry31-bench-fixed entry31-bench-bad entry31-proof entry31-search \
-    entry31-proof-fixed entry31-proof-bad
+entry31: entry31-bench entry31-bench-bad entry31-proof entry31-search entry31-proof-bad
 
 # copies
-# fixed: the proposed fix. ready: the fix with ready bits that keep no entry back. acquire: an
-# acquire sent without the free-entry test (mutant top 97). data: entry 31's load word loaded
-# only when it is not answered (mutant top 23), on the RTL as it is.
+# unfixed: the RTL with the fix taken out (release 1.4's request port). ready: the fix with ready
+# bits that keep no entry back. acquire: an acquire sent without the free-entry test (mutant top
+# 97). data: entry 31's load word loaded only when it is not answered (mutant top 23).
 ready_BASE := fixed
 ready_FILE := ni_tile_request_port.sv
 ready_EDIT := s/>= (COUNT_W+1)'(2) + (COUNT_W+1)'(main_valid)/>= (COUNT_W+1)'(1) + (COUNT_W+1)'(main_valid)/
@@ -32,11 +31,18 @@ data_BASE := rtl
 data_FILE := ni_tile_tracking_table.sv
 data_EDIT := s/\.enable      ((answer_here && answer_load) || !rst_n),/.enable      (e == DEPTH - 1 ? !((answer_here \&\& answer_load) || !rst_n) : ((answer_here \&\& answer_load) || !rst_n)),/
 
-$(ENTRY31_DIR)/rtl-fixed/.done: $(addprefix $(ENTRY31_RTL)/,$(ENTRY31_FILES)) $(ENTRY31_FIX)
+# The fix is in the RTL, so the fixed copy is the RTL itself and the unfixed one reverses the patch.
+$(ENTRY31_DIR)/rtl-fixed/.done: $(addprefix $(ENTRY31_RTL)/,$(ENTRY31_FILES))
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(addprefix $(ENTRY31_RTL)/,$(ENTRY31_FILES)) $(@D)/
+	touch $@
+
+$(ENTRY31_DIR)/rtl-unfixed/.bad: $(addprefix $(ENTRY31_RTL)/,$(ENTRY31_FILES)) $(ENTRY31_FIX)
 	rm -rf $(@D)
 	mkdir -p $(@D)/rtl
 	cp $(addprefix $(ENTRY31_RTL)/,$(ENTRY31_FILES)) $(@D)/rtl/
-	patch -s -d $(@D) -p1 < $(ENTRY31_FIX)
+	patch -s -R -d $(@D) -p1 < $(ENTRY31_FIX)
 	mv $(@D)/rtl/* $(@D)/ && rmdir $(@D)/rtl
 	touch $@
 
@@ -95,19 +101,19 @@ entry31-bench:
 	$(call entry31_build,$(ENTRY31_RTL),$(ENTRY31_DIR)/bench)
 	@$(call entry31_runs,$(ENTRY31_DIR)/bench,$(ENTRY31_RUNS),); exit $$status
 
-entry31-bench-fixed: $(ENTRY31_DIR)/rtl-fixed/.done
-	$(call entry31_build,$(ENTRY31_DIR)/rtl-fixed,$(ENTRY31_DIR)/bench-fixed)
-	@$(call entry31_runs,$(ENTRY31_DIR)/bench-fixed,$(ENTRY31_RUNS),); exit $$status
-
 entry31_comma := ,
 
-# Each copy must fail the runs that aim at its fault: the weakened ready bits the edge test, the
-# acquire the acquire test, and entry 31's load word the edge test even under rule ready_lag.
-entry31-bench-bad: $(ENTRY31_DIR)/rtl-ready/.bad $(ENTRY31_DIR)/rtl-acquire/.bad $(ENTRY31_DIR)/rtl-data/.bad
+# Each copy must fail the runs that aim at its fault: the RTL without the fix and the weakened
+# ready bits the edge test, the acquire the acquire test, and entry 31's load word the edge test
+# even under rule ready_lag.
+entry31-bench-bad: $(ENTRY31_DIR)/rtl-unfixed/.bad $(ENTRY31_DIR)/rtl-ready/.bad \
+    $(ENTRY31_DIR)/rtl-acquire/.bad $(ENTRY31_DIR)/rtl-data/.bad
+	$(call entry31_build,$(ENTRY31_DIR)/rtl-unfixed,$(ENTRY31_DIR)/bench-unfixed)
 	$(call entry31_build,$(ENTRY31_DIR)/rtl-ready,$(ENTRY31_DIR)/bench-ready)
 	$(call entry31_build,$(ENTRY31_DIR)/rtl-acquire,$(ENTRY31_DIR)/bench-acquire)
 	$(call entry31_build,$(ENTRY31_DIR)/rtl-data,$(ENTRY31_DIR)/bench-data)
 	@missed=0; \
+	$(call entry31_runs,$(ENTRY31_DIR)/bench-unfixed,edge$(entry31_comma)1,); [ $$status -eq 1 ] || missed=1; \
 	$(call entry31_runs,$(ENTRY31_DIR)/bench-ready,edge$(entry31_comma)1,); [ $$status -eq 1 ] || missed=1; \
 	$(call entry31_runs,$(ENTRY31_DIR)/bench-acquire,acquire$(entry31_comma)3,); [ $$status -eq 1 ] || missed=1; \
 	$(call entry31_runs,$(ENTRY31_DIR)/bench-data,edge$(entry31_comma)5,+rule=ready_lag); [ $$status -eq 1 ] || missed=1; \
@@ -145,14 +151,11 @@ fi; \
 echo "$(2): proved"
 endef
 
-# The induction on the RTL as it is.
+# The induction on the RTL, which holds the fix.
 entry31-proof:
 	$(call entry31_prove,$(ENTRY31_RTL),$(ENTRY31_DIR)/proof)
 
-entry31-proof-fixed: $(ENTRY31_DIR)/rtl-fixed/.done
-	$(call entry31_prove,$(ENTRY31_DIR)/rtl-fixed,$(ENTRY31_DIR)/proof-fixed)
-
-# The search from reset after a scripted fill, on a copy of the RTL.
+# The search from reset after a scripted fill.
 # $(call entry31_search,RTL folder,run folder,verdict that passes)
 define entry31_search
 $(call entry31_model,$(1),$(2),GUIDED)
@@ -168,13 +171,28 @@ endef
 entry31-search:
 	$(call entry31_search,$(ENTRY31_RTL),$(ENTRY31_DIR)/search,PASS)
 
-# On each weakened copy of the fix the search must return a trace from reset.
-entry31-proof-bad: $(ENTRY31_DIR)/rtl-ready/.bad $(ENTRY31_DIR)/rtl-acquire/.bad
+# On each faulty copy the search must return a trace from reset and the induction must not pass.
+ENTRY31_BAD_COPIES := unfixed ready acquire
+entry31-proof-bad: $(foreach c,$(ENTRY31_BAD_COPIES),$(ENTRY31_DIR)/rtl-$(c)/.bad)
 	@missed=0; \
-	for copy in ready acquire; do \
+	for copy in $(ENTRY31_BAD_COPIES); do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) entry31-search-bad-$$copy || missed=1; \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) entry31-induction-bad-$$copy || missed=1; \
 	done; \
 	exit $$missed
 
 entry31-search-bad-%: $(ENTRY31_DIR)/rtl-%/.bad
 	$(call entry31_search,$(ENTRY31_DIR)/rtl-$*,$(ENTRY31_DIR)/search-$*,FAIL)
+
+# The induction on a faulty copy must end without PASS (its step fails on a lemma or a property).
+entry31-induction-bad-%: $(ENTRY31_DIR)/rtl-%/.bad
+	$(call entry31_model,$(ENTRY31_DIR)/rtl-$*,$(ENTRY31_DIR)/proof-$*,LEMMAS)
+	$(call entry31_sby,$(ENTRY31_DIR)/proof-$*,prove); status=$$?; \
+	$(call entry31_summary,$(ENTRY31_DIR)/proof-$*/prove.log); \
+	if grep -q "DONE (PASS" $(ENTRY31_DIR)/proof-$*/prove.log; then \
+	    echo "$(ENTRY31_DIR)/proof-$*: the induction passed on a faulty copy"; exit 1; \
+	fi; \
+	if ! grep -q "DONE (FAIL\|DONE (UNKNOWN" $(ENTRY31_DIR)/proof-$*/prove.log; then \
+	    echo "$(ENTRY31_DIR)/proof-$*: the induction gave no verdict (exit $$status)"; exit 1; \
+	fi; \
+	echo "$(ENTRY31_DIR)/proof-$*: the induction does not pass, as it must"

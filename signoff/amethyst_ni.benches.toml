@@ -32,3 +32,11 @@ plusargs = [
     "+test=reset +seed=3",
     "+test=reset +seed=6 +verilator+rand+reset+2 +verilator+seed+16",
 ]
+
+# TILE_ERRORS with store errors, clearing writes and saturation, and the owner's acquire
+# (release 1.4, ECO 2)
+[[extra_bench]]
+top = "amethyst_ni_eco2_tb"
+files = ["tb/amethyst_ni_tb_pkg.sv", "tests/amethyst_ni_eco2_tb.sv"]
+plusargs = ["+test=counters +seed=1", "+test=locks +seed=2", "+test=saturation +seed=3",
+            "+test=all +seed=4"]

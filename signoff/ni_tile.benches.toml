@@ -25,3 +25,24 @@ plusargs = [
     "+test=stale +seed=3",
     "+test=stale +seed=4",
 ]
+
+# The held-back tracking entry at a full table (record "ni_tile: a load in the held-back entry 31";
+# specification, "Release 1.5: the held-back entry"). Every run checks each load word in entry 31;
+# the edge runs under the interface's own rule fail on the RTL of releases 1.0 to 1.4 and pass
+# with the ready bits that count a grant of the same cycle.
+[[extra_bench]]
+top = "ni_tile_entry31_tb"
+files = ["model/ni_ref_pkg.sv", "tests/ni_tile_entry31_tb.sv"]
+plusargs = [
+    "+test=edge +seed=1",
+    "+test=edge +seed=2 +credit_delay=3",
+    "+test=acquire +seed=3",
+    "+test=acquire +seed=4 +credit_delay=2",
+    "+test=edge +seed=5 +rule=ready_lag",
+]
+
+# Store acknowledgments with error and the cfg_error pulse (release 1.4, ECO 2)
+[[extra_bench]]
+top = "ni_tile_eco2_tb"
+files = ["tests/ni_tile_eco2_tb.sv"]
+plusargs = ["+test=all +seed=1", "+test=all +seed=2", "+test=all +seed=3", "+test=all +seed=4"]
