@@ -1010,6 +1010,98 @@ switch with the head registers and the handler's stage, a few uW. Run
 worst IR spots of release_7 (VDD at (63.0, 99.1) um, VSS at (56.4, 74.5) um)
 lie more than 20 um from group 26.
 
+Release 1.5: the held-back entry
+================================
+
+Cause
+-----
+
+The ready bits keep one tracking entry and one injection queue slot back for a
+release grant (interface, Handshake). ``resource_ok`` in
+``ni_tile_request_port.sv`` decides the ready bits of the next cycle. Up to
+release 1.4 it counted the request in the input register, a request that a
+ready bit may let in at the current edge, an acquire sent in this cycle and the
+entries freed in this cycle, but not a release grant of this cycle. After a
+grant took the held-back entry while ready bits were out, the bits written at
+that edge could stay high, one more load or store was taken and issued into the
+last free entry, and a release that fell due then was granted a cycle late.
+This breaks the interface's row "A release grant when the tracking table or
+injection queue is otherwise full" ("New requests are not taken until an entry
+and a slot are held back again"). No data or ordering rule was broken (record
+"ni_tile: a load in the held-back entry 31").
+
+The chosen form
+---------------
+
+``resource_ok`` counts a grant of the same cycle in both of its sums, as the
+proved form of release 1.4's record (``formal/entry31/ready_counts_grant.patch``,
+now applied to ``rtl/``)::
+
+  resource_ok = free_entries + freed_entries
+                  >= 2 + main_valid + any_ready + acquire_ok + |grant
+             && free_slots
+                  >= 3 + main_slots + 2*any_ready + acquire_ok + |grant
+
+A grant now lowers the ready bits of the next cycle exactly when, after it and
+the requests already counted, fewer than two entries or three slots would be
+free (one for a request that the ready bits may let in, one held back). Before
+the fix these were the cycles in which the old sums sat exactly on their
+bounds; in every other cycle the ready bits are as before, so a grant costs no
+request slot unless the table or the queue is that close to full. A form that holds every ready bit low after each
+grant (the one-AO21 metal fix weighed in ECO 2) would cost a request slot per
+grant and is not used.
+
+Cone and timing path
+--------------------
+
+The change adds one input, ``|grant``, to the two adders and compares of
+``resource_ok``, whose output goes through the AND with ``!(|replay_wanted)``
+to the D pins of the eight ``core_req_ready`` flops. ``grant`` is
+``grant_allowed & first(eligible)`` in ``ni_tile_thread_counters.sv``:
+``eligible`` comes from the thread counters and this cycle's acknowledgments
+(``load_done``, ``store_done``, from the depacketizer's head registers), and
+``grant_allowed`` from ``free_entries``, ``free_slots``, ``main_valid`` and
+``any_ready``. The longest new path therefore runs from the depacketizer's head
+registers or the input register through ``main_valid``, ``grant_allowed`` and
+``|grant`` into the compare and on to the ready flops, all inside the tile and
+within one ``clk`` cycle. The release's target is the setup slack of the worst
+path through this cone at SS, which the release record names with its slack.
+No port, clock or memory changes, and no path leaves the tile.
+
+Proofs and tests
+----------------
+
+* ``make entry31-proof``: a 1-induction on ``rtl/`` with the tile's ten
+  invariant lemmas and two lemmas on the ready bits, all asserted in the same
+  run, shows that no load, store or acquire takes the entry held back for a
+  grant.
+* ``make entry31-search``: a bounded search from reset after a scripted fill
+  of the table, to depth 60, finds no violation on ``rtl/``. The record states
+  the depth that each search reached and its solver.
+* ``make entry31-bench-bad`` and ``make entry31-proof-bad``: copies without the
+  fix (release 1.4's request port), with ready bits that keep no entry back,
+  and with an acquire sent without its free-entry test each fail the bench run
+  that aims at them and the search, and none passes the induction.
+* ``tests/ni_tile_entry31_tb.sv`` runs in the tile's sign-off configuration
+  (edge seeds 1, 2 and 5, acquire seeds 3 and 4), so bench, coverage and
+  mutants count it; every run checks each load word in entry 31.
+* The locked tile bench's ``entries`` run filled the table only as far as the
+  old rule allowed, and its completeness check ("a release never took some
+  entries") failed with the fix. Its stimulus changes; every check statement
+  and every other test's stimulus stay as at release 1.4 (design review,
+  "Release 1.5 review").
+
+What the core sees
+------------------
+
+The handshake and the resource rule of the interface are unchanged; the tile
+now meets the row for a grant at an otherwise full table. After a cycle with a
+release grant, a thread's ready bit is low in the next cycle if, after the
+grant, the tile would be short of an entry or a slot beyond the held-back pair.
+At most one request per cycle is still taken, and the request rate at a table
+with three or more free entries and slots is unchanged; the record gives the
+counts of a random-traffic run before and after.
+
 RTL freeze
 ==========
 
@@ -1049,6 +1141,12 @@ ECO 2       Release 1.4. A store acknowledgment with error pulses
             metal-only change on release 1.3's layouts (ECO 2): ``rtl/``
             stays as release 1.3 has it, and make applies the patch to a
             copy.
+94a3a69     Release 1.5 folds ECO 2 into ``rtl/``, ``tb/``, ``tests/``,
+            ``model/`` and ``formal/`` (the release 1.4 patches as they
+            apply).
+Release     The ready bits count a release grant of the same cycle
+1.5         (Release 1.5: the held-back entry). Found by release 1.4's
+            directed test and bounded search of the held-back entry.
 ==========  ===============================================================
 
 Synthesis of the RTL after that change gives 16,691 cells per tile (16,459
