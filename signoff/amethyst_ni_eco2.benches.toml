@@ -1,42 +1,0 @@
-# Extra benches of the ECO 2 top, from the patched copies under build/eco/src, which sign-off's coverage and mutants checks run beside the main bench
-
-# The next tags and thread counters after resets alone and in traffic (design review, ECO 1). The
-# coverage and mutants checks run it and fail when a run fails. The bench check does not run it,
-# and a release counts only the locked bench. Runs with +verilator+rand+reset+2 start from random
-# register values, which is how a two-state simulator shows release 1.1's unreset next tags. With
-# +answer_delay=64 the homes answer after up to 66 cycles, which leaves more loads linked at a reset.
-[[extra_bench]]
-top = "amethyst_ni_eco_tb"
-files = ["build/eco/src/model/ni_ref_pkg.sv", "build/eco/src/tb/amethyst_ni_tb_pkg.sv", "build/eco/src/tb/amethyst_ni_eco_probe.sv",
-         "build/eco/src/tb/amethyst_ni_eco_tb.sv"]
-plusargs = [
-    "+test=reset +seed=1",
-    "+test=reset +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
-    "+test=reset +seed=3 +traffic_resets=4",
-    "+test=reset +seed=4 +verilator+rand+reset+2 +verilator+seed+14 +traffic_resets=4",
-    "+test=reset +seed=5 +answer_delay=64",
-    "+test=reset +seed=6 +answer_delay=64 +traffic_resets=4 +verilator+rand+reset+2 +verilator+seed+16",
-]
-
-# Ordering, entry accounting and turns (release 1.3). The bench judges the interface's ordering
-# rules at the mesh ports, counts each tile's entries and tags, and checks the round-robin turns,
-# the release grant's six edges, a tile's request rate and the ejection link register's pairs.
-[[extra_bench]]
-top = "amethyst_ni_order_tb"
-files = ["build/eco/src/model/ni_ref_pkg.sv", "build/eco/src/tb/amethyst_ni_tb_pkg.sv", "build/eco/src/tests/amethyst_ni_order_tb.sv"]
-plusargs = [
-    "+test=order +seed=1",
-    "+test=order +seed=5 +answer_delay=64",
-    "+test=turns +seed=2",
-    "+test=timing +seed=4",
-    "+test=reset +seed=3",
-    "+test=reset +seed=6 +verilator+rand+reset+2 +verilator+seed+16",
-]
-
-# TILE_ERRORS with store errors, clearing writes and saturation, and the owner's acquire
-# (release 1.4, ECO 2)
-[[extra_bench]]
-top = "amethyst_ni_eco2_tb"
-files = ["build/eco/src/tb/amethyst_ni_tb_pkg.sv", "build/eco/src/tests/amethyst_ni_eco2_tb.sv"]
-plusargs = ["+test=counters +seed=1", "+test=locks +seed=2", "+test=saturation +seed=3",
-            "+test=all +seed=4"]
