@@ -20,6 +20,7 @@ include flow/entry31.mk
 -include flow/rate.mk
 -include flow/tile_errors.mk
 include flow/drc_seeds.mk
+include flow/ready_path.mk
 -include flow/amethyst_ni/rules.mk
 
 .PHONY: synth floorplan place equivalence views ci ci-tile tile-early tile-check-layout model
