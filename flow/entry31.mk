@@ -18,7 +18,8 @@ entry31: entry31-bench entry31-bench-bad entry31-proof entry31-search entry31-pr
 # copies
 # unfixed: the RTL with the fix taken out (release 1.4's request port). ready: the fix with ready
 # bits that keep no entry back. acquire: an acquire sent without the free-entry test (mutant top
-# 97). data: entry 31's load word loaded only when it is not answered (mutant top 23).
+# 97). Entry 31's load word (mutant top 23) has no copy any more: with the fix no load reaches that
+# entry, which the induction's no_load_on_top proves.
 ready_BASE := fixed
 ready_FILE := ni_tile_request_port.sv
 ready_EDIT := s/>= (COUNT_W+1)'(2) + (COUNT_W+1)'(main_valid)/>= (COUNT_W+1)'(1) + (COUNT_W+1)'(main_valid)/
@@ -26,10 +27,6 @@ ready_EDIT := s/>= (COUNT_W+1)'(2) + (COUNT_W+1)'(main_valid)/>= (COUNT_W+1)'(1)
 acquire_BASE := fixed
 acquire_FILE := ni_tile_request_port.sv
 acquire_EDIT := /assign acquire_ok = |acquire_send/{n;s/&& (free_entries >= COUNT_W'(3) + COUNT_W'(any_ready))/\&\& 1'b1/}
-
-data_BASE := rtl
-data_FILE := ni_tile_tracking_table.sv
-data_EDIT := s/\.enable      ((answer_here && answer_load) || !rst_n),/.enable      (e == DEPTH - 1 ? !((answer_here \&\& answer_load) || !rst_n) : ((answer_here \&\& answer_load) || !rst_n)),/
 
 # The fix is in the RTL, so the fixed copy is the RTL itself and the unfixed one reverses the patch.
 $(ENTRY31_DIR)/rtl-fixed/.done: $(addprefix $(ENTRY31_RTL)/,$(ENTRY31_FILES))
@@ -104,19 +101,15 @@ entry31-bench:
 entry31_comma := ,
 
 # Each copy must fail the runs that aim at its fault: the RTL without the fix and the weakened
-# ready bits the edge test, the acquire the acquire test, and entry 31's load word the edge test
-# even under rule ready_lag.
-entry31-bench-bad: $(ENTRY31_DIR)/rtl-unfixed/.bad $(ENTRY31_DIR)/rtl-ready/.bad \
-    $(ENTRY31_DIR)/rtl-acquire/.bad $(ENTRY31_DIR)/rtl-data/.bad
+# ready bits the edge test, the acquire the acquire test.
+entry31-bench-bad: $(ENTRY31_DIR)/rtl-unfixed/.bad $(ENTRY31_DIR)/rtl-ready/.bad $(ENTRY31_DIR)/rtl-acquire/.bad
 	$(call entry31_build,$(ENTRY31_DIR)/rtl-unfixed,$(ENTRY31_DIR)/bench-unfixed)
 	$(call entry31_build,$(ENTRY31_DIR)/rtl-ready,$(ENTRY31_DIR)/bench-ready)
 	$(call entry31_build,$(ENTRY31_DIR)/rtl-acquire,$(ENTRY31_DIR)/bench-acquire)
-	$(call entry31_build,$(ENTRY31_DIR)/rtl-data,$(ENTRY31_DIR)/bench-data)
 	@missed=0; \
 	$(call entry31_runs,$(ENTRY31_DIR)/bench-unfixed,edge$(entry31_comma)1,); [ $$status -eq 1 ] || missed=1; \
 	$(call entry31_runs,$(ENTRY31_DIR)/bench-ready,edge$(entry31_comma)1,); [ $$status -eq 1 ] || missed=1; \
 	$(call entry31_runs,$(ENTRY31_DIR)/bench-acquire,acquire$(entry31_comma)3,); [ $$status -eq 1 ] || missed=1; \
-	$(call entry31_runs,$(ENTRY31_DIR)/bench-data,edge$(entry31_comma)5,+rule=ready_lag); [ $$status -eq 1 ] || missed=1; \
 	if [ $$missed -ne 0 ]; then echo "entry31-bench-bad: a copy passed a run that must fail"; exit 1; fi; \
 	echo "entry31-bench-bad: every copy fails as expected"
 
@@ -184,7 +177,8 @@ entry31-proof-bad: $(foreach c,$(ENTRY31_BAD_COPIES),$(ENTRY31_DIR)/rtl-$(c)/.ba
 entry31-search-bad-%: $(ENTRY31_DIR)/rtl-%/.bad
 	$(call entry31_search,$(ENTRY31_DIR)/rtl-$*,$(ENTRY31_DIR)/search-$*,FAIL)
 
-# The induction on a faulty copy must end without PASS (its step fails on a lemma or a property).
+# The induction on a faulty copy must end without PASS, with a verdict: FAIL or UNKNOWN, or a
+# failed assertion in the induction step, which the solver reports before it writes the trace.
 entry31-induction-bad-%: $(ENTRY31_DIR)/rtl-%/.bad
 	$(call entry31_model,$(ENTRY31_DIR)/rtl-$*,$(ENTRY31_DIR)/proof-$*,LEMMAS)
 	$(call entry31_sby,$(ENTRY31_DIR)/proof-$*,prove); status=$$?; \
@@ -192,7 +186,9 @@ entry31-induction-bad-%: $(ENTRY31_DIR)/rtl-%/.bad
 	if grep -q "DONE (PASS" $(ENTRY31_DIR)/proof-$*/prove.log; then \
 	    echo "$(ENTRY31_DIR)/proof-$*: the induction passed on a faulty copy"; exit 1; \
 	fi; \
-	if ! grep -q "DONE (FAIL\|DONE (UNKNOWN" $(ENTRY31_DIR)/proof-$*/prove.log; then \
+	if ! grep -q "DONE (FAIL\|DONE (UNKNOWN" $(ENTRY31_DIR)/proof-$*/prove.log \
+	    && ! { grep -q "summary: counterexample trace \[induction\]" $(ENTRY31_DIR)/proof-$*/prove.log \
+	           && grep -q "summary:   failed assertion" $(ENTRY31_DIR)/proof-$*/prove.log; }; then \
 	    echo "$(ENTRY31_DIR)/proof-$*: the induction gave no verdict (exit $$status)"; exit 1; \
 	fi; \
 	echo "$(ENTRY31_DIR)/proof-$*: the induction does not pass, as it must"
