@@ -18,7 +18,7 @@ include flow/entry31.mk
 -include flow/entries.mk
 -include flow/grant_cases.mk
 -include flow/rate.mk
--include flow/tile_errors.mk
+include flow/tile_errors.mk
 include flow/drc_seeds.mk
 include flow/ready_path.mk
 -include flow/amethyst_ni/rules.mk

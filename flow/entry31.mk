@@ -160,9 +160,19 @@ fi; \
 echo "$(2): the search returned $(3) as it must"
 endef
 
-# The RTL must show no violation within the search's depth.
+# The RTL must show no violation within the search's depth (48 steps).
 entry31-search:
 	$(call entry31_search,$(ENTRY31_RTL),$(ENTRY31_DIR)/search,PASS)
+
+# The same search to 60 steps, for the record only: it passes only if the solver finishes, and
+# prints the last step that it reached.
+.PHONY: entry31-search-deep
+entry31-search-deep:
+	$(call entry31_model,$(ENTRY31_RTL),$(ENTRY31_DIR)/search-deep,GUIDED)
+	$(call entry31_sby,$(ENTRY31_DIR)/search-deep,deep); status=$$?; \
+	$(call entry31_summary,$(ENTRY31_DIR)/search-deep/deep.log); \
+	grep "Checking assertions in step" $(ENTRY31_DIR)/search-deep/deep.log | tail -1; \
+	grep -q "DONE (PASS" $(ENTRY31_DIR)/search-deep/deep.log
 
 # On each faulty copy the search must return a trace from reset and the induction must not pass.
 ENTRY31_BAD_COPIES := unfixed ready acquire
