@@ -102,6 +102,8 @@ module ni_tile_grant_cases_tb;
   int unsigned ready_lost         = 0;
   int unsigned ready_lost_roomy   = 0;
   int unsigned longest_bypass     = 0;
+  int          lost_entries_most  = 0;
+  int          lost_slots_most    = 0;
   int unsigned requests_taken     = 0;
   int unsigned longest_acquire    = 0;
   int unsigned resets_in_grant    = 0;
@@ -177,6 +179,10 @@ module ni_tile_grant_cases_tb;
     if (old_ok && !new_ok && replay_wanted == '0) begin
       ready_lost++;
       if (free_entries >= COUNT_W'(3) && free_slots >= 4'd3) ready_lost_roomy++;
+      if (int'(free_entries) + int'(freed_entries) == 2 + int'(main_valid) + int'(any_ready) + int'(acquire_ok))
+        lost_entries_most = int'(free_entries) > lost_entries_most ? int'(free_entries) : lost_entries_most;
+      else
+        lost_slots_most = int'(free_slots) > lost_slots_most ? int'(free_slots) : lost_slots_most;
     end
     if (any_ready) ready_cycles++;
 
@@ -465,6 +471,8 @@ module ni_tile_grant_cases_tb;
              test_name, grants, grant_at_last, grant_over_acquire, grant_pairs);
     $display("%s test grants on the old bound: entries %0d, slots alone %0d; ready cycles lost to the grant term %0d, %0d of them with 3 or more free entries and slots",
              test_name, entry_bound_grants, slot_bound_grants, ready_lost, ready_lost_roomy);
+    $display("%s test most free entries at a lost cycle on the entry sum %0d, most free slots on the slot sum %0d",
+             test_name, lost_entries_most, lost_slots_most);
     $display("%s test longest acquire wait %0d cycles, with up to %0d loads and stores issued past it; resets at a grant %0d (offsets 0, 1, 2: %0d, %0d, %0d)",
              test_name, longest_acquire, longest_bypass, resets_in_grant, grant_resets[0], grant_resets[1], grant_resets[2]);
 
