@@ -1479,3 +1479,174 @@ SIGNOFF PASS, frozen layers and cell goals included, equiv and rtl against
 the patched RTL, and the hold of every touched scan link within sign-off's
 slack check in shift (R14-7). Its DRC of the changed shapes is in
 ``runs/release_8.rst`` (R14-1).
+
+Release 1.5 review
+==================
+
+Release 1.5 changes ``resource_ok`` in ``ni_tile_request_port.sv`` so that the
+ready bits count a release grant of the same cycle (commit 954f584). The plan
+is the specification's section "Release 1.5: the held-back entry" as of commit
+9a83416. We read it against "Amethyst-NI interface" (Handshake, the resource
+rule, the row "A release grant when the tracking table or injection queue is
+otherwise full" of Where requests meet, Throughput and latency, Reset and the
+scan ports) and against the RTL of the request port and the thread counters,
+and worked the cases below through both.
+
+What we ran
+-----------
+
+* ``make grant-cases``, a new tile bench (``tests/ni_tile_grant_cases_tb.sv``)
+  with the reference model on every port. It drives random loads, stores,
+  acquires and releases of all eight threads and checks every cycle that a
+  load or store leaves one entry and one slot held back beyond the request
+  that a ready bit may still let in, unless a grant took them in that cycle
+  or the one before, that an acquire leaves the same, and that a release that
+  is due and not granted lacks an entry or slot that an earlier grant took.
+  It also counts the cycles in which the grant term alone holds the ready
+  bits low. Test ``full`` keeps the table full with answers 40 to 90 cycles
+  late, ``queue`` makes the injection queue the bound with credits 3 to 14
+  cycles late, and ``reset`` puts 30 resets of the minimum length at grants.
+  Every run takes well under a second.
+* The same runs on four faulty copies, each of which must fail the run aimed
+  at it: release 1.4's request port (the fix's patch reversed), the fix
+  without its slot term, an acquire sent without its free-entry test, and
+  ready bits that are not held low in reset. A fifth copy, in which a grant
+  wins over the reset of ``release_outstanding``, was run by hand and is
+  not kept (R15-5).
+
+The bench reads the request port's resource terms inside the tile, so it runs
+on the RTL only. It is not in the sign-off configurations, and the netlists
+and mutants were not run with it. No proof, synthesis or timing run was made
+for this review.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - case and finding
+     - severity
+     - change to the plan
+     - covered by
+   * - R15-1
+     - A grant and an acquire due in one cycle at one free entry. An
+       acquire needs three free entries plus one when a ready bit is out,
+       so it never takes the held-back entry, and in a cycle with a grant
+       it waits for the next cycle without one. The RTL meets the row for a
+       grant at a full table. The interface still says that the entry and
+       slot are held back "for the sync slots", although only a grant may
+       use them, and Where requests meet has no row for a grant and an
+       acquire due in one cycle.
+     - minor
+     - The interface should say that the pair is held back for release
+       grants, and add the row (grant first, the acquire in a later cycle).
+       No RTL change.
+     - ``full`` seeds 1 and 2 pass with 11 and 12 grants at the last free
+       entry while an acquire waited, and 44 and 45 over a ready acquire.
+       The acquire copy fails ``full`` seed 1 on acquires into the
+       held-back pair, and the tile's own assertion then stops it.
+   * - R15-2
+     - Two grants in consecutive cycles with ready bits out. The first
+       grant is counted in the ready bits of the next cycle, so the second
+       finds the held-back entry restored. A request taken at the second
+       grant's edge may then take the last entry, which the interface
+       allows, and a third grant waits.
+     - none
+     - None.
+     - ``full`` seeds 1 and 2 (13 and 17 such pairs), and the entry-31
+       bench's edge test. Release 1.4's port fails ``full`` seed 1 on loads
+       and stores in the held-back entry.
+   * - R15-3
+     - A grant when the injection queue, not the table, is nearly full.
+       The slot term of the fix had been neither simulated nor proved
+       (record "ni_tile: a load in the held-back entry 31", Open and
+       unchecked), and the induction covers entries only. Release 1.4
+       broke the row on the slot side as well. Its ``queue`` run takes the
+       held-back slot ten times and grants four releases late.
+     - minor
+     - No RTL change, since the fix's slot term holds. The specification's
+       Proofs and tests should say that slots are covered by simulation
+       only.
+     - ``queue`` seeds 3 and 4 pass on ``rtl/`` with 105 and 97 grants at
+       which the slot sum alone sat on its old bound. Release 1.4's port
+       and the copy without the slot term both fail seed 3.
+   * - R15-4
+     - Scan capture with a grant pending. The RTL has no scan logic of its
+       own, and ``scan_en`` only opens the clock gates. Capture is
+       launch-on-capture at speed with ``scan_en`` low, so a capture cycle
+       is one functional cycle on the shifted-in state, and the new path
+       from ``|grant`` to the ready flops is a capture path at 943 ps too.
+       The specification's Cone and timing path names only the setup slack
+       at SS in functional mode.
+     - minor
+     - The release record should give the path's slack in capture as well
+       as in functional mode. Sign-off's slack check covers every mode.
+     - Reasoned only. The chains exist only in the netlist, so no RTL run
+       can show it.
+   * - R15-5
+     - A reset during a grant. The reset wins over the grant in every
+       register that the grant writes, and from the second reset edge on no
+       release is parked, so the grant leaves no trace however its registers
+       give priority. At the first edge after the reset every ready bit is
+       out, and a request offered in that cycle is taken and completes.
+     - none
+     - None. The minimum length of 16 cycles also covers a register in
+       which a grant would win over the reset. The copy in which it does
+       for ``release_outstanding`` passed all three tests (one seed each).
+     - ``reset`` seed 5, ten resets each at the grant's edge and one and
+       two edges after it. The copy with ready bits out in reset fails it.
+   * - R15-6
+     - The rate at a nearly full table. What the core sees says that the
+       rate at three or more free entries and slots is unchanged. That
+       holds only after the pending issue and the request that a ready bit
+       may let in are counted. In raw free counts the grant term lowered
+       the ready bits in 116 and 87 cycles of the two ``full`` runs (59 and
+       41 of them with three or more free entries and slots), and in 103
+       and 96 of the two ``queue`` runs, all of them with three or more.
+       Such cycles occurred with up to 5 free entries or 8 free slots in
+       the grant's cycle. Over six seeds the closed-loop runs take 0.3276
+       requests per cycle in ``full`` after the fix and 0.3285 before, and
+       0.2141 and 0.2148 in ``queue``. The rates that the interface
+       requires are for loads or stores alone and do not change.
+     - minor
+     - The specification's sentence should give the condition in terms of
+       the sums, as record "ni_tile: request rate before and after the
+       release 1.5 fix" finds too. No RTL change.
+     - ``full`` and ``queue`` counts (one cycle is lost for about one grant
+       in eight in ``full``, one in five in ``queue``). The runs of each
+       seed part after the first lost cycle, so the rates are a guide only.
+   * - R15-7
+     - An acquire waiting for resources while other threads load and store
+       (not from the fix). An acquire needs one entry and two slots more
+       than a load or store, so at a nearly full table the ready bits let
+       other threads in while it waits. Up to 29 loads and stores issued
+       past one waiting acquire, which waited up to 74 cycles. The
+       interface promises nothing on how long an acquire waits.
+     - minor
+     - The interface should say that an acquire can wait behind other
+       threads' loads and stores while the table or queue is nearly full.
+     - ``full``, ``queue`` and ``reset`` counts (longest wait and loads
+       and stores past it)
+   * - R15-8
+     - The timing of the new path. The specification says that the release
+       record names the worst slack through the cone. No synthesis or timing
+       of the fixed RTL was in the plan's evidence apart from the cell count.
+     - minor
+     - Open until the release run reports it.
+     - release run (not yet made)
+
+Cases that hold: with the fix, no load, store or acquire took the held-back
+entry or slot in any of the five runs, and no release was granted later than
+the held-back pair allowed. The reference model found no ordering, data or
+response error in any run on ``rtl/``, nor in the runs of release 1.4's port,
+the copy without the slot term and the copy with ready bits out in reset. The bench's late-grant
+check never fired on release 1.4's port in ``full`` (six seeds), so it does
+not replace the entry-31 bench's check of grant timing on the entry side.
+
+The entries run
+---------------
+
+The table of this run's stimulus changes follows.
