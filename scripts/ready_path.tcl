@@ -72,10 +72,13 @@ set through [lindex [find_timing_paths -from $waiting -to $ready -path_delay max
 if {$through eq ""} {
     fail "no path from the counters' flags into the ready flops"
 }
+
+# a later report frees the path ends that find_timing_paths returned
 set through_slack [expr {[$through slack] * 1e12}]
+set through_start [get_full_name [get_property $through startpoint]]
 report_checks -from $waiting -to $ready -path_delay max -format full_clock_expanded -digits 1
-puts [format "ready_path: worst setup slack from the thread counters' flags through the grant into core_req_ready %.1f ps, from %s" $through_slack \
-    [get_full_name [get_property $through startpoint]]]
+puts [format "ready_path: worst setup slack from the thread counters' flags through the grant into core_req_ready %.1f ps, from %s" \
+    $through_slack $through_start]
 
 if {$slack < $::env(READY_FLOOR_PS) || $through_slack < $::env(READY_FLOOR_PS)} {
     fail "slack below $::env(READY_FLOOR_PS) ps"
