@@ -15,8 +15,8 @@ include flow/targets.mk
 include flow/spares.mk
 include flow/mutant_proofs.mk
 include flow/entry31.mk
--include flow/entries.mk
--include flow/grant_cases.mk
+include flow/entries.mk
+include flow/grant_cases.mk
 -include flow/rate.mk
 include flow/tile_errors.mk
 include flow/drc_seeds.mk

@@ -3,16 +3,18 @@
 # flow/eco.tcl repairs what the extracted wires leave under these margins (in ps) and routes only
 # what it changed. The final report and the GDS are then made again from its database, and the final
 # folder takes the new files. With nothing to repair, the stage leaves every file as it was. The
-# hold margins are the specification's for each level.
-ECO_SETUP_MARGIN ?= 5
+# hold margins are the specification's for each level. The tile's setup margin is the release's
+# target of +15 ps with 5 ps for the difference between the flow's extraction and sign-off's.
+TILE_ECO_SETUP_MARGIN ?= 20
+TOP_ECO_SETUP_MARGIN ?= 5
 TILE_ECO_HOLD_MARGIN ?= 2.1
 TOP_ECO_HOLD_MARGIN ?= 10.2
-ECO_ARGS = RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+ECO_ARGS = RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco
 
 .PHONY: tile-eco top-eco
 
 tile-eco: tile-final
-	$(TILE_FLOW) $(ECO_ARGS) ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) ECO_STATUS=$(TILE_RESULTS)/6_eco_status.txt run > $(TILE_BUILD)/eco.log 2>&1 \
+	$(TILE_FLOW) $(ECO_ARGS) ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) ECO_STATUS=$(TILE_RESULTS)/6_eco_status.txt run > $(TILE_BUILD)/eco.log 2>&1 \
 	    || { tail -20 $(TILE_BUILD)/eco.log; exit 1; }
 	grep -E "^ECO" $(TILE_BUILD)/eco.log
 	if grep -qx changed $(TILE_RESULTS)/6_eco_status.txt; then \
@@ -25,7 +27,7 @@ tile-eco: tile-final
 	fi
 
 top-eco: top-final
-	$(TOP_FLOW) $(ECO_ARGS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_STATUS=$(TOP_RESULTS)/6_eco_status.txt run > $(TOP_DIR)/eco.log 2>&1 \
+	$(TOP_FLOW) $(ECO_ARGS) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_STATUS=$(TOP_RESULTS)/6_eco_status.txt run > $(TOP_DIR)/eco.log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/eco.log; exit 1; }
 	grep -E "^ECO" $(TOP_DIR)/eco.log
 	if grep -qx changed $(TOP_RESULTS)/6_eco_status.txt; then \
