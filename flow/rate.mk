@@ -9,7 +9,7 @@ RATE_BENCH := model/ni_ref_pkg.sv tb/ni_tile_tb.sv tests/ni_tile_rate_probe.sv
 
 # The RTL after the fix is rtl/, or with RATE_AFTER=grant-low a copy of release 1.4's request
 # port whose ready bits fall for a cycle after every grant (the one-AO21 metal fix), which the
-# comparison must reject.
+# target must reject.
 RATE_AFTER ?= rtl
 rate_after_dir := $(if $(filter rtl,$(RATE_AFTER)),rtl,$(RATE_DIR)/rtl-$(RATE_AFTER))
 rate_after_deps := $(if $(filter rtl,$(RATE_AFTER)),$(addprefix rtl/,$(RATE_FILES)),$(RATE_DIR)/rtl-$(RATE_AFTER)/.done)
@@ -56,59 +56,114 @@ $(RATE_DIR)/bench-before/.built: $(RATE_DIR)/rtl-before/.done $(RATE_BENCH)
 $(RATE_DIR)/bench-$(RATE_AFTER)/.built: $(rate_after_deps) $(RATE_BENCH)
 	$(call rate_build,$(rate_after_dir),$(@D))
 
-# runs and comparison
-# The runs of the sign-off bench that the comparison covers, as test,seed (seed 0 for none).
+# runs and checks
+# The runs of the sign-off bench that the target covers, as test,seed (seed 0 for none).
 RATE_RUNS := random,1 random,2 throughput,0 full,0
 
-# Reads the probe lines of the run before the fix and the run after it, prints the waits per class
-# as before/after and their difference, and exits 1 when a count line is missing or unparsed or
-# when the waits with three or more free entries and slots differ.
-define RATE_COMPARE
+# The whole-run figures before and after the fix. Printed and not judged, because the bench's
+# core draws its traffic according to the ready bits and the runs drift apart after the first
+# cycle in which these differ.
+define RATE_WHOLE
 FNR == 1 { side++ }
-/^rate entries / {
-    if (NF != 8 || $$3 !~ /^(0|1|2|>=3)$$/) { print "    unparsed: " $$0; bad = 1; next }
-    e = ($$3 == ">=3") ? 3 : $$3;
-    for (s = 0; s < 4; s++) {
-        if ($$(5 + s) !~ /^[0-9]+$$/) bad = 1;
-        waits[side, e, s] = $$(5 + s)
+/^rate run / {
+    if (NF != 12 || $$4 !~ /^[0-9]+$$/ || $$6 !~ /^[0-9]+$$/ || $$10 !~ /^[1-9][0-9]*$$/ || $$12 !~ /^[0-9]+$$/) {
+        print "    unparsed: " $$0; bad = 1; next
     }
-    rows[side, e]++
-}
-/^rate total / {
-    if (NF != 14) { print "    unparsed: " $$0; bad = 1; next }
-    for (f = 4; f <= 14; f += 2) total[side, f] = $$f;
-    totals[side]++
+    waits[side] = $$4; taken[side] = $$6; cycles[side] = $$10; grants[side] = $$12; runs[side]++
 }
 END {
-    for (side = 1; side <= 2; side++) {
-        if (totals[side] != 1) bad = 1;
-        for (e = 0; e < 4; e++) if (rows[side, e] != 1) bad = 1
-    }
-    if (bad) { print "    a count line is missing or unparsed"; exit 1 }
-    printf "    %-8s %-14s %-14s %-14s %-14s\n", "entries", "slots 0", "slots 1", "slots 2", "slots >=3";
-    for (e = 0; e < 4; e++) {
-        line = sprintf("    %-8s", e == 3 ? ">=3" : e);
-        for (s = 0; s < 4; s++)
-            line = line sprintf(" %-14s", waits[1, e, s] "/" waits[2, e, s] " (" waits[2, e, s] - waits[1, e, s] ")");
-        print line
-    }
-    printf "    waits %d/%d (%+d), tight %d/%d, open %d/%d, requests %d/%d, cycles %d/%d, grant cycles %d/%d\n",
-        total[1, 4], total[2, 4], total[2, 4] - total[1, 4], total[1, 6], total[2, 6], total[1, 8], total[2, 8],
-        total[1, 10], total[2, 10], total[1, 12], total[2, 12], total[1, 14], total[2, 14];
-    if (total[1, 8] != total[2, 8]) {
-        printf "    waits with three or more free entries and slots differ: %d before, %d after\n", total[1, 8], total[2, 8];
-        exit 1
-    }
+    if (runs[1] != 1 || runs[2] != 1) { print "    the whole-run line is missing or repeated"; exit 1 }
+    if (bad) exit 1;
+    printf "    whole run, before / after: waits %d / %d, taken %d / %d, cycles %d / %d, grant cycles %d / %d, taken per cycle %.4f / %.4f\n",
+        waits[1], waits[2], taken[1], taken[2], cycles[1], cycles[2], grants[1], grants[2],
+        taken[1] / cycles[1], taken[2] / cycles[2]
 }
 endef
-export RATE_COMPARE
+export RATE_WHOLE
+
+# The fix-only cycles of one run, from the probe's tables. With side=before the probe's copy of
+# release 1.4's rule must give exactly the ready bits of release 1.4's port. With side=after the
+# run fails when a fix-only cycle leaves more than two entries and more than two slots free after
+# its counted takes and the grant, or when the ready bits rise above the old rule.
+define RATE_FIX
+/^rate (fix_left|fix_registered|lost_left|lost_registered) entries / {
+    if (NF != 9 || $$4 !~ /^(0|1|2|>=3)$$/ || $$5 != "slots") { print "    unparsed: " $$0; bad = 1; next }
+    e = ($$4 == ">=3") ? 3 : $$4;
+    for (s = 0; s < 4; s++) {
+        if ($$(6 + s) !~ /^[0-9]+$$/) { print "    unparsed: " $$0; bad = 1 }
+        count[$$2, e, s] = $$(6 + s)
+    }
+    rows[$$2, e]++
+}
+/^rate fix cycles / {
+    if (NF != 18) { print "    unparsed: " $$0; bad = 1; next }
+    for (f = 4; f <= 18; f += 2) {
+        if ($$f !~ /^-?[0-9]+$$/) { print "    unparsed: " $$0; bad = 1 }
+        fix[$$(f - 1)] = $$f
+    }
+    fixes++
+}
+/^rate max / {
+    if (NF != 10) { print "    unparsed: " $$0; bad = 1; next }
+    for (f = 4; f <= 10; f += 2) {
+        if ($$f !~ /^-?[0-9]+$$/) { print "    unparsed: " $$0; bad = 1 }
+        most[$$(f - 1)] = $$f
+    }
+    maxima++
+}
+END {
+    split("fix_left fix_registered lost_left lost_registered", tables, " ");
+    for (t = 1; t <= 4; t++)
+        for (e = 0; e < 4; e++)
+            if (rows[tables[t], e] != 1) bad = 1;
+    if (fixes != 1 || maxima != 1) bad = 1;
+    if (bad) { print "    a probe line of the " side " run is missing or unparsed"; exit 1 }
+    if (side == "before") {
+        if (fix["cycles"] + fix["raised"] + fix["sums_lowered"] + fix["sums_raised"] != 0) {
+            printf "    release 1.4's rule in the probe differs from release 1.4's port: lowered %d, raised %d, sums %d / %d cycles\n",
+                fix["cycles"], fix["raised"], fix["sums_lowered"], fix["sums_raised"];
+            exit 1
+        }
+        print "    the probe's release 1.4 rule gives release 1.4's ready bits in every cycle";
+        exit 0
+    }
+    printf "    fix-only cycles %d (first %d), resource_ok below the old rule in %d cycles, waits lost %d\n",
+        fix["cycles"], fix["first"], fix["sums_lowered"], fix["lost"];
+    for (pass = 1; pass <= 2; pass++) {
+        if (pass == 1) print "    free after the counted takes and the grant (0 holds 0 or less, lowest " (fix["cycles"] ? fix["left_min"] : "none") ")";
+        else print "    registered free_entries and free_slots in the waiting cycle";
+        printf "      %-8s %-22s %-22s\n", "", "fix-only cycles", "waits lost";
+        printf "      %-8s %5s%5s%5s%5s  %5s%5s%5s%5s\n", "entries", "0", "1", "2", ">=3", "0", "1", "2", ">=3";
+        for (e = 0; e < 4; e++) {
+            line = sprintf("      %-8s", e == 3 ? ">=3" : e);
+            for (s = 0; s < 4; s++) line = line sprintf("%5d", count[pass == 1 ? "fix_left" : "fix_registered", e, s]);
+            line = line "  ";
+            for (s = 0; s < 4; s++) line = line sprintf("%5d", count[pass == 1 ? "lost_left" : "lost_registered", e, s]);
+            print line
+        }
+    }
+    for (key in most) if (most[key] < 0) most[key] = "none";
+    printf "    largest registered in the waiting cycle: fix-only %s entries, %s slots; waits lost %s entries, %s slots\n",
+        most["fix_entries"], most["fix_slots"], most["lost_entries"], most["lost_slots"];
+    if (fix["wide"] != 0) {
+        printf "    %d fix-only cycles leave more than two entries and more than two slots free\n", fix["wide"];
+        bad = 1
+    }
+    if (fix["raised"] != 0 || fix["sums_raised"] != 0) {
+        printf "    ready bits above release 1.4's rule in %d cycles, resource_ok in %d\n", fix["raised"], fix["sums_raised"];
+        bad = 1
+    }
+    exit bad
+}
+endef
+export RATE_FIX
 
 # The first cycle in which the two traces part, and the cycle before it.
 define RATE_PARTING
 NR == FNR { before[FNR] = $$0; next }
 before[FNR] != $$0 {
     split(before[FNR], b, " ");
-    printf "    first difference in cycle %d: ready %s before, %s after, with %d free entries and %d free slots\n",
+    printf "    traces part in cycle %d: ready %s before, %s after, with %d free entries and %d free slots\n",
         $$1, b[4], $$4, $$5, $$6;
     if (FNR > 1) {
         split(before[FNR - 1], p, " ");
@@ -124,7 +179,7 @@ export RATE_PARTING
 # neither BENCH FAIL nor an error of the simulator.
 request-rate: $(RATE_DIR)/bench-before/.built $(RATE_DIR)/bench-$(RATE_AFTER)/.built
 	@status=0; \
-	echo "request waits, before the fix / after it ($(rate_after_dir)), at +period_ns=0.943"; \
+	echo "request rate, release 1.4's request port (before) and $(rate_after_dir) (after), at +period_ns=0.943"; \
 	for run in $(RATE_RUNS); do \
 	    test=$${run%,*}; seed=$${run#*,}; \
 	    plusargs="+test=$$test"; name=$$test; \
@@ -132,6 +187,7 @@ request-rate: $(RATE_DIR)/bench-before/.built $(RATE_DIR)/bench-$(RATE_AFTER)/.b
 	    echo "$$plusargs"; \
 	    for side in before $(RATE_AFTER); do \
 	        log=$(RATE_DIR)/bench-$$side/$$name.log; \
+	        rm -f $$log $(RATE_DIR)/bench-$$side/$$name.trace; \
 	        timeout 300 $(RATE_DIR)/bench-$$side/obj/bench $$plusargs +period_ns=0.943 \
 	            +rate_trace=$(RATE_DIR)/bench-$$side/$$name.trace > $$log 2>&1; run_status=$$?; \
 	        if [ $$run_status -ne 0 ] || ! grep -q '^BENCH PASS$$' $$log \
@@ -140,8 +196,10 @@ request-rate: $(RATE_DIR)/bench-before/.built $(RATE_DIR)/bench-$(RATE_AFTER)/.b
 	            echo "    run $$side failed (exit $$run_status, log $$log)"; status=1; \
 	        fi; \
 	    done; \
-	    awk "$$RATE_COMPARE" $(RATE_DIR)/bench-before/$$name.log $(RATE_DIR)/bench-$(RATE_AFTER)/$$name.log || status=1; \
+	    awk "$$RATE_WHOLE" $(RATE_DIR)/bench-before/$$name.log $(RATE_DIR)/bench-$(RATE_AFTER)/$$name.log || status=1; \
 	    awk "$$RATE_PARTING" $(RATE_DIR)/bench-before/$$name.trace $(RATE_DIR)/bench-$(RATE_AFTER)/$$name.trace || status=1; \
+	    awk -v side=before "$$RATE_FIX" $(RATE_DIR)/bench-before/$$name.log || status=1; \
+	    awk -v side=after "$$RATE_FIX" $(RATE_DIR)/bench-$(RATE_AFTER)/$$name.log || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "request-rate: FAIL"; exit 1; fi; \
-	echo "request-rate: every difference lies in cycles with at most two free entries or slots"
+	echo "request-rate: every fix-only cycle leaves at most two free entries or at most two free slots"
