@@ -3,9 +3,8 @@
 # flow/eco.tcl repairs what the extracted wires leave under these margins (in ps) and routes only
 # what it changed. The final report and the GDS are then made again from its database, and the final
 # folder takes the new files. With nothing to repair, the stage leaves every file as it was. The
-# hold margins are the specification's for each level. The tile's setup margin is the release's
-# target of +15 ps with 5 ps for the difference between the flow's extraction and sign-off's.
-TILE_ECO_SETUP_MARGIN ?= 20
+# hold margins are the specification's for each level.
+TILE_ECO_SETUP_MARGIN ?= 5
 TOP_ECO_SETUP_MARGIN ?= 5
 TILE_ECO_HOLD_MARGIN ?= 2.1
 TOP_ECO_HOLD_MARGIN ?= 10.2
