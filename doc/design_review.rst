@@ -1649,4 +1649,35 @@ not replace the entry-31 bench's check of grant timing on the entry side.
 The entries run
 ---------------
 
-The table of this run's stimulus changes follows.
+With the fix the locked tile bench's ``entries`` run (seed 7) failed its
+completeness check, because no release ever took entry 5. The table fills as
+far as before. A release is granted in the cycle in which its thread's store
+is answered, and that store's entry is freed only at the end of the cycle, so
+a release never takes its own thread's entry. With release 1.4's request port
+one grant waited a cycle, the later grants trailed their answers, and thread
+5's grant found entry 5 already free. With the fix no grant waits, entry 5 is
+freed last with no grant after it, and no release reaches it (record
+"ni_tile: the entries run after the release 1.5 fix").
+
+Only the run's stimulus changes. Every check statement of
+``tb/ni_tile_tb.sv`` and every other test's stimulus are as at release 1.4
+(39d3266). The diff has two hunks, both in ``test_entries``:
+
+====  ===========================================  ============================================
+hunk  what it changes                              why it is needed
+====  ===========================================  ============================================
+1     declares the queue ``highest``               holds the one tag that is let go first
+2     before the answers that free threads 0 to    the last low entry to be freed must be free
+      5 for their grants, pops the highest of      before another thread's grant, or no release
+      those tags and lets it go alone, then the    reaches it
+      other five as before
+====  ===========================================  ============================================
+
+``make entries-bench`` runs the changed run on ``rtl/`` at seeds 7, 8 and 9:
+each passes, and every entry is taken by a release. ``make
+entries-bench-bad`` runs it on a copy of the RTL whose sync port can never
+take entry 17, and passes only when that run fails on the completeness check
+alone, naming entry 17. The changed run also passes on release 1.4's request
+port. Seeds 8 and 9 change data, addresses and the tile's node but not the
+timing, so the three seeds give the same entry lists, and entry 3 is now
+reached by a release in one round only (as entry 5 was before the fix).
