@@ -1064,9 +1064,12 @@ to the D pins of the eight ``core_req_ready`` flops. ``grant`` is
 ``any_ready``. The longest new path therefore runs from the depacketizer's head
 registers or the input register through ``main_valid``, ``grant_allowed`` and
 ``|grant`` into the compare and on to the ready flops, all inside the tile and
-within one ``clk`` cycle. The release's target is the setup slack of the worst
-path through this cone at SS, which the release record names with its slack.
-No port, clock or memory changes, and no path leaves the tile.
+within one ``clk`` cycle. Capture is launch-on-capture at speed, so the same
+path is a capture-mode path at 943 ps too, which sign-off's slack check times
+in every mode. The release's target is the setup slack of the worst path
+through this cone at SS, which the release record names with its slack
+(``make ready-path``). No port, clock or memory changes, and no path leaves
+the tile.
 
 Proofs and tests
 ----------------
@@ -1082,6 +1085,10 @@ Proofs and tests
   fix (release 1.4's request port), with ready bits that keep no entry back,
   and with an acquire sent without its free-entry test each fail the bench run
   that aims at them and the search, and none passes the induction.
+* The induction and the search cover entries. The slot term is covered by
+  simulation only: ``make grant-cases`` keeps the injection queue as the
+  bound, and release 1.4's request port and a copy without the slot term fail
+  it (design review, Release 1.5 review).
 * ``tests/ni_tile_entry31_tb.sv`` runs in the tile's sign-off configuration
   (edge seeds 1, 2 and 5, acquire seeds 3 and 4), so bench, coverage and
   mutants count it; every run checks each load word in entry 31.
@@ -1094,13 +1101,21 @@ Proofs and tests
 What the core sees
 ------------------
 
-The handshake and the resource rule of the interface are unchanged; the tile
-now meets the row for a grant at an otherwise full table. After a cycle with a
-release grant, a thread's ready bit is low in the next cycle if, after the
-grant, the tile would be short of an entry or a slot beyond the held-back pair.
-At most one request per cycle is still taken, and the request rate at a table
-with three or more free entries and slots is unchanged; the record gives the
-counts of a random-traffic run before and after.
+The handshake and the resource rule of the interface are unchanged, and the
+tile now meets the row for a grant at an otherwise full table. After a cycle
+with a release grant, a thread's ready bit is low in the next cycle if, after
+the grant and the requests that the rule counts, fewer than two entries or
+three slots would be free. At most one request per cycle is still taken. The
+fix lowers the ready bits only in such cycles, so it changes the rate only
+where the table or the queue is that close to full after the cycle's own
+requests. The registered free counts can be much higher there: the slot sum
+counts a store in the input register and a possible store at the edge (two
+slots each) before the grant, and the injection queue holds eight slots. The
+tile bench's random runs lost 22 and 38 waits to the fix, none of them with
+more than two entries and two slots left after the counted requests, but
+with up to 22 entries and 8 slots registered in the waiting cycle (record
+"ni_tile: request rate before and after the release 1.5 fix"). The rates that
+the interface guarantees, for loads or stores alone, do not change.
 
 RTL freeze
 ==========
