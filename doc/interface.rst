@@ -311,8 +311,8 @@ A thread's ready bit is low while any of the following holds:
 The resource rule counts the request already in the input register and one
 request that may be taken at the current edge as if both were taken. A thread's
 bit is high only if, after those, one tracking entry and two injection queue
-slots are still free beyond one entry and one slot that are held back for the
-sync slots. A load, acquire or release needs one entry and one slot, and a
+slots are still free beyond one entry and one slot that are held back for
+release grants. A load, acquire or release needs one entry and one slot, and a
 store needs one entry and two slots. We do not give the exact fill level at
 which the bits fall, because it depends on what is in flight. The guarantee
 that verification can rely on is the rate in `Throughput and latency`_.
@@ -457,6 +457,12 @@ Where requests meet
      - The grant takes the entry and the slot that are held back. New requests
        are not taken until an entry and a slot are held back again. A second
        grant that finds no entry or slot waits, with its release still parked.
+   * - A release grant and an acquire send are due in one cycle
+     - The grant goes first. The acquire is sent in a later cycle without a
+       grant. An acquire is sent only while two entries and two slots beyond
+       its own are free, so it never takes the held-back pair, and at a
+       nearly full table it can wait while other threads' loads and stores
+       are taken.
    * - Both mesh ports deliver a response for one tile in one cycle
      - Both are taken, in the tile's two-entry link register at the corner.
        The order in which they reach the tile is free. When the register has
