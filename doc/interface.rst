@@ -459,8 +459,9 @@ Where requests meet
        grant that finds no entry or slot waits, with its release still parked.
    * - A release grant and an acquire send are due in one cycle
      - The grant goes first. The acquire is sent in a later cycle without a
-       grant. An acquire is sent only while two entries and two slots beyond
-       its own are free, so it never takes the held-back pair, and at a
+       grant. An acquire is sent only while two entries and three slots beyond
+       its own are free (more while a ready bit is out), so it never takes the
+       held-back pair, and at a
        nearly full table it can wait while other threads' loads and stores
        are taken.
    * - Both mesh ports deliver a response for one tile in one cycle
