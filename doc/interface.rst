@@ -461,9 +461,8 @@ Where requests meet
      - The grant goes first. The acquire is sent in a later cycle without a
        grant. An acquire is sent only while two entries and three slots beyond
        its own are free (more while a ready bit is out), so it never takes the
-       held-back pair, and at a
-       nearly full table it can wait while other threads' loads and stores
-       are taken.
+       held-back pair, and at a nearly full table it can wait while other
+       threads' loads and stores are taken.
    * - Both mesh ports deliver a response for one tile in one cycle
      - Both are taken, in the tile's two-entry link register at the corner.
        The order in which they reach the tile is free. When the register has
