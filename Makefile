@@ -19,6 +19,7 @@ include flow/entries.mk
 include flow/grant_cases.mk
 -include flow/rate.mk
 include flow/tile_errors.mk
+include flow/mutant_answers.mk
 include flow/drc_seeds.mk
 include flow/ready_path.mk
 -include flow/amethyst_ni/rules.mk
@@ -58,7 +59,8 @@ model:
 # Every step runs even after one fails, so that a landing sees all.
 CI_OUT := build/signoff/ci
 CI_JOBS ?= 8
-CI_BENCHES := entry31-bench entry31-bench-bad entries-bench entries-bench-bad grant-cases tile-errors
+CI_BENCHES := entry31-bench entry31-bench-bad entries-bench entries-bench-bad grant-cases tile-errors \
+	mutant-answers
 
 ci:
 	status=0; \
