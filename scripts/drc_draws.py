@@ -11,25 +11,36 @@ import sys
 
 import klayout.db as db
 
-# M2 and M3 of the kit's GDS map
+# M2 and M3 of the kit's GDS map, and the base layers (well, fin, gate, active)
 EXTENT_LAYERS = [(20, 0), (30, 0)]
+BASE_LAYERS = [(1, 0), (2, 0), (7, 0), (10, 0)]
 
 
 def window_box(path):
     # A window's GDS keeps the wires that cross its edges whole (M2 across its width, M3 across
-    # its height), so its extent is where the extents of those two layers meet.
+    # its height), so its extent is where the extents of those two layers meet. Some windows
+    # hold no M2 or M3 at all, only a small patch of base layers; they are told apart by the
+    # extent of all their shapes.
     window = db.Layout()
     window.read(path)
     cell = window.top_cell()
+    dbu = window.dbu
     box = None
     for layer in EXTENT_LAYERS:
         index = window.find_layer(*layer)
         extent = db.Region(cell.begin_shapes_rec(index)).bbox() if index is not None else db.Box()
         box = extent if box is None else box & extent
+    kind = "metal"
     if box.empty():
-        return None
-    dbu = window.dbu
-    return (round(box.left * dbu, 2), round(box.bottom * dbu, 2), round(box.right * dbu, 2), round(box.top * dbu, 2))
+        kind = "base"
+        box = db.Box()
+        for layer in BASE_LAYERS:
+            index = window.find_layer(*layer)
+            if index is not None:
+                box += db.Region(cell.begin_shapes_rec(index)).bbox()
+        if box.empty():
+            return None
+    return (kind, round(box.left * dbu, 2), round(box.bottom * dbu, 2), round(box.right * dbu, 2), round(box.top * dbu, 2))
 
 
 def read_draw(folder, errors):
@@ -60,12 +71,16 @@ def read_draw(folder, errors):
         errors.append(f"{folder}: no window files")
         return None
     boxes = set()
+    base = 0
     for path in files:
         box = window_box(path)
         if box is None:
-            errors.append(f"{path}: window without M2 and M3, not located")
+            errors.append(f"{path}: empty window, not located")
             continue
-        boxes.add(box)
+        if box[0] == "base":
+            base += 1
+        else:
+            boxes.add(box)
 
     rules = collections.Counter()
     violations = os.path.join(folder, "violations.txt")
@@ -77,7 +92,7 @@ def read_draw(folder, errors):
                 rules[line.split()[0]] += 1
     if sum(rules.values()) != stock + judged:
         errors.append(f"{violations}: {sum(rules.values())} markers, the report counts {stock + judged}")
-    return {"status": check["status"], "total": total, "windows": boxes, "files": len(files),
+    return {"status": check["status"], "total": total, "windows": boxes, "base": base, "files": len(files),
             "judged": judged, "stock": stock, "rules": rules}
 
 
@@ -97,6 +112,7 @@ def main():
             continue
         union = set()
         totals = set()
+        base_total = 0
         lines.append(f"{name}")
         for folder in folders:
             draw = read_draw(folder, errors)
@@ -107,13 +123,18 @@ def main():
             totals.add(draw["total"])
             new = len(draw["windows"] - union)
             union |= draw["windows"]
+            base = draw["base"]
+            base_total += base
             rules = ", ".join(f"{rule} {count}" for rule, count in sorted(draw["rules"].items()))
-            lines.append(f"  {folder}: {draw['status']}, {draw['files']} windows ({new} not read before), "
+            lines.append(f"  {folder}: {draw['status']}, {draw['files']} windows, {base} of them without M2 and M3 "
+                         f"({new} with M2 and M3 not read before), "
                          f"{draw['judged']} markers in judged rules, {draw['stock']} in unjudged rules ({rules})")
         if len(totals) == 1:
             total = totals.pop()
-            lines.append(f"  {name}: {len(union)} of the die's {total} windows read by {len(folders)} draws "
-                         f"({100.0 * len(union) / total:.1f}%)")
+            metal = sum(1 for box in union if box[0] == "metal")
+            lines.append(f"  {name}: {metal} distinct windows with M2 and M3 read by {len(folders)} draws, of the "
+                         f"die's {total} windows ({100.0 * metal / total:.1f}%), and {base_total} windows without "
+                         f"them, which hold a small patch of base layers and are not told apart")
         elif totals:
             errors.append(f"{name}: the draws count different numbers of windows: {sorted(totals)}")
 
