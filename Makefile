@@ -22,6 +22,7 @@ include flow/tile_errors.mk
 include flow/mutant_answers.mk
 include flow/drc_seeds.mk
 include flow/ready_path.mk
+include flow/pins.mk
 -include flow/amethyst_ni/rules.mk
 
 .PHONY: synth floorplan place equivalence views ci ci-tile tile-early tile-check-layout model
@@ -84,7 +85,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_OPTIONS ?=
 SIGNOFF_LOGS := build/signoff-logs
 FINAL_CHECKS := top-scan flat-timing skew ir-map xcheck review-checks vt-share channels spares spares-bad \
-	invariants invariants-bad mutant-proofs entry31 workload-power cells
+	invariants invariants-bad mutant-proofs entry31 workload-power cells ready-path pins-compare
 FINAL_JOBS ?= 3
 
 signoff:

@@ -10,6 +10,29 @@ corner. These notes give what the chip has to provide and what it gets back.
 The ports and registers are specified in "Amethyst-NI interface", and the design
 and its budgets in "Amethyst-NI specification".
 
+Release 1.5
+===========
+
+Release 1.5 builds both levels again from the RTL, on all layers, with one
+change in the tile: the ready bits count a release grant of the same cycle
+("Amethyst-NI specification", Release 1.5: the held-back entry). It also holds
+ECO 2 of release 1.4 in the RTL. Every mask of both levels re-spins. The
+block's LEF, the tile's LEF, the pins and their order, the outline, the bumps,
+the power grid, the port budgets and the constraints are those of releases
+1.3 and 1.4 (``make pins-compare``). The GDS, the netlists, the Liberty views
+and the SPEF of both levels are new, and the spare groups stand where release
+1.3 placed them, all complete.
+
+For the cores, one thing changes. After a cycle in which the tile grants a
+parked release, a thread's ready bit is low in the next cycle if, after the
+grant and the requests that the resource rule counts, the tile would be short
+of an entry or a slot beyond the held-back pair ("Amethyst-NI interface",
+Handshake). Before, the bits could stay high there and one more load or store
+was taken into the entry held back for the next grant. A core that follows the
+handshake needs no change. The ready bits fall at most one cycle more often
+at a nearly full table or injection queue, and the load and store rates of the
+interface are unchanged.
+
 Release 1.4
 ===========
 
