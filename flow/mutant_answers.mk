@@ -273,3 +273,9 @@ $(addprefix mutant-proof-r15-bad-,$(PROOF_BAD)): mutant-proof-r15-bad-%:
 mutant-answers-proofs: $(addprefix mutant-proof-r15-,$(PROOF_ANSWERS))
 
 mutant-answers-proofs-bad: $(addprefix mutant-proof-r15-bad-,$(PROOF_BAD))
+
+# Top 19 of the default draw (bit 5 of thread 4's store count stuck at 0) is answered by the tile's
+# store-count proof for that thread, which shows that the bit is never set. It takes about ten
+# minutes with the lemmas' proof before it, so it stays out of mutant-answers and CI.
+.PHONY: mutant-answers-long
+mutant-answers-long: invariant-store_count_4

@@ -8,8 +8,7 @@ when this record was written: the top with ``--seed 2`` and ``--seed 3``, and th
 ``signoff run signoff/LEVEL.toml --only mutants --seed N`` with its own output folder. We did not
 run them again.
 
-The default draws come from the release run. The tile's ``mutants.csv`` was written in time, and
-its one survivor is listed below. The top's was not written yet, so it is not covered here.
+The default draws come from the release run. Their survivors are listed under `Default draws`_.
 
 ===========  =====  ========  ===========  =============  ===========
 level        seed   all       control      survivors      run time
@@ -160,6 +159,18 @@ without ``!rst_n``, so that tail register is not loaded in reset. No output chan
 Tile 15 is the same case as top 23. Tile 6 (seed 2) and tile 5, 24 and 29 (seed 3) are release
 1.3's survivors with the same numbers, which that record left open.
 
+Default draws
+-------------
+
+The release run's draw of the top passed with 29 of 30 and 20 of 20, and four mutants were proved
+equivalent by sign-off. Its one survivor is 19, bit 5 of tile 3's thread 4 store count stuck at 0
+where the count is written. It is release 1.3's survivor with the same number. The store-count
+proof of the tile's invariants asserts exactly that this bit of ``store_next`` is never set, so the
+mutant changes nothing. ``make mutant-answers-long`` runs that proof with the lemmas' proof before
+it. On this RTL it passed in 10 min 32 s (lemmas 186 s, store count 439 s), which is too long for
+``mutant-answers`` and CI. The proof assumes, as the tile's invariant proofs do, that the link
+partners keep to their credits and that ``scan_en`` is 0.
+
 Held sync requests and replays
 ------------------------------
 
@@ -289,5 +300,5 @@ Open
   sign-off's configurations. Sign-off's draws therefore still count top 6 and 109 (seed 3),
   top 6 (seed 2), top 20 (seed 3) and tile 24 (seed 3) as survivors. A top bench that drives the
   same cases at the block's ports would make them count there. It was not written.
-* The top's default draw was not answered, because the release run had not written its
-  ``mutants.csv`` when this record was written.
+* Top 19 of the default draw is answered by a proof that runs outside ``mutant-answers`` and CI.
+  Sign-off keeps counting it as a survivor.
