@@ -23,15 +23,18 @@ WORKLOAD_SDC ?= constraints/amethyst_ni.sdc
 # each test). The virus takes the window of the virus activity file. The wrapper samples on falling
 # edges, the Nth at N x 943 ps, from the first edge at or after the start.
 # The starts are those of release 1.0 times 943 / 940, because its simulations ran the clock at
-# 940 ps, so every window takes the same cycles as there (the virus 1004 to 5003).
+# 940 ps, so every window takes the same cycles as there (the virus 1004 to 5003). Release 1.5's
+# tile takes requests in other cycles after a grant, which moved the steady parts of credits and
+# registers, so those two start at the middle edge of the stretch of steady starts that make
+# workload-windows finds.
 WORKLOAD_PERIOD_PS := 943
 WINDOW_virus      := 946010 4000
 WINDOW_throughput := 188600 1600
 WINDOW_random     := 188600 2600
-WINDOW_credits    := 5959760 300
+WINDOW_credits    := 5916382 300
 WINDOW_reset      := 1621960 160
 WINDOW_ordering   := 1640820 180
-WINDOW_registers  := 1621960 110
+WINDOW_registers  := 1597442 110
 WINDOW_locks      := 179170 80
 WINDOW_latency    := 37720 640
 WORKLOADS := virus throughput random credits reset ordering registers locks latency
@@ -102,3 +105,6 @@ workload-power:
 	    $(foreach test,$(WORKLOADS),$(WORKLOAD_DIR)/$(test)_power.txt)
 	python3 scripts/workload_table.py --dir $(WORKLOAD_DIR) --period-ps $(WORKLOAD_PERIOD_PS) \
 	    --latency-share $(WORKLOAD_LATENCY_SHARE) --out $(WORKLOAD_DIR)/workloads.rst $(WORKLOADS)
+
+# window traces and their check
+include tools/workload_windows.mk
