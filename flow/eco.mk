@@ -3,8 +3,11 @@
 # flow/eco.tcl repairs what the extracted wires leave under these margins (in ps) and routes only
 # what it changed. The final report and the GDS are then made again from its database, and the final
 # folder takes the new files. With nothing to repair, the stage leaves every file as it was. The
-# hold margins are the specification's for each level.
+# hold margins are the specification's for each level. The tile's stage also narrows the spread
+# of its registers' clock arrivals at the slow corner to TILE_CLOCK_SPREAD ps (flow/tile_clocks.tcl),
+# which keeps the tile's skew figure, about 22 ps above the spread, under 47 ps.
 TILE_ECO_SETUP_MARGIN ?= 5
+TILE_CLOCK_SPREAD ?= 24
 TOP_ECO_SETUP_MARGIN ?= 5
 TILE_ECO_HOLD_MARGIN ?= 2.1
 TOP_ECO_HOLD_MARGIN ?= 10.2
@@ -13,7 +16,8 @@ ECO_ARGS = RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco
 .PHONY: tile-eco top-eco
 
 tile-eco: tile-final
-	$(TILE_FLOW) $(ECO_ARGS) ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) ECO_STATUS=$(TILE_RESULTS)/6_eco_status.txt run > $(TILE_BUILD)/eco.log 2>&1 \
+	$(TILE_FLOW) $(ECO_ARGS) ECO_CLOCK_TCL=$(abspath flow/tile_clocks.tcl) TILE_CLOCK_SPREAD=$(TILE_CLOCK_SPREAD) \
+	    ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) ECO_STATUS=$(TILE_RESULTS)/6_eco_status.txt run > $(TILE_BUILD)/eco.log 2>&1 \
 	    || { tail -20 $(TILE_BUILD)/eco.log; exit 1; }
 	grep -E "^ECO" $(TILE_BUILD)/eco.log
 	if grep -qx changed $(TILE_RESULTS)/6_eco_status.txt; then \
