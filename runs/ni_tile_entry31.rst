@@ -289,3 +289,50 @@ which runs ``entry31-bench``, ``entry31-bench-fixed``, ``entry31-bench-bad``, ``
     build/entry31/bench/obj/bench +test=edge +seed=1 +variant=76
     signoff run build/entry31/signoff/ni_tile_entry31.toml --only mutants --seed 3 -j 3 \
         --out build/entry31/signoff/mutants_3
+
+Release 1.5: the fix in ``rtl/``
+--------------------------------
+
+Release 1.5 applies ``formal/entry31/ready_counts_grant.patch`` to ``rtl/``, and ``make entry31``
+now runs its checks on ``rtl/`` itself, keeps release 1.4's request port as the faulty copy
+``unfixed`` (the patch reversed), and drops the copy of mutant top 23: with the fix no load reaches
+entry 31, which ``no_load_on_top`` proves. The runs below are those of ``make entry31`` in the
+final checks of the trial run on commit 7f7c097's successors (23:40 to 23:46 by the machine's
+clock), with the same RTL as the release.
+
+=========================  ==============  ===================  ==================================  ========
+target                     RTL             run                  result                              time
+=========================  ==============  ===================  ==================================  ========
+``entry31-bench``          rtl/            edge 1, 2, 5;        PASS, every run; each edge run       seconds
+                                           acquire 3, 4         reaches the edge in 12 of 288
+                                                                variants, with no load in entry 31,
+                                                                no request after a grant and no
+                                                                late grant
+``entry31-bench-bad``      unfixed, ready  edge 1               FAIL, as they must
+``entry31-bench-bad``      acquire         acquire 3            FAIL, as it must
+``entry31-proof``          rtl/            1-induction          PASS, all assertions                 76 s
+``entry31-search``         rtl/            guided, depth 48     PASS                                 163 s
+``entry31-proof-bad``      unfixed         guided, depth 48     FAIL at step 43 (main_keeps_entry,   about 1 min
+                                                                no_load_on_top), as it must
+                                           1-induction          step fails on ready_kept             8 s
+``entry31-proof-bad``      ready           guided, depth 48     FAIL at step 41, as it must          47 s
+                                           1-induction          step fails on lemma 6 and            11 s
+                                                                ready_kept
+``entry31-proof-bad``      acquire         guided, depth 48     FAIL at step 44                      54 s
+                                                                (acquire_keeps_entry), as it must
+                                           1-induction          step fails on acquire_keeps_entry    8 s
+``entry31-search-deep``    rtl/            guided, depth 60     stopped at the hour in step 49;      3,601 s
+                                                                steps 0 to 48 hold (step 48 took
+                                                                51 minutes)
+=========================  ==============  ===================  ==================================  ========
+
+The search's depth is therefore 48 in ``make entry31`` (steps 0 to 47, four steps past the
+faulty copies' traces at 41 to 44), and the deep run reached 49 steps before its time-out; an
+unfinished search counts for nothing, and the induction is the proof. An unbounded run with ``abc
+pdr`` on the same model timed out after 50 minutes without an answer. Each faulty copy's
+induction ends with the solver naming the failed assertion of the step and then stopping while it
+writes the trace (sby's ERROR), which the target accepts only with that named failure.
+
+The fix's slot term is covered by simulation, not by these proofs: ``make grant-cases`` keeps the
+injection queue as the bound and fails on release 1.4's port and on a copy without the slot term
+(design review, Release 1.5 review).
