@@ -297,8 +297,8 @@ Release 1.5 applies ``formal/entry31/ready_counts_grant.patch`` to ``rtl/``, and
 now runs its checks on ``rtl/`` itself, keeps release 1.4's request port as the faulty copy
 ``unfixed`` (the patch reversed), and drops the copy of mutant top 23: with the fix no load reaches
 entry 31, which ``no_load_on_top`` proves. The runs below are those of ``make entry31`` in the
-final checks of the trial run on commit 7f7c097's successors (23:40 to 23:46 by the machine's
-clock), with the same RTL as the release.
+final checks of a ``make signoff`` in the working checkout at commit 1be1331, whose RTL and
+formal files are the release's; the deep search ran beside it.
 
 =========================  ==============  ===================  ==================================  ========
 target                     RTL             run                  result                              time
