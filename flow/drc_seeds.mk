@@ -7,15 +7,23 @@ DRC_SEED_JOBS ?= 4
 DRC_SEED_DIR := build/drc-seeds
 DRC_LEVELS := ni_tile amethyst_ni
 
-.PHONY: drc-seeds drc-draws $(foreach level,$(DRC_LEVELS),$(foreach seed,$(DRC_SEEDS),drc-seed-$(level)-$(seed)))
+DRC_SEED_TARGETS := $(foreach level,$(DRC_LEVELS),$(foreach seed,$(DRC_SEEDS),drc-seed-$(level)-$(seed)))
 
-drc-seeds: $(foreach level,$(DRC_LEVELS),$(foreach seed,$(DRC_SEEDS),drc-seed-$(level)-$(seed)))
+# A phony target takes no pattern rule, so the seeds' targets are a static pattern.
+.PHONY: drc-seeds drc-draws $(DRC_SEED_TARGETS)
 
-drc-seed-%:
+drc-seeds: $(DRC_SEED_TARGETS)
+
+drc_seed = $(lastword $(subst -, ,$*))
+drc_level = $(patsubst %-$(drc_seed),%,$*)
+
+$(DRC_SEED_TARGETS): drc-seed-%:
 	mkdir -p $(DRC_SEED_DIR)
-	level=$$(echo $* | sed 's/-[0-9]*$$//'); seed=$${*##*-}; out=$(DRC_SEED_DIR)/$${level}_seed$${seed}; \
-	signoff run signoff/$$level.toml --only drc --seed $$seed -j $(DRC_SEED_JOBS) --out $$out > $$out.log 2>&1; \
-	tail -1 $$out.log; tail -1 $$out.log | grep -q "^SIGNOFF PARTIAL" && ! grep -q "^fail" $$out.log
+	signoff run signoff/$(drc_level).toml --only drc --seed $(drc_seed) -j $(DRC_SEED_JOBS) \
+	    --out $(DRC_SEED_DIR)/$(drc_level)_seed$(drc_seed) > $(DRC_SEED_DIR)/$(drc_level)_seed$(drc_seed).log 2>&1; \
+	tail -1 $(DRC_SEED_DIR)/$(drc_level)_seed$(drc_seed).log; \
+	grep -q "^PASS  drc " $(DRC_SEED_DIR)/$(drc_level)_seed$(drc_seed).log \
+	    && tail -1 $(DRC_SEED_DIR)/$(drc_level)_seed$(drc_seed).log | grep -q "^SIGNOFF PARTIAL"
 
 # The windows of the default draws (the whole runs' folders) and of the seeds' draws
 drc-draws:
