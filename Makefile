@@ -23,6 +23,7 @@ include flow/mutant_answers.mk
 include flow/drc_seeds.mk
 include flow/ready_path.mk
 include flow/pins.mk
+include flow/pictures.mk
 -include flow/amethyst_ni/rules.mk
 
 .PHONY: synth floorplan place equivalence views ci ci-tile tile-early tile-check-layout model
