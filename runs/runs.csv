@@ -72,3 +72,6 @@ eco2_tile_trial,ni_tile,ECO 2 trial stage on release 1.3's tile (run 10; sign-of
 eco2_top_trial,amethyst_ni,ECO 2 trial stage on release 1.3's top (sign-off frozen; run stopped before its figures),17397,43709,,not recorded,,not recorded,0,not run,,amethyst_ni_eco2.rst
 release_8_tile,ni_tile,release 1.4 tile: ECO 2 in metal only on release 1.3's (sign-off figures),16230,21048,,23.9,0.0,9.0,0,0,3723.9,release_8.rst
 release_8_top,amethyst_ni,release 1.4 top: ECO 2 in metal only on release 1.3's with the ECO tile (sign-off figures),17397,43709,,33.9,0.0,14.9,0,0,5365.7,release_8.rst
+release_9a_tile,ni_tile,release 1.5 trial run on 8b169ca: tile from rtl/ without the clock sizing (sign-off figures),16265,20737,63.5,17.9,0.0,5.5,0,0,,release_9.rst
+release_9_tile,ni_tile,release 1.5 tile from rtl/ with the held-back entry fix and the clock sizing (sign-off figures),16265,20866,63.7,19.0,0.0,7.6,0,0,,release_9.rst
+release_9_top,amethyst_ni,release 1.5 top from rtl/ with the clock balance stage (sign-off figures),17382,42143,,27.0,0.0,15.5,0,0,,release_9.rst

@@ -2,20 +2,20 @@ name,figure,value
 amethyst_ni,bench_ack_release_cycles,6
 amethyst_ni,bench_eject_flits_per_cycle,2
 amethyst_ni,bench_inject_flits_per_cycle,2
-amethyst_ni,cell_area_um2,5365.73
+amethyst_ni,cell_area_um2,5195.12
 amethyst_ni,core_area_um2,221940
 amethyst_ni,die_area_um2,221940
 amethyst_ni,eject_gbps,271.474
 amethyst_ni,excepted_endpoints,128
 amethyst_ni,exceptions,4
-amethyst_ni,hold_slack_ns,0.01493
+amethyst_ni,hold_slack_ns,0.015452
 amethyst_ni,inject_gbps,271.474
 amethyst_ni,period_ns,0.943
-amethyst_ni,power_mw,39.7244
-amethyst_ni,setup_slack_ns,0.033885
-amethyst_ni,synth_cells,17438
+amethyst_ni,power_mw,39.3158
+amethyst_ni,setup_slack_ns,0.026978
+amethyst_ni,synth_cells,17382
 amethyst_ni,timed_endpoints,63514
-amethyst_ni,wire_length_um,626365
+amethyst_ni,wire_length_um,623773
 amethyst_ni_eco,bench_ack_release_cycles,6
 amethyst_ni_eco,bench_eject_flits_per_cycle,2
 amethyst_ni_eco,bench_inject_flits_per_cycle,2
@@ -52,18 +52,18 @@ amethyst_ni_eco2,timed_endpoints,63514
 amethyst_ni_eco2,wire_length_um,626381
 ni_tile,bench_req_per_cycle,1
 ni_tile,bench_store_req_per_cycle,0.5
-ni_tile,cell_area_um2,3723.91
+ni_tile,cell_area_um2,3716.95
 ni_tile,core_area_um2,5879.82
 ni_tile,die_area_um2,6215.75
 ni_tile,excepted_endpoints,0
 ni_tile,exceptions,1
-ni_tile,hold_slack_ns,0.009032
+ni_tile,hold_slack_ns,0.007607
 ni_tile,period_ns,0.943
-ni_tile,power_mw,2.95222
-ni_tile,setup_slack_ns,0.024556
+ni_tile,power_mw,2.94889
+ni_tile,setup_slack_ns,0.01899
 ni_tile,synth_cells,16265
 ni_tile,timed_endpoints,44516
-ni_tile,wire_length_um,139710
+ni_tile,wire_length_um,141620
 ni_tile_eco,bench_req_per_cycle,1
 ni_tile_eco,bench_store_req_per_cycle,0.5
 ni_tile_eco,cell_area_um2,3711.16
