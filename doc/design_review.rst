@@ -1635,8 +1635,10 @@ Findings
        record names the worst slack through the cone. No synthesis or timing
        of the fixed RTL was in the plan's evidence apart from the cell count.
      - minor
-     - Open until the release run reports it.
-     - release run (not yet made)
+     - Settled by the release run.
+     - ``make ready-path`` in run ``release_9``: +49.4 ps into the ready flops at SS (from a
+       tracking entry's owner field through the free-entry sums) and +162.2 ps from the thread
+       counters through a grant; sign-off's setup slack is +19.0 ps at the tile in every mode
 
 Cases that hold: with the fix, no load, store or acquire took the held-back
 entry or slot in any of the five runs, and no release was granted later than

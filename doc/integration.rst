@@ -33,6 +33,13 @@ handshake needs no change. The ready bits fall at most one cycle more often
 at a nearly full table or injection queue, and the load and store rates of the
 interface are unchanged.
 
+The hand-off of release 1.5, ``handoff_8``, was made by ``make handoff`` on the
+clone of run ``release_9`` (commit 5f71cc6). Read back as the chip reads it,
+every port group lies within 3.4 ps of sign-off or below it, and the AXI4-Lite
+inputs read up to 69.5 ps more pessimistic at SS (release 1.4: 110.8 ps). The
+block draws 39.32 mW at the virus at sign-off (release 1.4: 39.73 mW), and the
+combined IR map reads 1.14% on VDD and 0.87% on VSS at 1.25 times that power.
+
 Release 1.4
 ===========
 

@@ -1159,9 +1159,9 @@ ECO 2       Release 1.4. A store acknowledgment with error pulses
 94a3a69     Release 1.5 folds ECO 2 into ``rtl/``, ``tb/``, ``tests/``,
             ``model/`` and ``formal/`` (the release 1.4 patches as they
             apply).
-Release     The ready bits count a release grant of the same cycle
-1.5         (Release 1.5: the held-back entry). Found by release 1.4's
-            directed test and bounded search of the held-back entry.
+954f584     Release 1.5. The ready bits count a release grant of the same
+            cycle (Release 1.5: the held-back entry). Found by release
+            1.4's directed test and bounded search of the held-back entry.
 ==========  ===============================================================
 
 Synthesis of the RTL after that change gives 16,691 cells per tile (16,459
