@@ -271,6 +271,7 @@ package ni_ref_pkg;
         tail_expected = null;
         expected_tail = head_flit;
         expected_tail.kind = KIND_TAIL;
+        expected_tail.reserved = '0;
         expected_tail.payload = access.data;
         if (flit.kind != KIND_TAIL)
           fail(name, $sformatf("store tail expected for %s, got %h", access.text(), flit));
@@ -310,7 +311,9 @@ package ni_ref_pkg;
                              unit_of(access.op)));
       if (flit.src_node != node || flit.src_tile != tile)
         fail(name, $sformatf("flit of %s has source node %0d tile %0d", access.text(), flit.src_node, flit.src_tile));
-      if (flit.status != '0 || flit.dst_tile != '0 || flit.reserved != '0 || flit.payload[DATA_W-1:ADDR_W] != '0)
+      // On the tile link a store head may carry the paired mark in reserved bit 0.
+      if (flit.status != '0 || flit.dst_tile != '0 || flit.reserved[19:1] != '0
+          || (flit.reserved[0] && flit.kind != KIND_HEAD) || flit.payload[DATA_W-1:ADDR_W] != '0)
         fail(name, $sformatf("flit of %s has unused fields set: %h", access.text(), flit));
       if (int'(flit.tag) >= TRACK_DEPTH)
         fail(name, $sformatf("flit of %s has tag %0d beyond the table", access.text(), flit.tag));

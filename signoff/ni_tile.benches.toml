@@ -46,3 +46,17 @@ plusargs = [
 top = "ni_tile_eco2_tb"
 files = ["tests/ni_tile_eco2_tb.sv"]
 plusargs = ["+test=all +seed=1", "+test=all +seed=2", "+test=all +seed=3", "+test=all +seed=4"]
+
+# An acquire among other threads' loads (release 1.6): threads 1 to 7 load at one request a cycle
+# while 32 acquires fall due, with homes answering 45 or 32 cycles after a load leaves, or a corner
+# that reads one slot every five cycles. Each run fails when an acquire waits longer than the
+# home latency plus 16 cycles; release 1.5's request port fails them all (make acquire-wait-bad).
+# The tile bench's own run list is full, so these runs stand here.
+[[extra_bench]]
+top = "ni_tile_tb"
+files = ["model/ni_ref_pkg.sv", "tb/ni_tile_tb.sv"]
+plusargs = [
+    "+test=acquire_wait +seed=1",
+    "+test=acquire_wait +seed=2 +latency=32",
+    "+test=acquire_wait +seed=3 +drain_interval=5",
+]

@@ -17,11 +17,11 @@ sdc = ["constraints/ni_tile.sdc"]
 # Flit fields that the tile's traffic fixes or that only the top reads.
 [[allow]]
 what = "constant_output"
-names = ["inj_flit[72]", "inj_flit[73]", "inj_flit[74]", "inj_flit[75]", "inj_flit[76]",
+names = ["inj_flit[73]", "inj_flit[74]", "inj_flit[75]", "inj_flit[76]",
     "inj_flit[77]", "inj_flit[78]", "inj_flit[79]", "inj_flit[80]", "inj_flit[81]", "inj_flit[82]",
     "inj_flit[83]", "inj_flit[84]", "inj_flit[85]", "inj_flit[86]", "inj_flit[87]", "inj_flit[88]",
     "inj_flit[89]", "inj_flit[90]", "inj_flit[91]", "inj_flit[92]", "inj_flit[93]", "inj_flit[96]"]
-reason = "a tile sends requests only, so the reserved field and the status are 0 and the message type is below 4"
+reason = "a tile sends requests only, so the status and the reserved field above its paired mark (bit 72) are 0 and the message type is below 4"
 
 [[allow]]
 what = "constant_output"
