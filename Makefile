@@ -1,6 +1,7 @@
 # Amethyst-NI build: tile and top through synthesis, layout, equivalence and sign-off
 
 include tools/ni_tile.mk
+include tools/bench_hold.mk
 include flow/checks.mk
 include flow/review_checks.mk
 include flow/top_scan.mk
@@ -17,6 +18,8 @@ include flow/mutant_proofs.mk
 include flow/entry31.mk
 include flow/entries.mk
 include flow/grant_cases.mk
+include flow/acquire_wait.mk
+include flow/store_rate.mk
 -include flow/rate.mk
 include flow/tile_errors.mk
 include flow/mutant_answers.mk
@@ -56,12 +59,14 @@ model:
 
 # Landing checks: sign-off's function checks of both levels (lock, design, bench, coverage and
 # mutants, with the extra benches), the held-back entry's benches with their faulty copies, the
+# store rate at the block's ports and the acquire's wait with release 1.5's copies, the
 # tile through placement with its checks and equivalence, the top placed against the tile's placed
 # views, the early checks of both levels, and the four-state reset, SLVT share and channel checks.
 # Every step runs even after one fails, so that a landing sees all.
 CI_OUT := build/signoff/ci
 CI_JOBS ?= 8
 CI_BENCHES := entry31-bench entry31-bench-bad entries-bench entries-bench-bad grant-cases tile-errors \
+	store-rate store-rate-bad acquire-wait acquire-wait-bad \
 	mutant-answers
 
 ci:
