@@ -1,20 +1,22 @@
 # The top bench's reset run in Poppy, as locked and on a copy whose ejection hold ends with its
-# percentage. test_reset sets ej_hold_percent back to 0 but drive_ejection keeps each port's last
-# draw of ej_hold, so a port whose last draw held it never delivers again and the run stops with
-# "traffic did not drain". The copy changes that one line and keeps the bench's random draws.
+# percentage. test_reset sets ej_hold_percent back to 0 but drive_ejection draws ej_hold only while
+# the percentage is above 0, so a port whose last draw held it never delivers again and the run
+# stops with "traffic did not drain". The copy clears ej_hold wherever the percentage returns to 0
+# (two added lines) and keeps the bench's random draws and its own uses of ej_hold.
 HOLD_DIR := build/bench-hold
 HOLD_SIM = timeout 1200 poppy sim --timescale 1ns/1ps --threads 2
-HOLD_LINE := if (ej_hold_percent > 0) ej_hold[p] = $$urandom_range(99) < ej_hold_percent;
-HOLD_EDIT := s/if (ej_hold_percent > 0) ej_hold\[p\] = \$$urandom_range(99) < ej_hold_percent;/ej_hold[p] = ej_hold_percent > 0 \&\& \$$urandom_range(99) < ej_hold_percent;/
+HOLD_LINE := ej_hold_percent = 0;
+HOLD_EDIT := s/^\( *\)ej_hold_percent = 0;$$/\1ej_hold_percent = 0;\n\1ej_hold = '{default: 1'"'"'b0};/
 
-.PHONY: bench-hold
+.PHONY: bench-hold bench-hold-checks
 
 $(HOLD_DIR)/amethyst_ni_tb.sv: tb/amethyst_ni_tb.sv
 	mkdir -p $(HOLD_DIR)
-	grep -c -F '$(HOLD_LINE)' $< | grep -qx 1 || { echo "bench-hold: the hold line is not in the bench once"; exit 1; }
-	sed -e '$(HOLD_EDIT)' $< > $@
-	! grep -q -F '$(HOLD_LINE)' $@ || { echo "bench-hold: the edit did not apply"; exit 1; }
-	diff $< $@ | grep -c '^[<>]' | grep -qx 2 || { echo "bench-hold: the copy differs in more than one line"; exit 1; }
+	grep -c -x ' *$(HOLD_LINE)' $< | grep -qx 2 || { echo "bench-hold: the bench does not set the percentage to 0 twice"; exit 1; }
+	sed -e "$(HOLD_EDIT)" $< > $@
+	diff $< $@ | grep '^[<>]' > $@.diff || true
+	grep -c -x "> *ej_hold = '{default: 1'b0};" $@.diff | grep -qx 2 && [ $$(wc -l < $@.diff) -eq 2 ] || \
+	    { echo "bench-hold: the copy does not differ by the two added lines"; cat $@.diff; exit 1; }
 
 # $(call hold_list,bench file,list)
 define hold_list
@@ -41,3 +43,17 @@ bench-hold: $(HOLD_DIR)/amethyst_ni_tb.sv
 	    echo "bench-hold: the locked bench stops with traffic that did not drain"; \
 	else echo "bench-hold: the locked bench does not fail as described (exit $$locked_status)"; status=1; fi; \
 	exit $$status
+
+# The top's design file with the copy in place of the locked bench, for signoff/amethyst_ni_standin.toml
+$(HOLD_DIR)/design.json: design.json $(HOLD_DIR)/amethyst_ni_tb.sv
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	files = d["bench"]["files"]; assert files.count("tb/amethyst_ni_tb.sv") == 1; \
+	d["bench"]["files"] = ["$(HOLD_DIR)/amethyst_ni_tb.sv" if f == "tb/amethyst_ni_tb.sv" else f for f in files]; \
+	json.dump(d, open("$@", "w"), indent=2)'
+
+# Sign-off's function checks of the top with the copy, for their figures while the locked bench
+# stops. They stand in for the release's bench, coverage and mutants checks and do not replace them.
+HOLD_JOBS ?= 8
+bench-hold-checks: $(HOLD_DIR)/design.json
+	signoff run signoff/amethyst_ni_standin.toml --only lock,design,bench,coverage,mutants -j $(HOLD_JOBS) \
+	    --out build/signoff/amethyst_ni_standin
