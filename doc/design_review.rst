@@ -1683,3 +1683,126 @@ alone, naming entry 17. The changed run also passes on release 1.4's request
 port. Seeds 8 and 9 change data, addresses and the tile's node but not the
 timing, so the three seeds give the same entry lists, and entry 3 is now
 reached by a release in one round only (as entry 5 was before the fix).
+
+Release 1.6 review
+==================
+
+Release 1.6 changes two things: the ready bits count an acquire that is due
+and not yet sent (``resource_ok`` in ``ni_tile_request_port.sv``), and the
+tile marks a store head paired when its tail follows in the next cycle, which
+the corner then reads out without waiting for the tail
+(``ni_tile_packetizer.sv``, ``ni_top_injection_buffer.sv``). The plan is the
+specification's An acquire's wait, Sizes and Throughput, and the interface's
+Handshake, the row "A release grant and an acquire send are due in one
+cycle", Flit format, Tile links, Mesh ports and Throughput and latency, as of
+commit 54d7b25 with the documents uncommitted. One reviewer with no part in
+the change read the requirements and the plan, then the RTL, and worked the
+cases below.
+
+What we ran
+-----------
+
+* ``make acquire-wait`` and ``make store-rate`` on a copy, and tile bench runs
+  of the reviewer's own in a copy of ``tb/ni_tile_tb.sv``: an acquire behind
+  its thread's release, two acquires due together, threads storing while an
+  acquire waits, and 36 random runs in which all eight threads mix loads,
+  stores and lock pairs with homes answering in 4 to 80 cycles. A probe
+  recorded each acquire's wait from its take and from the cycle it was due.
+* A probe at the tile's ports that checks the paired mark of every store head
+  against the credit pulses seen there, and one in the block that counts store
+  heads read out before their tail is in the corner buffer.
+* Two faulty copies: the packetizer without the ``credits != 0 && credit_seen``
+  term of the mark, and the request port counting ``acquire_ok`` in the slot
+  sum.
+* OpenSTA on the routed tile and top of a trial build (not sign-off): the path
+  from ``inj_credit`` to the paired mark meets setup by 80.0 ps at SS and hold
+  by 25.5 ps at FF, and every path through a tile's ``inj_flit[72]`` into the
+  corner has at least 184 ps of setup slack.
+
+Not run for the review: the proofs, the request-rate comparison, mutants,
+sign-off, gate-level simulation, equivalence and the Murphi models (rumur is
+not installed on the machine).
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - case and finding
+     - severity
+     - change to the plan
+     - covered by
+   * - R16-1
+     - Thread 0 loads, releases and acquires back to back with a home latency
+       of 45. The acquire is taken at cycle 76, the release's acknowledgment
+       returns at 169 and the acquire leaves at 173, 97 cycles after it was
+       taken against the plan's bound of L + 16 = 62. The acquire does what
+       the ordering rules require; the bound was measured from the wrong edge.
+       From the cycle it fell due it waited 4 cycles.
+     - major
+     - The bound counts from the later of the edge that takes the acquire and
+       the edge that takes the response it waited for; "due" is defined in
+       the Handshake paragraph.
+     - the reviewer's runs (36 random, longest 30 from due with L at 70); the
+       tile bench's acquire_wait runs have no releases
+   * - R16-2
+     - Threads 0 and 7 acquire together at a full table. ``|acquire_send``
+       counts one entry and slot however many acquires are due, while the
+       plan said one "for it". No wait passed the bound (longest 24 of 61).
+     - minor
+     - The interface and specification say one in all, and each acquire is
+       counted until it is sent.
+     - the reviewer's run; not kept as a bench run
+   * - R16-3
+     - The interface's Mesh ports section and the port's header comment
+       still said a store head leaves only once its tail is in the buffer;
+       in the store-rate run all 2,280 heads of tiles 5 and 6 left before.
+     - minor
+     - Both say a head leaves when its tail is in or it is paired.
+     - ``make store-rate``
+   * - R16-4
+     - Read at the ports, "a credit arrives in the head's cycle" mispredicts
+       the mark on 85 to 111 of about 1,000 heads a run; counting pulses up to
+       the cycle before the head appears gives no mismatch. The interface did
+       not say how soon a returned credit carries a flit.
+     - minor
+     - Tile links gives the credit timing (a pulse in cycle n allows a flit
+       on ``inj_`` from n + 2) and the rule in those terms.
+     - the mark check of the tile bench (R16-5)
+   * - R16-5
+     - No bench checked the mark. The copy without the ``credit_seen`` term
+       passes every tile and block run while it breaks the rule on 19 of 971
+       heads. A wrong mark costs rate only.
+     - minor
+     - The tile bench checks every store head's mark and its tail's cycle,
+       and a faulty copy must fail it.
+     - ``make acquire-wait-bad`` (copy ``pair_credit``)
+   * - R16-6
+     - The specification said the corner keeps 100 bits and that every tile
+       port is registered inside the tile edge; the corner keeps the mark as
+       well, and ``inj_credit`` reaches the mark's flop through one gate.
+     - minor
+     - Both sentences corrected.
+     - release sign-off's slack check
+   * - R16-7
+     - The pipeline model's ready rule has no term for a waiting acquire and
+       no property that a due acquire is eventually sent.
+     - minor
+     - None in this release; listed as open in the README.
+     - not covered
+
+Cases that hold: an acquire among loads at a full table (12, 7 and 34 cycles
+against 61, 48 and 61), threads storing while an acquire waits (5 cycles), a
+grant in the acquire's cycle, a replay waiting in a hold register, reset, a
+paired head whose credit arrives in the head's own cycle, a paired head with a
+sync flit written in the same cycle (the tail followed its head in every case),
+a port with fewer than two router credits, and a steady store stream (every
+head paired, 0.5 stores per cycle at the tile and the block). The copy that
+counts ``acquire_ok`` in the slot sum leaves an acquire unsent for 3,069
+cycles in the slow-corner run. Not worked: a wait from due while the ejection
+queue's head is held and release completions take the core port, which the
+reviewer reasons could pass 16 cycles, and the bound in the block with four
+tiles on a port, where the corner is not read out as flits arrive.

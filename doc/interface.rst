@@ -312,8 +312,11 @@ The resource rule counts the request already in the input register and one
 request that may be taken at the current edge as if both were taken. A thread's
 bit is high only if, after those, one tracking entry and two injection queue
 slots are still free beyond one entry and one slot that are held back for
-release grants. A load, acquire or release needs one entry and one slot, and a
-store needs one entry and two slots. We do not give the exact fill level at
+release grants. While an acquire is due and not yet sent, one more entry and
+one more slot are counted, one in all however many acquires are due. An acquire
+is due once it is in its thread's sync slot and its thread's earlier releases
+are acknowledged. A load, acquire or release needs one entry and one slot, and a store
+needs one entry and two slots. We do not give the exact fill level at
 which the bits fall, because it depends on what is in flight. The guarantee
 that verification can rely on is the rate in `Throughput and latency`_.
 
@@ -461,8 +464,16 @@ Where requests meet
      - The grant goes first. The acquire is sent in a later cycle without a
        grant. An acquire is sent only while two entries and three slots beyond
        its own are free (more while a ready bit is out), so it never takes the
-       held-back pair, and at a nearly full table it can wait while other
-       threads' loads and stores are taken.
+       held-back pair. While it waits for that room the resource rule counts
+       it, so other threads' loads and stores are taken only while they leave
+       it room. It leaves on ``inj_`` at most L + 16 cycles after it is due,
+       that is after the later of the edge that takes it and the edge that
+       takes on ``ej_`` the response it waited for (the acknowledgment of its
+       thread's last earlier release, or its thread's earlier acquire
+       result). L is the longest time, among the requests taken before it,
+       from a request's flit on ``inj_`` to its response on ``ej_``. The bound
+       holds while the top reads the tile's corner slots out as they arrive,
+       as it does for a tile alone on its mesh port.
    * - Both mesh ports deliver a response for one tile in one cycle
      - Both are taken, in the tile's two-entry link register at the corner.
        The order in which they reach the tile is free. When the register has
@@ -504,7 +515,7 @@ tag         104:100     5      tracking entry of the request
 thread      99:97       3      thread of the request
 msg         96:94       3      message type
 status      93:92       2      ok, fail, error (responses)
-reserved    91:72       20     unused
+reserved    91:72       20     0, but bit 72 marks a paired store head on ``inj_``
 be          71:64       8      byte enables (requests)
 payload     63:0        64     address in [47:0], store data, or load data
 ==========  ==========  =====  ====================================================
@@ -529,8 +540,8 @@ The expected response to request type ``m`` is type ``m + 4``. A request carries
 ``src_node`` = NODE, ``src_tile`` = the tile, ``tag`` = its tracking entry,
 ``thread`` = the core's thread, ``be`` = the core's byte enables, ``status`` 0
 and ``dst_tile`` 0. The address goes in ``payload[47:0]`` with ``payload[63:48]``
-at 0. A store's tail repeats the head's header with kind tail and carries the
-data. The tile writes both flits of a store into its injection queue in one
+at 0. A store's tail repeats the head's header, ``be`` included, with kind
+tail and carries the data. The tile writes both flits of a store into its injection queue in one
 cycle.
 
 A response sets ``dst_node`` to the request's ``src_node``, ``dst_unit`` to tile,
@@ -577,8 +588,18 @@ link        credits after reset      credit return           rule
 ==========  =======================  ======================  =========================================
 
 The 4 injection credits are the slots of the tile's buffer at the corner
-(``LINK_BUFFER_DEPTH``). The top returns one when a slot is read out to a mesh
-port. The 8 ejection credits are the entries of the tile's ejection queue
+(``LINK_BUFFER_DEPTH``). The top reads a slot out to a mesh port and returns its
+credit in the next cycle. The tile counts a credit pulse from the cycle after
+it, and a flit that it sends appears on ``inj_`` a cycle later, so a pulse in
+cycle n allows a flit on ``inj_`` from cycle n + 2. A store's tail leaves in the
+port's next request slot after its head, so the top reads a store head out only
+once it knows that the tail is there by then: the tail is in the buffer, or the
+head is paired. A store head on ``inj_`` in cycle n is paired (``reserved[0]``
+= 1 on ``inj_flit``) exactly when, with the pulses up to cycle n - 1 counted, a
+credit is left after the head, and its tail then appears on ``inj_`` in cycle
+n + 1. A paired head can leave in the cycle after it arrives, as a single flit
+can, so a tile that stores alone still sends one flit per cycle. ``reserved[0]`` is 0 on every other flit and on every
+flit that leaves on ``mesh_inj``. The 8 ejection credits are the entries of the tile's ejection queue
 (``EJ_QUEUE_DEPTH``). The tile returns one when it pops an entry. A credit pulse is
 high for exactly one cycle per credit. Flits leave the injection queue in the
 order they were written. Only responses arrive on ``ej_`` and only requests leave
@@ -638,8 +659,8 @@ a request credit.
 
 On the injection side each tile has a 4-flit buffer at the corner, and each port
 picks one request per cycle round-robin among the tiles that PORT_MAP gives it.
-A store's head is eligible only when its tail is already in the buffer and the
-port has two request credits, and the head and tail then go in consecutive
+A store's head is eligible only when its tail is in the buffer or the tile
+marked it paired (Tile links), and the port has two request credits, and the head and tail then go in consecutive
 request slots of the port. When the turn is at a store head that lacks the two
 credits, the port keeps the turn and sends no other request until they are
 there. The handler's responses use the response class of the port that the
@@ -913,7 +934,10 @@ These are the figures that the benches measure.
    * - ``store_req_per_cycle`` (tile)
      - 0.5
      - stores taken per cycle in the same conditions, limited by the link's
-       one flit per cycle
+       one flit per cycle. At the block's ports it holds for a tile that has
+       its mesh port to itself, with the homes answering 1 to 10 cycles after
+       a store's tail leaves and the router returning each credit in the next
+       cycle. Tiles that share a port share its one flit per cycle.
    * - ``inject_flits_per_cycle`` (top)
      - 2.0
      - flits per cycle on both ``mesh_inj`` ports together, all tiles loading,

@@ -68,7 +68,8 @@ Top
      - what it does
    * - corner buffers
      - A 4-flit buffer per tile at the end of its ``inj_`` link. It keeps the
-       100 bits of a request flit that vary, and the mesh port puts back the
+       100 bits of a request flit that vary and the paired mark, and the
+       mesh port puts back the
        28 that are constant (class, ``dst_tile``, ``status`` and the reserved
        field).
    * - injection crossbar
@@ -195,6 +196,47 @@ logic also counts the request in the input register and one more that may be
 taken, so that a request it lets in always finds its entry and queue slots. One
 entry and one queue slot are held back for the sync slots, so that a release
 grant never waits for room behind ordinary traffic.
+
+An acquire's wait
+-----------------
+
+An acquire leaves through the sync port, in a cycle in which the main port may
+issue a load or store too. It is therefore sent only while three entries and
+four queue slots are free, or four and six while a ready bit is out: one entry
+and one slot for the acquire, one entry and two slots for a request of the
+main port, and the pair held back for a grant. A ready bit asks for less, so
+without more the other threads' loads would take each entry as it is freed,
+and the table would settle one entry short of the acquire.
+
+The ready logic counts an acquire from the cycle in which it is due (in its
+sync slot, with its thread's earlier releases acknowledged), whether or not its
+room is free yet. It counts one entry and one slot however many acquires are
+due, and they leave one at a time, each counted until it is sent.
+From then on a load or store is taken only while it leaves the acquire's entry
+and slot free as well, so the table and the queue stop filling, and the
+acquire is sent as soon as the requests taken before it have freed its room.
+
+The wait is bounded by those requests' round trips, not by the other threads
+pausing. It is measured from the cycle the acquire is due, since an acquire
+behind its own thread's release waits first for that release's
+acknowledgment, as the ordering rules require. An acquire taken at edge ``t``
+reaches its slot at ``t + 2``, and two loads taken at ``t + 1`` and ``t + 2``
+were let in before it was counted. From ``t + 3``, or from the edge after it
+falls due, the ready bits count it. While they are high, the acquire is sent in
+that cycle or the next unless a grant takes the cycle. While they are low, no
+request is taken and entries and slots only come back, and the acquire's own
+room is there no later than the room that raises the ready bits. Each entry
+that it waits for comes back one round trip ``L`` after its request left,
+plus about 4 cycles inside the tile and a few in the queue, which gives the
+bound of ``L + 16`` cycles that the interface states. The bound is reasoned
+and simulated, not proved. With threads 1 to 7 loading at one request per cycle,
+the tile bench (``+test=acquire_wait``, 32 acquires a run) measured at most 25
+cycles of wait with homes answering 45 cycles after a load leaves (seeds 1 to
+12), at most 10 with 32 cycles, and 34 with a corner that reads one slot every
+five cycles, which makes the link the bound. In 36 random runs of the review,
+with all eight threads mixing loads, stores and lock pairs and homes answering
+in 4 to 80 cycles, the longest wait from the due cycle was 30 cycles with ``L``
+at 70 (design review, Release 1.6 review).
 
 Acknowledgment to release completion
 ------------------------------------
@@ -1034,13 +1076,13 @@ The chosen form
 ---------------
 
 ``resource_ok`` counts a grant of the same cycle in both of its sums, as the
-proved form of release 1.4's record (``formal/entry31/ready_counts_grant.patch``,
-now applied to ``rtl/``)::
+proved form of release 1.4's record. With the waiting acquire of release 1.6
+(`An acquire's wait`_) the sums read::
 
   resource_ok = free_entries + freed_entries
-                  >= 2 + main_valid + any_ready + acquire_ok + |grant
+                  >= 2 + main_valid + any_ready + |acquire_send + |grant
              && free_slots
-                  >= 3 + main_slots + 2*any_ready + acquire_ok + |grant
+                  >= 3 + main_slots + 2*any_ready + |acquire_send + |grant
 
 A grant now lowers the ready bits of the next cycle exactly when, after it and
 the requests already counted, fewer than two entries or three slots would be
@@ -1547,8 +1589,9 @@ sign-off read +15.4 ps.
 Tile
 ----
 
-Every tile port is registered inside the tile edge, so a tile budget is the
-time that the top needs outside the tile. Where the port leads to a block port
+Every tile port is registered inside the tile edge, except that ``ej_valid``
+reaches a clock gate enable and ``inj_credit`` the paired mark's flop through
+one gate, so a tile budget is the time that the top needs outside the tile. Where the port leads to a block port
 that is the block's own budget plus the top's wire, and where it leads to the
 corner it is the corner register and the wire to the farthest tile, because
 the tile is hardened once. The figures are in ps at the slow corner and count
@@ -1646,7 +1689,8 @@ Sizes
    * - corner buffer
      - 4 flits
      - the ``inj_`` credit loop is 4 cycles (send, capture at the corner, read
-       out with the credit launched, credit captured in the tile)
+       out with the credit launched, credit captured in the tile), for a
+       store's flits too when the tile marks the head paired
    * - class buffers
      - 6 flits
      - the credit loop through the router is 4 cycles, with two to spare
@@ -1733,6 +1777,15 @@ so a tile keeps up one load per cycle. A store is two flits, so a tile storing
 alone settles at one store every two cycles, whatever the link width, because
 its port carries one flit per cycle anyway.
 
+The corner holds a store head until it knows that the tail will be there for
+the port's next slot, and a slot's credit goes back only when the slot is read
+out. A head that waited a cycle for its tail would keep both of its slots a
+cycle longer than single flits do, and the four credits, sized for a 4-cycle
+loop, would then carry four flits in five cycles, 0.4 stores per cycle. The tile
+therefore marks a head paired when its tail follows in the next cycle, which is
+every head of a steady stream, and the corner reads a paired head out in the
+cycle after it arrives (interface, Tile links).
+
 The tracking table limits the rate when the round trip grows. At one load per
 cycle, the number of entries in use is the number of cycles an entry lives. A
 load's entry lives for its round trip outside the tile plus about 4 cycles
@@ -1768,7 +1821,11 @@ The benches measure these figures on the RTL in the runs named below.
    * - ``store_req_per_cycle``
      - tile ``+test=throughput``
      - 0.500
-     - recorded
+     - 0.5
+   * - stores per cycle of tiles 5 and 6, each alone on its mesh port
+     - ``tests/amethyst_ni_store_rate_tb.sv`` ``+test=stores``
+     - 0.5000
+     - 0.5
    * - ``inject_flits_per_cycle``
      - top ``+test=throughput``
      - 2.0
@@ -1782,7 +1839,7 @@ The benches measure these figures on the RTL in the runs named below.
      - 6
      - at most 7
 
-In the tile run the loads see a round trip of at most 13 cycles at the tile's
+In the tile run the loads see a round trip of at most 14 cycles at the tile's
 link pins, within the 24 that 32 entries cover. The top run gives its loads an
 unloaded round trip of 16 cycles.
 
