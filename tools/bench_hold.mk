@@ -6,14 +6,14 @@
 HOLD_DIR := build/bench-hold
 HOLD_SIM = timeout 1200 poppy sim --timescale 1ns/1ps --threads 2
 HOLD_LINE := ej_hold_percent = 0;
-HOLD_EDIT := s/^\( *\)ej_hold_percent = 0;$$/\1ej_hold_percent = 0;\n\1ej_hold = '{default: 1'"'"'b0};/
+HOLD_EDIT := s/^\( *\)ej_hold_percent = 0;$$/\1ej_hold_percent = 0;\n\1ej_hold = \x27{default: 1\x27b0};/
 
 .PHONY: bench-hold bench-hold-checks
 
-$(HOLD_DIR)/amethyst_ni_tb.sv: tb/amethyst_ni_tb.sv
+$(HOLD_DIR)/amethyst_ni_tb.sv: tb/amethyst_ni_tb.sv tools/bench_hold.mk
 	mkdir -p $(HOLD_DIR)
 	grep -c -x ' *$(HOLD_LINE)' $< | grep -qx 2 || { echo "bench-hold: the bench does not set the percentage to 0 twice"; exit 1; }
-	sed -e "$(HOLD_EDIT)" $< > $@
+	sed -e '$(HOLD_EDIT)' $< > $@
 	diff $< $@ | grep '^[<>]' > $@.diff || true
 	grep -c -x "> *ej_hold = '{default: 1'b0};" $@.diff | grep -qx 2 && [ $$(wc -l < $@.diff) -eq 2 ] || \
 	    { echo "bench-hold: the copy does not differ by the two added lines"; cat $@.diff; exit 1; }
