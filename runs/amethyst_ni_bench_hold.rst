@@ -34,9 +34,13 @@ Check
 
 ``make bench-hold`` runs ``+test=reset`` in the simulator on ``rtl/`` twice:
 with the locked bench, which must stop with "traffic did not drain", and with
-a copy in which that line reads ``ej_hold[p] = ej_hold_percent > 0 &&
-$urandom_range(99) < ej_hold_percent;`` (the same draws, the flag cleared with
-the percentage), which must pass::
+a copy that clears the flags (``ej_hold = '{default: 1'b0};``) after each of
+the bench's two lines that set the percentage back to 0, which must pass. The
+copy keeps the bench's draws and the tests that set ``ej_hold`` themselves. A
+first copy drew the flag as ``ej_hold_percent > 0 && $urandom_range(99) <
+ej_hold_percent`` in every cycle; it passed the reset run but cleared the
+flags that the credits and registers tests set on purpose, and failed those
+runs in ``make bench-hold-checks``::
 
     locked: BENCH FAIL cycle 4697: traffic did not drain
     copy: test reset: 1981 cycles, 2710 requests taken, 2445 sent, 1979 core responses, 6 resets
