@@ -11,6 +11,8 @@ ACQUIRE_WAIT_BENCH := model/ni_ref_pkg.sv tb/ni_tile_tb.sv
 # copies
 # acquire_wait: release 1.5's request port, which leaves a waiting acquire out of the ready bits.
 # store_corner: release 1.5's corner, which holds every store head until its tail is in.
+# pair_mark: a packetizer that does not count a credit pulse seen in the head's own cycle, so some
+# heads with a credit left after them go out unpaired.
 $(ACQUIRE_WAIT_DIR)/rtl-%/.done: $(wildcard rtl/*.sv) tests/cases/release_1_5_%.patch
 	rm -rf $(@D)
 	mkdir -p $(@D)
@@ -19,10 +21,19 @@ $(ACQUIRE_WAIT_DIR)/rtl-%/.done: $(wildcard rtl/*.sv) tests/cases/release_1_5_%.
 	    { echo "copy $*: the patch did not apply"; exit 1; }
 	touch $@
 
+$(ACQUIRE_WAIT_DIR)/rtl-pair_mark/.done: $(wildcard rtl/*.sv)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/
+	sed -i -e "s/ || (credits != '0 && credit_seen)//" $(@D)/rtl/ni_tile_packetizer.sv
+	! cmp -s rtl/ni_tile_packetizer.sv $(@D)/rtl/ni_tile_packetizer.sv || \
+	    { echo "copy pair_mark: the edit did not change the packetizer"; exit 1; }
+	touch $@
+
 # bench
 # Each run is +test= with its plusargs joined by commas.
 ACQUIRE_WAIT_RUNS := acquire_wait,+seed=1 acquire_wait,+seed=2,+latency=32 \
-    acquire_wait,+seed=3,+drain_interval=5 throughput
+    acquire_wait,+seed=3,+drain_interval=5 throughput random,+seed=1
 ACQUIRE_WAIT_VERILATOR := verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --cc --main --exe --build -j 2 \
     --top-module ni_tile_tb -o bench --x-initial unique --x-assign unique
@@ -49,7 +60,7 @@ for run in $(2); do \
     else \
         echo "$$args: FAIL (log $$log)"; status=$$((status + 1)); \
     fi; \
-    grep -E '^FIGURE|^acquire wait: longest' $$log | sed 's/^/    /'; \
+    grep -E '^FIGURE|^acquire wait: longest|^paired heads' $$log | sed 's/^/    /'; \
     grep -E 'BENCH ERROR' $$log | head -2 | sed 's/^/    /'; \
 done
 endef
@@ -60,19 +71,23 @@ acquire-wait:
 
 # Each copy must fail the runs that aim at its fault, and for the reason it was made for: the
 # request port of release 1.5 leaves an acquire unsent for 3,000 cycles in every acquire_wait
-# run, and the corner of release 1.5 takes stores at 0.400 per cycle in the throughput run.
+# run, the corner of release 1.5 takes stores at 0.400 per cycle in the throughput run, and the
+# pair_mark copy leaves a store head unpaired in the random run.
 ACQUIRE_WAIT_BAD := acquire_wait:acquire_wait,+seed=1 acquire_wait:acquire_wait,+seed=2,+latency=32 \
-    acquire_wait:acquire_wait,+seed=3,+drain_interval=5 store_corner:throughput
+    acquire_wait:acquire_wait,+seed=3,+drain_interval=5 store_corner:throughput pair_mark:random,+seed=1
 
-acquire-wait-bad: $(ACQUIRE_WAIT_DIR)/rtl-acquire_wait/.done $(ACQUIRE_WAIT_DIR)/rtl-store_corner/.done
+acquire-wait-bad: $(ACQUIRE_WAIT_DIR)/rtl-acquire_wait/.done $(ACQUIRE_WAIT_DIR)/rtl-store_corner/.done \
+    $(ACQUIRE_WAIT_DIR)/rtl-pair_mark/.done
 	$(call acquire_wait_build,$(ACQUIRE_WAIT_DIR)/rtl-acquire_wait/rtl,$(ACQUIRE_WAIT_DIR)/bench-acquire_wait)
 	$(call acquire_wait_build,$(ACQUIRE_WAIT_DIR)/rtl-store_corner/rtl,$(ACQUIRE_WAIT_DIR)/bench-store_corner)
+	$(call acquire_wait_build,$(ACQUIRE_WAIT_DIR)/rtl-pair_mark/rtl,$(ACQUIRE_WAIT_DIR)/bench-pair_mark)
 	@missed=0; \
 	for item in $(ACQUIRE_WAIT_BAD); do \
 	    copy=$${item%%:*}; run=$${item#*:}; \
 	    case $$copy in \
 	        acquire_wait) reason='not sent within 3000 cycles' ;; \
 	        store_corner) reason='FIGURE store_req_per_cycle 0.400' ;; \
+	        pair_mark) reason='marked paired 0, expected 1' ;; \
 	    esac; \
 	    echo "copy $$copy:"; \
 	    $(call acquire_wait_runs,$(ACQUIRE_WAIT_DIR)/bench-$$copy,$$run); \
