@@ -1,7 +1,6 @@
 # The tracking entry held back for release grants: the tile bench of the full table and the proofs
 # that no load, store or acquire takes that entry, on the RTL (which holds the fix since release
-# 1.5), on a copy without the fix (release 1.4's RTL) and on copies of the fix with a weakened
-# free-entry test
+# 1.5), on a copy without the fix and on copies of the fix with a weakened free-entry test
 
 ENTRY31_DIR := build/entry31
 ENTRY31_RTL ?= rtl
@@ -16,10 +15,10 @@ ENTRY31_SBY := formal/entry31/ni_tile_entry31.sby
 entry31: entry31-bench entry31-bench-bad entry31-proof entry31-search entry31-proof-bad
 
 # copies
-# unfixed: the RTL with the fix taken out (release 1.4's request port). ready: the fix with ready
-# bits that keep no entry back. acquire: an acquire sent without the free-entry test (mutant top
-# 97). Entry 31's load word (mutant top 23) has no copy any more: with the fix no load reaches that
-# entry, which the induction's no_load_on_top proves.
+# unfixed: the RTL with the fix taken out, so that the ready bits do not count a grant of the same
+# cycle. ready: the fix with ready bits that keep no entry back. acquire: an acquire sent without
+# the free-entry test (mutant top 97). Entry 31's load word (mutant top 23) has no copy any more:
+# with the fix no load reaches that entry, which the induction's no_load_on_top proves.
 ready_BASE := fixed
 ready_FILE := ni_tile_request_port.sv
 ready_EDIT := s/>= (COUNT_W+1)'(2) + (COUNT_W+1)'(main_valid)/>= (COUNT_W+1)'(1) + (COUNT_W+1)'(main_valid)/

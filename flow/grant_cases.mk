@@ -12,9 +12,10 @@ GRANT_CASES_BENCH := model/ni_ref_pkg.sv tests/ni_tile_grant_cases_tb.sv
 grant-cases: grant-cases-bench grant-cases-bad
 
 # copies
-# unfixed: release 1.4's request port. slots: the fix in the entry sum only. acquire: an acquire
-# sent without its free-entry test. ready-reset: ready bits that are not held low in reset.
-grant_cases_slots_EDIT := s/+ {3'd0, acquire_ok} + {3'd0, |grant});/+ {3'd0, acquire_ok});/
+# unfixed: the request port without the grant terms. slots: the fix in the entry sum only.
+# acquire: an acquire sent without its free-entry test. ready-reset: ready bits that are not held
+# low in reset.
+grant_cases_slots_EDIT := s/+ {3'd0, |acquire_send} + {3'd0, |grant});/+ {3'd0, |acquire_send});/
 grant_cases_slots_FILE := ni_tile_request_port.sv
 
 grant_cases_acquire_EDIT := /assign acquire_ok = |acquire_send/{n;s/&& (free_entries >= COUNT_W'(3) + COUNT_W'(any_ready))/\&\& 1'b1/}
@@ -78,9 +79,9 @@ grant-cases-bench:
 	$(call grant_cases_build,rtl,$(GRANT_CASES_DIR)/bench)
 	@$(call grant_cases_runs,$(GRANT_CASES_DIR)/bench,$(GRANT_CASES_RUNS)); exit $$status
 
-# Each copy must fail the run that aims at its fault: release 1.4's request port the full and the
-# queue runs, the fix without its slot term the queue run, the acquire the full run, and the ready
-# bits out in reset the reset run.
+# Each copy must fail the run that aims at its fault: the port without the grant terms the full
+# and the queue runs, the fix without its slot term the queue run, the acquire the full run, and
+# the ready bits out in reset the reset run.
 GRANT_CASES_BAD := unfixed:full,1 unfixed:queue,3 slots:queue,3 acquire:full,1 ready-reset:reset,5
 
 grant-cases-bad: $(foreach c,unfixed slots acquire ready-reset,$(GRANT_CASES_DIR)/rtl-$(c)/.done)

@@ -4,12 +4,13 @@ RATE_DIR := build/rate
 RATE_FILES := ni_pkg.sv ni_clock_gate.sv ni_tile_depacketizer.sv ni_tile_packetizer.sv \
     ni_tile_request_port.sv ni_tile_response.sv ni_tile_thread_counters.sv \
     ni_tile_tracking_table.sv ni_tile.sv
-RATE_FIX := formal/entry31/ready_counts_grant.patch
+RATE_PATCH := formal/entry31/ready_counts_grant.patch
 RATE_BENCH := model/ni_ref_pkg.sv tb/ni_tile_tb.sv tests/ni_tile_rate_probe.sv
 
-# The RTL after the fix is rtl/, or with RATE_AFTER=grant-low a copy of release 1.4's request
-# port whose ready bits fall for a cycle after every grant (the one-AO21 metal fix), which the
-# target must reject.
+# The RTL before the fix is rtl/ with the fix's patch reversed, so that both sides count a waiting
+# acquire and differ only in the grant terms. The RTL after the fix is rtl/, or with
+# RATE_AFTER=grant-low a copy of the port before the fix whose ready bits fall for a cycle after
+# every grant (the one-AO21 metal fix), which the target must reject.
 RATE_AFTER ?= rtl
 rate_after_dir := $(if $(filter rtl,$(RATE_AFTER)),rtl,$(RATE_DIR)/rtl-$(RATE_AFTER))
 rate_after_deps := $(if $(filter rtl,$(RATE_AFTER)),$(addprefix rtl/,$(RATE_FILES)),$(RATE_DIR)/rtl-$(RATE_AFTER)/.done)
@@ -17,11 +18,11 @@ rate_after_deps := $(if $(filter rtl,$(RATE_AFTER)),$(addprefix rtl/,$(RATE_FILE
 .PHONY: request-rate
 
 # copies
-$(RATE_DIR)/rtl-before/.done: $(addprefix rtl/,$(RATE_FILES)) $(RATE_FIX)
+$(RATE_DIR)/rtl-before/.done: $(addprefix rtl/,$(RATE_FILES)) $(RATE_PATCH)
 	rm -rf $(@D)
 	mkdir -p $(@D)/rtl
 	cp $(addprefix rtl/,$(RATE_FILES)) $(@D)/rtl/
-	patch -s -R -d $(@D) -p1 < $(RATE_FIX)
+	patch -s -R -d $(@D) -p1 < $(RATE_PATCH)
 	mv $(@D)/rtl/* $(@D)/ && rmdir $(@D)/rtl
 	touch $@
 
@@ -82,9 +83,10 @@ endef
 export RATE_WHOLE
 
 # The fix-only cycles of one run, from the probe's tables. With side=before the probe's copy of
-# release 1.4's rule must give exactly the ready bits of release 1.4's port. With side=after the
-# run fails when a fix-only cycle leaves more than two entries and more than two slots free after
-# its counted takes and the grant, or when the ready bits rise above the old rule.
+# the rule without the grant terms must give exactly the ready bits of the port before the fix.
+# With side=after the run fails when a fix-only cycle leaves more than two entries and more than
+# two slots free after its counted takes and the grant, or when the ready bits rise above the old
+# rule.
 define RATE_FIX
 /^rate (fix_left|fix_registered|lost_left|lost_registered) entries / {
     if (NF != 9 || $$4 !~ /^(0|1|2|>=3)$$/ || $$5 != "slots") { print "    unparsed: " $$0; bad = 1; next }
@@ -120,11 +122,11 @@ END {
     if (bad) { print "    a probe line of the " side " run is missing or unparsed"; exit 1 }
     if (side == "before") {
         if (fix["cycles"] + fix["raised"] + fix["sums_lowered"] + fix["sums_raised"] != 0) {
-            printf "    release 1.4's rule in the probe differs from release 1.4's port: lowered %d, raised %d, sums %d / %d cycles\n",
+            printf "    the probe's rule without the grant terms differs from the port before the fix: lowered %d, raised %d, sums %d / %d cycles\n",
                 fix["cycles"], fix["raised"], fix["sums_lowered"], fix["sums_raised"];
             exit 1
         }
-        print "    the probe's release 1.4 rule gives release 1.4's ready bits in every cycle";
+        print "    the probe's rule without the grant terms gives the ready bits of the port before the fix in every cycle";
         exit 0
     }
     printf "    fix-only cycles %d (first %d), resource_ok below the old rule in %d cycles, waits lost %d\n",
@@ -150,7 +152,7 @@ END {
         bad = 1
     }
     if (fix["raised"] != 0 || fix["sums_raised"] != 0) {
-        printf "    ready bits above release 1.4's rule in %d cycles, resource_ok in %d\n", fix["raised"], fix["sums_raised"];
+        printf "    ready bits above the rule without the grant terms in %d cycles, resource_ok in %d\n", fix["raised"], fix["sums_raised"];
         bad = 1
     }
     exit bad
@@ -179,7 +181,7 @@ export RATE_PARTING
 # neither BENCH FAIL nor an error of the simulator.
 request-rate: $(RATE_DIR)/bench-before/.built $(RATE_DIR)/bench-$(RATE_AFTER)/.built
 	@status=0; \
-	echo "request rate, release 1.4's request port (before) and $(rate_after_dir) (after), at +period_ns=0.943"; \
+	echo "request rate, the port without the grant terms (before) and $(rate_after_dir) (after), at +period_ns=0.943"; \
 	for run in $(RATE_RUNS); do \
 	    test=$${run%,*}; seed=$${run#*,}; \
 	    plusargs="+test=$$test"; name=$$test; \

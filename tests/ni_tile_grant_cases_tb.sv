@@ -127,7 +127,9 @@ module ni_tile_grant_cases_tb;
     bit old_ok;
     bit new_ok;
     int entries_left;
-    grant_now = grant != '0;
+    int acquire_term;
+    grant_now    = grant != '0;
+    acquire_term = int'(acquire_send != '0);
 
     if (main_valid && !grant_now && !grant_before) begin
       if (int'(free_entries) < 2 + int'(any_ready))
@@ -166,20 +168,20 @@ module ni_tile_grant_cases_tb;
       if (acquire_ok) grant_over_acquire++;
       if (grant_before && any_ready) grant_pairs++;
       entries_left = int'(free_entries) + int'(freed_entries)
-                   - (2 + int'(main_valid) + int'(any_ready) + int'(acquire_ok));
+                   - (2 + int'(main_valid) + int'(any_ready) + acquire_term);
       if (entries_left == 0) entry_bound_grants++;
-      if (int'(free_slots) == 3 + int'(main_slots) + 2 * int'(any_ready) + int'(acquire_ok) && entries_left > 0)
+      if (int'(free_slots) == 3 + int'(main_slots) + 2 * int'(any_ready) + acquire_term && entries_left > 0)
         slot_bound_grants++;
     end
 
     // ready bits that the grant term alone holds low in the next cycle
-    old_ok = int'(free_entries) + int'(freed_entries) >= 2 + int'(main_valid) + int'(any_ready) + int'(acquire_ok)
-          && int'(free_slots) >= 3 + int'(main_slots) + 2 * int'(any_ready) + int'(acquire_ok);
+    old_ok = int'(free_entries) + int'(freed_entries) >= 2 + int'(main_valid) + int'(any_ready) + acquire_term
+          && int'(free_slots) >= 3 + int'(main_slots) + 2 * int'(any_ready) + acquire_term;
     new_ok = dut.u_request_port.resource_ok;
     if (old_ok && !new_ok && replay_wanted == '0) begin
       ready_lost++;
       if (free_entries >= COUNT_W'(3) && free_slots >= 4'd3) ready_lost_roomy++;
-      if (int'(free_entries) + int'(freed_entries) == 2 + int'(main_valid) + int'(any_ready) + int'(acquire_ok))
+      if (int'(free_entries) + int'(freed_entries) == 2 + int'(main_valid) + int'(any_ready) + acquire_term)
         lost_entries_most = int'(free_entries) > lost_entries_most ? int'(free_entries) : lost_entries_most;
       else
         lost_slots_most = int'(free_slots) > lost_slots_most ? int'(free_slots) : lost_slots_most;

@@ -18,7 +18,7 @@ module ni_tile_rate_probe
   input logic               main_valid,
   input logic [1:0]         main_slots,
   input logic               any_ready,
-  input logic               acquire_ok,
+  input logic               acquire_waiting,
   input logic [THREADS-1:0] replay_wanted,
   input logic [THREADS-1:0] thread_blocked,
   input logic               resource_ok
@@ -91,7 +91,7 @@ module ni_tile_rate_probe
     return free >= CLASSES - 1 ? CLASSES - 1 : free;
   endfunction
 
-  // release 1.4's rule
+  // the rule without the grant terms
   int                 entries_sum;
   logic               old_ok;
   logic [THREADS-1:0] old_ready;
@@ -100,11 +100,11 @@ module ni_tile_rate_probe
 
   always_comb begin
     entries_sum  = int'(free_entries) + int'(freed_entries);
-    old_ok       = entries_sum >= 2 + int'(main_valid) + int'(any_ready) + int'(acquire_ok)
-                && int'(free_slots) >= 3 + int'(main_slots) + 2 * int'(any_ready) + int'(acquire_ok);
+    old_ok       = entries_sum >= 2 + int'(main_valid) + int'(any_ready) + int'(acquire_waiting)
+                && int'(free_slots) >= 3 + int'(main_slots) + 2 * int'(any_ready) + int'(acquire_waiting);
     old_ready    = (old_ok && !(|replay_wanted)) ? ~thread_blocked : '0;
-    entries_left = entries_sum - int'(main_valid) - int'(any_ready) - int'(acquire_ok) - int'(|grant);
-    slots_left   = int'(free_slots) - int'(main_slots) - 2 * int'(any_ready) - int'(acquire_ok)
+    entries_left = entries_sum - int'(main_valid) - int'(any_ready) - int'(acquire_waiting) - int'(|grant);
+    slots_left   = int'(free_slots) - int'(main_slots) - 2 * int'(any_ready) - int'(acquire_waiting)
                  - int'(|grant);
   end
 
@@ -166,7 +166,7 @@ module ni_tile_rate_probe
       if (|grant)
         grant_cycles++;
 
-      // a wait that release 1.4's rule would have taken
+      // a wait that the rule without the grant terms would have taken
       if (previous_live && core_req_valid && lowered[core_req_tid]) begin
         lost_waits++;
         lost_left[entry_class][slot_class]++;
@@ -220,20 +220,20 @@ module ni_tile_rate_probe
 endmodule
 
 bind ni_tile ni_tile_rate_probe u_rate_probe (
-  .clk            (clk),
-  .rst_n          (rst_n),
-  .core_req_valid (core_req_valid),
-  .core_req_tid   (core_req_tid),
-  .core_req_ready (core_req_ready),
-  .free_entries   (u_request_port.free_entries),
-  .freed_entries  (u_request_port.freed_entries),
-  .free_slots     (u_request_port.free_slots),
-  .grant          (u_request_port.grant),
-  .main_valid     (u_request_port.main_valid),
-  .main_slots     (u_request_port.main_slots),
-  .any_ready      (u_request_port.any_ready),
-  .acquire_ok     (u_request_port.acquire_ok),
-  .replay_wanted  (u_request_port.replay_wanted),
-  .thread_blocked (u_request_port.thread_blocked),
-  .resource_ok    (u_request_port.resource_ok)
+  .clk             (clk),
+  .rst_n           (rst_n),
+  .core_req_valid  (core_req_valid),
+  .core_req_tid    (core_req_tid),
+  .core_req_ready  (core_req_ready),
+  .free_entries    (u_request_port.free_entries),
+  .freed_entries   (u_request_port.freed_entries),
+  .free_slots      (u_request_port.free_slots),
+  .grant           (u_request_port.grant),
+  .main_valid      (u_request_port.main_valid),
+  .main_slots      (u_request_port.main_slots),
+  .any_ready       (u_request_port.any_ready),
+  .acquire_waiting (|u_request_port.acquire_send),
+  .replay_wanted   (u_request_port.replay_wanted),
+  .thread_blocked  (u_request_port.thread_blocked),
+  .resource_ok     (u_request_port.resource_ok)
 );
