@@ -1204,6 +1204,11 @@ ECO 2       Release 1.4. A store acknowledgment with error pulses
 954f584     Release 1.5. The ready bits count a release grant of the same
             cycle (Release 1.5: the held-back entry). Found by release
             1.4's directed test and bounded search of the held-back entry.
+54d7b25     Release 1.6. The ready bits count an acquire that is due (An
+            acquire's wait), and the tile marks a store head paired so
+            that the corner reads it out without waiting for its tail
+            (Throughput). Found at the block's ports: an acquire starved
+            by other threads' loads, and 0.4 stores per cycle.
 ==========  ===============================================================
 
 Synthesis of the RTL after that change gives 16,691 cells per tile (16,459

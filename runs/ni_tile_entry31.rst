@@ -336,3 +336,16 @@ writes the trace (sby's ERROR), which the target accepts only with that named fa
 The fix's slot term is covered by simulation, not by these proofs: ``make grant-cases`` keeps the
 injection queue as the bound and fails on release 1.4's port and on a copy without the slot term
 (design review, Release 1.5 review).
+
+Release 1.6
+-----------
+
+With the due acquire counted in ``resource_ok``, ``formal/entry31/ready_counts_grant.patch`` was
+made again against today's text, so that reversing it gives today's port without the grant terms;
+the copy ``unfixed`` is that port, no longer release 1.4's. No lemma or property changed. On commit
+374b7d0's RTL, ``make entry31`` passed: the bench's edge runs each reach the edge in 12 of 288
+variants with no load in entry 31, the induction took 72 s, the search to depth 48 231 s (163 s
+before), and the three copies fail as before (``unfixed`` at step 43, ``ready`` at 41, ``acquire``
+at 44, none passing the induction). ``make invariants`` also passed, but slower: ``entries_apart``
+took 285 s (61 s before) and the store-count proofs up to about 2,750 s against the solver's limit
+of 3,600 s. Which change of release 1.6 slows them was not isolated.

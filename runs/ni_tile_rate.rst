@@ -169,3 +169,31 @@ What is not covered
 * Only these four runs, two random seeds, the tile alone and the RTL were run. The other runs of
   the tile bench, the top and the netlists were not. The bench was not rerun without the probe for
   this form. Its whole-run figures equal those of the first form of the probe (commit fbe2f0b).
+
+Release 1.6
+-----------
+
+Release 1.6 counts a due acquire (``|acquire_send``) in ``resource_ok`` in place of
+``acquire_ok`` (record "ni_tile: an acquire starved by other threads' loads"). The record keeps its
+meaning, the cost of the grant terms: "before" is now ``rtl/`` with
+``formal/entry31/ready_counts_grant.patch`` reversed, which is today's port without the grant
+terms, and the probe's rule is today's sum without them. Release 1.4's rule no longer matches any
+port on ``rtl/``: on the first RTL of release 1.6 it differed from today's port in 81 and 78 cycles
+of random seeds 1 and 2, the cycles in which the acquire mend alone lowers the ready bits, which
+this record does not measure. ``make request-rate`` on commit 374b7d0's RTL:
+
+======================  ===============  ==============  =============================================
+run                     fix-only cycles  waits lost      lost waits with 3 or more entries and slots
+                                                         free on the registered counts
+======================  ===============  ==============  =============================================
+random seed 1           69 (first 19)    38              30
+random seed 2           69               37              25
+full                    1                0               0
+throughput              0                0               0
+======================  ===============  ==============  =============================================
+
+The first reading still holds (no fix-only cycle leaves more than two entries or two slots after
+the counted requests and the grant), and ``RATE_AFTER=grant-low`` still fails (108 such cycles).
+The second reading, on the registered counts of the waiting cycle, is still not met. The make file
+also had the patch path and the awk program under one name, ``RATE_FIX``, so a run that had to
+build the "before" copy failed with a shell syntax error; the patch is now ``RATE_PATCH``.
