@@ -26,13 +26,14 @@ WORKLOAD_SDC ?= constraints/amethyst_ni.sdc
 # 940 ps, so every window takes the same cycles as there (the virus 1004 to 5003). Release 1.5's
 # tile takes requests in other cycles after a grant, which moved the steady parts of credits and
 # registers, so those two start at the middle edge of the stretch of steady starts that make
-# workload-windows finds.
+# workload-windows finds. Release 1.6 moved credits again, and left reset a steady part of at most
+# 128 cycles, so reset takes 120 cycles from the middle edge of its later stretch.
 WORKLOAD_PERIOD_PS := 943
 WINDOW_virus      := 946010 4000
 WINDOW_throughput := 188600 1600
 WINDOW_random     := 188600 2600
-WINDOW_credits    := 5916382 300
-WINDOW_reset      := 1621960 160
+WINDOW_credits    := 5754186 300
+WINDOW_reset      := 1399412 120
 WINDOW_ordering   := 1640820 180
 WINDOW_registers  := 1597442 110
 WINDOW_locks      := 179170 80
