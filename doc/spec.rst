@@ -1215,7 +1215,7 @@ Synthesis of the RTL after that change gives 16,691 cells per tile (16,459
 before it) and 17,336 of the top's own. The tile's floorplan keeps the frozen
 outline below, which the new netlist fills to 58.0%. Release 1.3's RTL gives
 16,265 cells per tile, which fill it to 57.4%, and to 57.9% with the spare
-cells.
+cells. Release 1.6's RTL gives 16,408 cells per tile (run ``release_10``).
 
 The outlines below are those of the routed layouts, in um, with the origin at
 the block's southwest corner. They join the limits with the freeze.

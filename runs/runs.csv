@@ -75,3 +75,7 @@ release_8_top,amethyst_ni,release 1.4 top: ECO 2 in metal only on release 1.3's 
 release_9a_tile,ni_tile,release 1.5 trial run on 8b169ca: tile from rtl/ without the clock sizing (sign-off figures),16265,20737,63.5,17.9,0.0,5.5,0,0,,release_9.rst
 release_9_tile,ni_tile,release 1.5 tile from rtl/ with the held-back entry fix and the clock sizing (sign-off figures),16265,20866,63.7,19.0,0.0,7.6,0,0,,release_9.rst
 release_9_top,amethyst_ni,release 1.5 top from rtl/ with the clock balance stage (sign-off figures),17382,42143,,27.0,0.0,15.5,0,0,,release_9.rst
+release16_trial_a,amethyst_ni,release 1.6 trial on the working tree: corner of five slots with the acquire mend (function checks and a layout at main's build; the locked ordering bench failed its capacity check),,,,43.0,0.0,14.8,0,,,amethyst_ni_store_rate.rst
+release16_trial_b,amethyst_ni,release 1.6 trial on the working tree: paired store head with the acquire mend (function checks; the locked top bench's reset test stopped on a held ejection port),,,,11.0,0.0,15.0,0,,,amethyst_ni_bench_hold.rst
+release_10_tile,ni_tile,release 1.6 tile from rtl/ (sign-off figures),16408,20337,,18.7,0.0,9.3,0,0,3764,release_10.rst
+release_10_top,amethyst_ni,release 1.6 top from rtl/ with the clock balance stage (figures read from the sign-off reports; run not complete),,44991,,11.0,0.0,15.0,0,DRC_TOP,,release_10.rst

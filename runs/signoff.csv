@@ -52,18 +52,18 @@ amethyst_ni_eco2,timed_endpoints,63514
 amethyst_ni_eco2,wire_length_um,626381
 ni_tile,bench_req_per_cycle,1
 ni_tile,bench_store_req_per_cycle,0.5
-ni_tile,cell_area_um2,3716.95
+ni_tile,cell_area_um2,3764.31
 ni_tile,core_area_um2,5879.82
 ni_tile,die_area_um2,6215.75
 ni_tile,excepted_endpoints,0
 ni_tile,exceptions,1
-ni_tile,hold_slack_ns,0.007607
+ni_tile,hold_slack_ns,0.009274
 ni_tile,period_ns,0.943
-ni_tile,power_mw,2.94889
-ni_tile,setup_slack_ns,0.01899
-ni_tile,synth_cells,16265
-ni_tile,timed_endpoints,44516
-ni_tile,wire_length_um,141620
+ni_tile,power_mw,2.9591
+ni_tile,setup_slack_ns,0.018679
+ni_tile,synth_cells,16408
+ni_tile,timed_endpoints,44526
+ni_tile,wire_length_um,146284
 ni_tile_eco,bench_req_per_cycle,1
 ni_tile_eco,bench_store_req_per_cycle,0.5
 ni_tile_eco,cell_area_um2,3711.16
