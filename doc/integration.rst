@@ -10,6 +10,37 @@ corner. These notes give what the chip has to provide and what it gets back.
 The ports and registers are specified in "Amethyst-NI interface", and the design
 and its budgets in "Amethyst-NI specification".
 
+Release 1.6
+===========
+
+Release 1.6 builds both levels again from the RTL, on all layers, with two
+changes ("Amethyst-NI specification", An acquire's wait and Throughput). The
+block's ports, pins and their order, the outline, the bumps, the power grid,
+the port budgets and the constraints are those of release 1.5 (``make
+pins-compare``). The GDS, the netlists, the Liberty views and the SPEF of both
+levels are new.
+
+For the cores, an acquire that is due is now counted by the ready bits, so a
+core's ready bits can fall while one of its threads waits to send an acquire,
+and the acquire leaves within the round trip of the requests before it plus 16
+cycles ("Amethyst-NI interface", Handshake and Where requests meet). For the
+mesh, a tile that stores alone now sends a flit in every cycle, 0.5 stores per
+cycle, and a store's head and tail still leave in consecutive request slots of
+their port. The flits on ``mesh_inj`` are unchanged in format. A core that
+follows the handshake and a router that follows the credit rules need no
+change.
+
+The hand-off of release 1.6, ``handoff_9``, was made by ``make handoff`` on the
+clone of run ``release_10`` at commit 5a821bb, with the block's virus activity
+file alone (``HANDOFF_ACTIVITY=build/ir/amethyst_ni_virus.saif``), because the
+tile's own virus activity could not be written (README, Open). Its manifest
+notes changes not committed, which are the figures that the release run
+recorded in ``runs/signoff.csv``. Read back as the chip reads it, every port
+group lies within 2.5 ps of sign-off or below it, and the AXI4-Lite inputs read
+up to 132.5 ps more pessimistic at SS (release 1.5: 69.5 ps). The block draws
+39.82 mW at the virus by sign-off's power reports (release 1.5: 39.32 mW).
+The top's sign-off is not complete (README, Status).
+
 Release 1.5
 ===========
 

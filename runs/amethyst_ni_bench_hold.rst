@@ -1,5 +1,5 @@
 amethyst_ni: the locked top bench's reset test stops on a held ejection port
-===========================================================================
+============================================================================
 
 On the release 1.6 RTL the top bench's run ``+test=reset`` failed in sign-off's
 bench check (run ``release16_trial_b``), and with it the coverage and mutants

@@ -1,5 +1,5 @@
 amethyst_ni: 0.4 stores per cycle through the corner, and the paired store head
-==============================================================================
+===============================================================================
 
 A tile storing alone took 0.4 stores per cycle at the block's ports on release
 1.5, against the interface's 0.5. The tile bench did not see it, because its

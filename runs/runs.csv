@@ -78,4 +78,4 @@ release_9_top,amethyst_ni,release 1.5 top from rtl/ with the clock balance stage
 release16_trial_a,amethyst_ni,release 1.6 trial on the working tree: corner of five slots with the acquire mend (function checks and a layout at main's build; the locked ordering bench failed its capacity check),,,,43.0,0.0,14.8,0,,,amethyst_ni_store_rate.rst
 release16_trial_b,amethyst_ni,release 1.6 trial on the working tree: paired store head with the acquire mend (function checks; the locked top bench's reset test stopped on a held ejection port),,,,11.0,0.0,15.0,0,,,amethyst_ni_bench_hold.rst
 release_10_tile,ni_tile,release 1.6 tile from rtl/ (sign-off figures),16408,20337,,18.7,0.0,9.3,0,0,3764,release_10.rst
-release_10_top,amethyst_ni,release 1.6 top from rtl/ with the clock balance stage (figures read from the sign-off reports; run not complete),,44991,,11.0,0.0,15.0,0,DRC_TOP,,release_10.rst
+release_10_top,amethyst_ni,release 1.6 top from rtl/ with the clock balance stage (figures read from the sign-off reports; run not complete),,44991,,11.0,0.0,15.0,0,not judged,,release_10.rst
