@@ -323,17 +323,17 @@ level                              share  VDD              VSS              from
 =================================  =====  ===============  ===============  ==============================
 tile, at the virus                 0.5%   0.15%            0.16%            tile sign-off, ``release_7``
 top, at the virus                  1.9%   0.86% (6.0 mV)   0.78% (5.5 mV)   sign-off, ``release_7``
-tile and top added, at 1.25 times  3%     1.11% (7.8 mV)   1.01% (7.1 mV)   ``make ir-map``, ``release_7``
+tile and top added, at 1.25 times  3%     1.14% (8.0 mV)   0.87% (6.1 mV)   ``make ir-map``, ``release_9``
 =================================  =====  ===============  ===============  ==============================
 
-The worst VDD instance is ``clkbuf_leaf_15_clk`` at (63.02, 99.09) and the worst
-VSS spot a filler at (56.38, 74.52), both in the corner block. The combined
-figures analyse the top with every copy at its own power in the top's virus
-(4.160 to 4.168 mW) rather than the tile run's 3.04 mW, and the tile at the
-activity of the busiest copy.
+In the map of run ``release_7`` the worst VDD instance is ``clkbuf_leaf_15_clk``
+at (63.02, 99.09) and the worst VSS spot a filler at (56.38, 74.52), both in the
+corner block. The combined figures analyse the top with every copy at its own
+power in the top's virus (4.160 to 4.168 mW in ``release_7``) rather than the
+tile run's 3.04 mW, and the tile at the activity of the busiest copy.
 The top's figures take each bump as an ideal source at the straps under its pad,
 and the tile's take its supply pins as ideal. The chip may therefore count on at
-most 1.11% (VDD) and 1.01% (VSS) of drop
+most 1.14% (VDD) and 0.87% (VSS) of drop (run ``release_9``, release 1.5)
 from a bump to any cell of the block at 1.25 times the virus power. It must hold
 every bump at the nominal supply itself, since the drop of the package, the bumps
 and the chip's own grid above M9 is not in these figures.

@@ -30,8 +30,10 @@ enable of the clock gate in front of their payload registers, so their budget
 must leave that gate's earlier setup (see "Amethyst-NI specification", Idle
 registers).
 
-A payload output holds its last transfer while its valid is low. Receivers must
-not read a payload without its valid.
+``inj_flit`` and ``mesh_inj<p>_flit`` hold their last flit while their valid
+is low, except that the ``src_node`` and ``src_tile`` of ``inj_flit`` follow
+the configuration. Other payload outputs are not specified outside their
+valid, and receivers must not read a payload without its valid.
 
 Ports
 =====
@@ -362,6 +364,8 @@ other cycle its value is not specified, from the reset to the first response
 included, and a testbench must not check it there. Every control output of the
 core port (``core_req_ready``, ``core_rsp_valid``, ``core_rsp_tid``,
 ``core_rsp_op`` and ``core_rsp_status``) is reset and is never unknown.
+``core_rsp_tid``, ``core_rsp_op`` and ``core_rsp_status`` are 0 in every cycle
+with ``core_rsp_valid`` low.
 ``core_rsp_tid`` and ``core_rsp_op`` come from the tracking entry. The release
 completion is always ok, because it is given at the grant. An error that the
 handler finds later in the release (a release by a thread that does not own the
@@ -372,8 +376,7 @@ errors`_). A release acknowledgment with status error completes the release as
 before and is not counted at the tile, because the handler counted it.
 
 The response port gives one response per cycle and has no backpressure. When
-several responses are due in one cycle they go in this order, and the others
-wait in their entries:
+several responses are due in one cycle they go in this order:
 
 1. a release completion,
 2. an acquire result,
@@ -382,6 +385,9 @@ wait in their entries:
    thread after the one whose load went last and wraps around from thread 7 to
    thread 0. A thread therefore waits for at most seven loads of other
    threads.
+
+Load data waits in its tracking entry. An acquire result waits in its
+thread's result register, and its entry is free once the result is there.
 
 Ordering
 ========
@@ -481,7 +487,8 @@ Where requests meet
        over goes first the next time both offer, so the ports take turns.
    * - Requests of several tiles on one mesh port in one cycle
      - One per cycle, round-robin among the tiles mapped to the port. A store's
-       head and tail leave in consecutive request slots of the port.
+       head and tail leave in consecutive request slots of the port. A handler
+       response may go between them.
    * - A store head whose port has fewer than two request credits
      - The port keeps its round-robin turn at that head and sends no other
        request until it has two credits. Responses may still pass.
@@ -516,7 +523,7 @@ thread      99:97       3      thread of the request
 msg         96:94       3      message type
 status      93:92       2      ok, fail, error (responses)
 reserved    91:72       20     0, but bit 72 marks a paired store head on ``inj_``
-be          71:64       8      byte enables (requests)
+be          71:64       8      byte enables (requests), 0 in the handler's responses
 payload     63:0        64     address in [47:0], store data, or load data
 ==========  ==========  =====  ====================================================
 
@@ -571,9 +578,9 @@ Port map
 
 Bit ``i`` of the PORT_MAP register selects the mesh port (0 or 1) of every flit of
 tile ``i``. The reset value 0xAA puts the even tiles on port 0 and the odd tiles on
-port 1, four tiles to each port. The port map replaces an address hash so that
-each tile has one path into the mesh, which keeps its requests to one home in
-order.
+port 1, four tiles to each port. Any value is allowed. The port map replaces an
+address hash so that each tile has one path into the mesh, which keeps its
+requests to one home in order.
 
 Tile links
 ==========
@@ -655,16 +662,17 @@ a request credit.
      - 6 per class, held by the router
      - The router sends a flit of class ``c`` only with a credit. The block
        pulses ``mesh_ej<p>_credit[c]`` for one cycle each time a slot of its
-       6-flit class buffer ``c`` is freed. A flit sent without a credit is lost.
+       6-flit class buffer ``c`` is freed. The router must never send a flit
+       without a credit.
 
 On the injection side each tile has a 4-flit buffer at the corner, and each port
 picks one request per cycle round-robin among the tiles that PORT_MAP gives it.
 A store's head is eligible only when its tail is in the buffer or the tile
 marked it paired (Tile links), and the port has two request credits, and the head and tail then go in consecutive
-request slots of the port. When the turn is at a store head that lacks the two
-credits, the port keeps the turn and sends no other request until they are
-there. The handler's responses use the response class of the port that the
-request came in on.
+request slots of the port. A handler response may go between them. When the
+turn is at a store head that lacks the two credits, the port keeps the turn and
+sends no other request until they are there. The handler's responses use the
+response class of the port that the request came in on.
 
 On the ejection side a response goes by ``dst_tile`` to its tile's two-entry link
 register, and a request goes to the synchronization handler whatever its
@@ -786,7 +794,9 @@ mesh injection credits the block holds at the read.
 A write to NODE, INTERLEAVE, NODE_MAP, LOCK_BASE or PORT_MAP applies to requests
 taken after the write's response. The address map and PORT_MAP are meant to be
 changed only while every tile is idle, because requests in flight across the
-change lose the ordering of `Where requests meet`_.
+change lose the ordering of `Where requests meet`_. Change NODE only while no
+thread of the cluster holds a lock, and LOCK_BASE only while the lock table
+holds none. The table keeps its entries across both writes.
 
 Error counters
 --------------
@@ -797,6 +807,11 @@ counts dropped responses and store acknowledgments with error. LOCK_ERRORS adds
 one for each error response of the handler, an acquire by the lock's owner
 included. Both rules are release 1.4's (ECO 2). Release 1.3 and earlier count
 no store errors and answer an owner's acquire with fail.
+
+TILE_ERRORS counts a tile's ``cfg_error`` pulse at the second ``cfg_clk`` edge
+after the edge that starts the pulse. LOCK_ERRORS counts a handler error no
+later than the second ``cfg_clk`` edge after the edge that launches its answer on
+``mesh_inj<p>``, and may count it before the answer leaves.
 
 Reset
 =====

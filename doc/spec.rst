@@ -74,8 +74,8 @@ Top
        field).
    * - injection crossbar
      - Two port arbiters. Each picks one request per cycle, round-robin among
-       the four tiles that the port map gives it, and passes the handler's
-       responses in their own class.
+       the tiles that the port map gives it (four at reset), and passes the
+       handler's responses in their own class.
    * - ejection side
      - A 6-flit buffer per class per mesh port, and a two-entry link register
        per tile that both ports can write in one cycle. The link register
@@ -177,18 +177,48 @@ The request inputs go straight into the input register at the tile edge, so
 nothing is decided in the cycle that a request is presented. Cycle ``n`` ends at
 edge ``n + 1``.
 
-====  ===========================================================================
-edge  the request
-====  ===========================================================================
-1     taken into the input register
-2     decoded. A load or store takes its entry, bumps its counter and is written
-      into the injection queue as one or two flits. An acquire or release goes to
-      the sync slot, and a request of a thread whose sync slot or hold register is
-      busy goes to the hold register. The thread's ready bit can fall here.
-3     at the head of the queue, in the ``inj_`` output register if a credit is held
-4     in the tile's corner buffer
-5     picked by its port, in the ``mesh_inj`` output register
-====  ===========================================================================
+At edge 2 the request is decoded. A load or store takes its entry, bumps its
+counter and is written into the injection queue as one or two flits. An acquire
+or release goes to the sync slot, and a request of a thread whose sync slot or
+hold register is busy goes to the hold register. The thread's ready bit can fall
+here. When the queue is empty and a credit is held, the first flit skips the
+queue and is written straight into the ``inj_`` output register. On an idle tile
+a request taken at edge 1 then moves as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 33 33
+
+   * - edge
+     - load
+     - store
+     - acquire, or release with both counts zero
+   * - 1
+     - input register
+     - input register
+     - input register
+   * - 2
+     - ``inj_`` output register
+     - head in the ``inj_`` output register, marked paired, and tail in the
+       queue
+     - sync slot
+   * - 3
+     - corner buffer
+     - head in the corner buffer, tail in the ``inj_`` output register
+     - ``inj_`` output register, sent from the sync slot
+   * - 4
+     - ``mesh_inj`` output register
+     - head in the ``mesh_inj`` output register, tail in the corner buffer
+     - corner buffer
+   * - 5
+     -
+     - tail in the ``mesh_inj`` output register
+     - ``mesh_inj`` output register
+
+The store's head leaves the corner in the cycle after it arrives, because it
+is paired (interface, Tile links). A flit that finds the queue busy waits there
+and reaches the ``inj_`` output register from the head of the queue once a
+credit is held.
 
 Because the ready bit can only fall at edge 2, one more request of the same
 thread can be taken at edge 2, and the hold register exists for it. The ready
@@ -352,10 +382,12 @@ tree is routed some tiles come out 20 to 35 ps ahead of the top's registers at
 the slow corner. The ECO stage of the top raises them on the extracted wires,
 by the rule of "Clock balance across the hierarchy" below.
 
-The clock nets are routed on M5 to M7. On M2 and M3, the estimate after global
-routing put about 50 ps more on the trunks to the corner's gated registers than
-the routed tree has, and the hold repair at that stage then buffered paths that
-had 60 to 180 ps of hold slack.
+The top's clock nets are routed on M4 to M7. On M2 and M3, the estimate after
+global routing put about 50 ps more on the trunks to the corner's gated
+registers than the routed tree has, and the hold repair at that stage then
+buffered paths that had 60 to 180 ps of hold slack. From M4 up the estimate
+stays within about 20 ps of the routed tree. From M5 up it is closer still, but
+every leaf then climbs to M5 and the top's own registers spread over 85 ps.
 
 Hold is repaired by the flow after the tree and after global routing, and again
 by the ECO stage on the flow's extraction of the routed level. Each stage
@@ -456,9 +488,10 @@ earliest sink then sits about 52 ps plus those ends below the latest one.
 A lockup latch is launched into by a top register and launches into its tile's
 first flop. Hold into the latches at FF was 23.3 to 43.7 ps in release 1.2,
 and hold out of them half a shift period, so only the paths into the latches
-limit a later latch clock (design review, R13-7). A latch keeps its BUFx2 only
-where hold at its ``D`` stays above the ECO margin of 10.2 ps at both corners
-in the stage's session, and it gets at most one.
+limit a later latch clock (design review, R13-7). A latch gets a BUFx2 in
+every round in which it is still early, up to three, and keeps them only where
+hold at its ``D`` stays above the ECO margin of 10.2 ps at both corners in the
+stage's session. Otherwise all of its buffers are taken out again.
 
 A raised tile costs hold at its core inputs, about 12 ps at FF a buffer, and
 its outgoing paths lose the raise at SS (R13-8). The port budgets count from

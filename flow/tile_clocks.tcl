@@ -1,8 +1,8 @@
 # Skew of the routed tile at the slow corner, for the ECO stage
 
 # The skew figure takes the early arrival at the earliest register and the late one at the latest,
-# about 22 ps apart from the derates alone on release 1.5's tree. What the tree can change is the
-# spread of the registers' mid arrivals. While that spread is above TILE_CLOCK_SPREAD, the driver of
+# about 22 ps beyond the mid arrivals' spread on release 1.5's tree with every derate at 1.0 (cause
+# not found). The tree can move only that spread. While it is above TILE_CLOCK_SPREAD, the driver of
 # the earliest leaf net goes one size down and that of the latest one size up, one step a round.
 set clock_spread $::env(TILE_CLOCK_SPREAD)
 set clock_rounds 4

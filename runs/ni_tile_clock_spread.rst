@@ -5,10 +5,10 @@ Release 1.5 aims at a tile skew of at most 47 ps at SS (``make skew-tile-SS``). 
 release 1.5 tile, routed from the fixed RTL with release 1.3's flow, read 47.6 ps: the earliest
 register clock pin at 210.3 ps (``append_tid[0]``, leaf ``clknet_leaf_35_clk``) and the latest
 at 257.9 ps (``g_entry[13].load_word[8]``, leaf ``clknet_leaf_1__06236_`` behind entry 13's data
-gate). The figure takes the early arrival at the earliest pin and the late one at the latest, and
-at SS these lie about 12 ps either side of each pin's mid arrival, so 22 ps of the 47.6 come from
-the derates alone. The spread of the mid arrivals was 25.6 ps, and the earliest leaf stood 1.1 ps
-before the next one, the latest 1.1 ps after the next.
+gate). The figure takes the early arrival at the earliest pin and the late one at the latest, with
+every derate at 1.0. The spread of the mid arrivals was 25.6 ps, so about 22 ps of the 47.6 are the
+gap between the early and late arrivals at the two ends, whose cause we have not found. The
+earliest leaf stood 1.1 ps before the next one, the latest 1.1 ps after the next.
 
 Tried
 -----

@@ -1,4 +1,4 @@
-# Power grid of the top: the tile's own M1-M6 grid for the top's cells, M7 straps over everything,
+# Power grid of the top: rails and 5.4 um M5 and M6 straps for its own cells, M7 straps over everything,
 # M8 and M9 for power only, fed by the bumps on M9
 
 # supplies
