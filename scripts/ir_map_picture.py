@@ -324,6 +324,7 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--scale", type=float, default=1.25, help="power factor at which drops are judged")
     parser.add_argument("--limit", type=float, default=3.0, help="limit in percent of the supply, per rail")
+    parser.add_argument("--tile-activity", default="its own virus", help="activity of the tile's first analysis")
     arguments = parser.parse_args()
     arguments.out.mkdir(parents=True, exist_ok=True)
 
@@ -332,7 +333,7 @@ def main():
     try:
         # The top gives every copy its own power from the top's virus run, and the tile's drops
         # are those of the tile at the busiest copy's activity, so no drop is scaled. The tile's
-        # own virus is shown beside it for reference.
+        # first analysis is shown beside it for reference.
         tile = read_summary(arguments.tile)
         copy_folder = arguments.tile / "busiest_copy"
         busiest_run = read_summary(copy_folder)
@@ -362,7 +363,7 @@ def main():
                 raise MapError(f"no combined drop for {rail}")
             if rail == RAILS[0]:
                 lines.append(f"supply {supply:g} V; power at the virus: tile {1e3 * result['tile_power']:.3f} mW "
-                             f"at {busiest}'s activity ({1e3 * tile['power_w']:.3f} mW in its own run), "
+                             f"at {busiest}'s activity ({1e3 * tile['power_w']:.3f} mW at {arguments.tile_activity}), "
                              f"top {1e3 * result['top_power']:.3f} mW ({1e3 * result['top_own_power']:.3f} mW of its own cells, "
                              f"{len(result['tiles'])} tile copies)")
                 lines.append(f"drops scale linearly with current, so the figures at {arguments.scale:g} x are those at 1 x "
@@ -370,7 +371,7 @@ def main():
                 lines.append("")
                 lines.append(f"{'rail':5} {'worst drop':44} {'at 1 x':>15}   {'at ' + format(arguments.scale, 'g') + ' x':>15}")
             rows = [
-                ("tile alone, its own virus", own_virus),
+                (f"tile alone, {arguments.tile_activity}", own_virus),
                 (f"tile alone, at {busiest}'s activity", result["tile_worst"]),
                 ("top alone, its own cells", result["top_worst"]),
                 ("top over a tile, worst on its M7 straps", max(result["under"].values())),
