@@ -21,7 +21,9 @@ and a C compiler. Each verifier is generated with ``--threads 4``, compiled with
 to ``build/model/``. The target fails when rumur is missing, when a model
 reports an error or an unreached cover, when a variant does not fail with its
 expected message, and on a time-out. It is not part of CI, because it takes
-about nine minutes.
+about eleven minutes. Note that the variant ``messages_handler`` runs a full
+liveness search before it fails, which took 255 s and 277 s of its 300 s on a
+shared machine in the release 1.6 run.
 
 Message model
 =============
@@ -109,7 +111,8 @@ With these limits the model has 4,551,984 states and 19,709,218 rule firings.
 The check takes 149 s, of which about 40 s is the state search and the rest
 the liveness proof. With loads from the second thread as well, and releases
 outside the lock region, the model grew to 27 million states. The state search
-alone then took 281 s, and we stopped the liveness proof unfinished.
+alone then took 281 s, and we stopped the liveness proof unfinished. In the
+release 1.6 run the model as it stands took 181 s and 170 s.
 
 Pipeline model
 ==============
@@ -130,6 +133,8 @@ input register         the request taken at the edge, decoded in the next cycle
 ready                  one flop per thread, computed from the state after the edge
 hold register          one request per thread
 sync slot              release, parked acquire, sent acquire
+sync port              one release grant or one acquire per cycle, the grant first,
+                       into the highest free entry
 tracking table         four entries (thread, opcode, sent, load data valid)
 counters               load and store counter per thread
 load order             per-thread list of load tags in issue order
@@ -144,7 +149,22 @@ The ready rule is the one in the specification. After the edge a thread is
 ready only if its sync slot and hold register are free, no held load or store of
 any thread waits for the issue slot, and three entries and five queue slots are
 free. These cover the request captured at the edge, the next one that the bit
-lets in, and the entry and slot held back for a release grant.
+lets in, and the entry and slot held back for a release grant. Since release
+1.6 an acquire that was due before the edge and is still unsent asks for one
+more entry and one more slot, one in all however many acquires are due. An
+acquire is due while it is in its sync slot and its thread has no release
+outstanding. One that is sent at the edge has already taken its entry and slot
+in the state after the edge, so it is not counted twice.
+
+An acquire leaves through the sync port in a cycle without a release grant,
+beside any load or store of the request path. It is sent only while three
+entries and four slots are free before the edge, or four and six while a ready
+bit is out, as the specification states (An acquire's wait). With four entries
+and six slots an acquire therefore waits for an empty table and queue whenever
+a ready bit is out. Until release 1.6 the model sent the acquire on the request
+path, in a cycle that the input register left free, with less room than the
+RTL asks for. With that rule the release 1.5 ready rule let at most three loads
+or stores pass an acquire, so the starvation could not show.
 
 Checks
 ------
@@ -163,15 +183,18 @@ release order               a release is granted only when the thread has no sto
                             without data left, and in the cycle of its last decrement
 counters                    counters match the table (and are range-checked, so never negative)
 release grant               the grant always finds a free entry and queue slot
+acquire's wait              a due acquire is passed by at most two loads or stores, the two taken
+                            before the ready bits count it (a ghost count of loads and stores
+                            issued while the acquire is due and unsent)
 progress                    every entry is freed, every thread becomes ready again and the core gets
                             every response it expects, and rumur's deadlock check
 ==========================  =====================================================================
 
 Covers show the hold register in use, two back-to-back releases, two responses
 due in one cycle (each pair of release completion, acquire result and load),
-load data arriving out of issue order, both sync slots busy and a full table.
-All three responses due in one cycle is not reached with two threads and four
-entries.
+load data arriving out of issue order, both sync slots busy, a full table, and
+a due acquire passed by two loads or stores. All three responses due in one
+cycle is not reached with two threads and four entries.
 
 What it leaves out
 ------------------
@@ -185,13 +208,25 @@ What it leaves out
   the same thread's earlier result, and the queue then fills behind it (see
   "Ejection queue" in "Amethyst-NI specification"). The model processes every
   flit in the cycle after it arrives, so it does not cover that wait.
+* The acquire's bound of ``L + 16`` cycles. Responses and the corner may wait
+  without limit in the model, so no wait in cycles can be bounded there. The
+  model bounds the wait in requests instead, which is the part of the argument
+  that rests on the ready rule: the acquire waits only for the round trips of
+  the two requests taken before it was counted and of those already in flight.
+* The acquire's room in a replay. A held load or store is replayed under the
+  model's own rule above, which keeps room for what the ready bits promised but
+  not for a waiting acquire. The RTL asks a replay for the acquire's room as
+  well, so the model allows more replays than the RTL.
 * Reset and scan.
 
 Size
 ----
 
-The model has 299,013 states and 841,533 rule firings, and the check takes
-19 s.
+In the release 1.6 run (run record "Protocol models on release 1.6") the model
+has 242,210 states and 670,171 rule firings, and the check takes 22 s. Before
+the waiting acquire was added it had 299,013 states and 841,533 rule firings
+(23 s in the run before the change). Counting the waiting acquire lowers the ready bits more
+often, so fewer states are reached.
 
 Variants
 ========
@@ -212,7 +247,14 @@ messages_handler         handler answers all   liveness "every request answered"
 pipeline_hold            hold register         request sent before the acquire completed   4       ``model_hold_register.txt``
 pipeline_ready_slots     one slot less         request lost: no injection queue room       6       ``model_ready_slots.txt``
 pipeline_ready_entries   one entry less        request lost: no free entry                 7       ``model_ready_entries.txt``
+pipeline_ready_acquire   waiting acquire       a due acquire is passed by at most two      10      none
+                         counted               loads or stores
 =======================  ====================  ==========================================  ======  ===============================
+
+The counterexample of ``pipeline_ready_acquire`` is not written as a case. The
+tile testbench's run ``acquire_wait`` starves an acquire on release 1.5's
+request port in the same way, with loads of the other threads taking every
+entry that comes back.
 
 Findings and decisions
 ======================
@@ -253,3 +295,11 @@ they showed, and what had to be decided to write them, is listed here.
 * A load sees its own thread's earlier store for both port placements,
   because every flit of a tile leaves on one port and each port reaches the
   home in order.
+* With release 1.5's ready rule an acquire waits for as long as the other
+  thread keeps loading. The table settles at three free entries with a ready
+  bit out, one short of the four that the acquire then needs. With the waiting
+  acquire counted, only the two loads or stores taken before the ready bits
+  counted it can issue ahead of it. The bound of two is exact. With a bound of
+  one the model fails in seven edges: thread 1's acquire is taken at edge 4 and
+  parked at edge 5, and thread 0's loads taken at edges 5 and 6 issue at edges
+  6 and 7 while the acquire waits for its room.

@@ -250,7 +250,7 @@ The wait is bounded by those requests' round trips, not by the other threads
 pausing. It is measured from the cycle the acquire is due, since an acquire
 behind its own thread's release waits first for that release's
 acknowledgment, as the ordering rules require. An acquire taken at edge ``t``
-reaches its slot at ``t + 2``, and two loads taken at ``t + 1`` and ``t + 2``
+reaches its slot at ``t + 1``, and two loads taken at ``t + 1`` and ``t + 2``
 were let in before it was counted. From ``t + 3``, or from the edge after it
 falls due, the ready bits count it. While they are high, the acquire is sent in
 that cycle or the next unless a grant takes the cycle. While they are low, no

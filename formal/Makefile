@@ -11,7 +11,8 @@ MODELS := ni_messages ni_pipeline
 
 # Each variant turns one design rule off and must fail with its message.
 VARIANTS := messages_turn messages_two_credits messages_owner messages_release \
-            messages_handler pipeline_hold pipeline_ready_slots pipeline_ready_entries
+            messages_handler pipeline_hold pipeline_ready_slots pipeline_ready_entries \
+            pipeline_ready_acquire
 
 messages_turn_MODEL           := ni_messages
 messages_turn_EDIT            := s/KEEP_TURN_AT_HEAD  : true/KEEP_TURN_AT_HEAD  : false/
@@ -44,6 +45,10 @@ pipeline_ready_slots_EXPECT   := request lost: no injection queue room
 pipeline_ready_entries_MODEL  := ni_pipeline
 pipeline_ready_entries_EDIT   := s/READY_ENTRIES   : 3/READY_ENTRIES   : 2/
 pipeline_ready_entries_EXPECT := request lost: no free entry
+
+pipeline_ready_acquire_MODEL  := ni_pipeline
+pipeline_ready_acquire_EDIT   := s/ACQUIRE_COUNTED : true/ACQUIRE_COUNTED : false/
+pipeline_ready_acquire_EXPECT := a due acquire is passed by at most two loads or stores
 
 .PHONY: model check-rumur $(MODELS) $(VARIANTS)
 

@@ -17,6 +17,19 @@ const
   -- false removes the per-thread hold register
   HOLD_REGISTER   : true;
 
+  -- The sync port sends an acquire only while this many entries and slots
+  -- are free before the edge, one entry and two slots more while a ready bit
+  -- is out: the acquire, a request of the main port and the grant reserve.
+  ACQUIRE_ENTRIES : 3;
+  ACQUIRE_SLOTS   : STORE_FLITS + 2;
+
+  -- false leaves a waiting acquire out of the ready rule (release 1.5)
+  ACQUIRE_COUNTED : true;
+
+  -- An acquire may wait behind the two loads or stores taken before the
+  -- ready bits count it.
+  ACQUIRE_PASSES  : 2;
+
 type
   thread_t   : 0..THREAD_COUNT-1;
   entry_t    : 0..ENTRY_COUNT-1;
@@ -62,6 +75,7 @@ type
     release_completion  : boolean;
     expected_releases   : 0..2;
     expected_acquires   : 0..2;
+    acquire_passed      : 0..ACQUIRE_PASSES+1;
   end;
 
   ejection_t : record
@@ -112,8 +126,8 @@ begin
   end;
 end;
 
--- The request path takes the lowest free entry and the release grant the
--- highest, so both can allocate in one cycle.
+-- The request path takes the lowest free entry and the sync port (a release
+-- grant or an acquire) the highest, so both can allocate in one cycle.
 function lowest_free(state : tile_state_t) : entry_t;
 begin
   for e : entry_t do
@@ -256,6 +270,17 @@ begin
   return exists t : thread_t do state.thread[t].ready end;
 end;
 
+-- in its sync slot, with the thread's earlier releases acknowledged
+function acquire_due(state : tile_state_t; t : thread_t) : boolean;
+begin
+  return state.thread[t].sync = SYNC_ACQUIRE_PARKED & !state.thread[t].release_outstanding;
+end;
+
+function any_acquire_due(state : tile_state_t) : boolean;
+begin
+  return exists t : thread_t do acquire_due(state, t) end;
+end;
+
 -- reset
 
 startstate "reset"
@@ -273,6 +298,7 @@ startstate "reset"
     tile.thread[t].release_completion := false;
     tile.thread[t].expected_releases := 0;
     tile.thread[t].expected_acquires := 0;
+    tile.thread[t].acquire_passed := 0;
   end;
   for e : entry_t do
     tile.entry[e].valid := false;
@@ -304,6 +330,10 @@ ruleset request_thread : 0..THREAD_COUNT; request_opcode : opcode_t;
       granted : boolean;
       zero_after_decrement : boolean;
       request_path_used : boolean;
+      acquire_sent : boolean;
+      acquire_waiting : boolean;
+      needed_entries : 0..ACQUIRE_ENTRIES+1;
+      needed_slots : 0..ACQUIRE_SLOTS+STORE_FLITS;
       promised_entries : count_t;
       promised_slots : depth_t;
       delivered : boolean;
@@ -422,6 +452,27 @@ ruleset request_thread : 0..THREAD_COUNT; request_opcode : opcode_t;
       assert next.thread[decremented].release_completion "release not granted in the cycle of its last decrement";
     end;
 
+    -- sync port acquire, only in a cycle without a grant
+    if any_ready(tile) then
+      needed_entries := ACQUIRE_ENTRIES + 1;
+      needed_slots := ACQUIRE_SLOTS + STORE_FLITS;
+    else
+      needed_entries := ACQUIRE_ENTRIES;
+      needed_slots := ACQUIRE_SLOTS;
+    end;
+    acquire_sent := false;
+    if !granted & free_entries(tile) >= needed_entries & queue_room(tile) >= needed_slots then
+      for u : thread_t do
+        if !acquire_sent & acquire_due(tile, u) then
+          e := highest_free(next);
+          allocate(next, e, u, OP_ACQUIRE);
+          push_flit(next, KIND_SINGLE, e);
+          next.thread[u].sync := SYNC_ACQUIRE_SENT;
+          acquire_sent := true;
+        end;
+      end;
+    end;
+
     -- injection link, one flit per cycle while the corner has room
     if link_free then
       e := tile.injection[0].tag;
@@ -452,9 +503,9 @@ ruleset request_thread : 0..THREAD_COUNT; request_opcode : opcode_t;
       end;
     end;
 
-    -- The hold register and a parked acquire use the request path only in
-    -- a cycle that the input register leaves free, and only beyond what the
-    -- ready bits have already promised.
+    -- The hold register uses the request path only in a cycle that the input
+    -- register leaves free, and only beyond what the ready bits have already
+    -- promised.
     if any_ready(tile) then
       promised_entries := 1;
       promised_slots := STORE_FLITS;
@@ -481,16 +532,15 @@ ruleset request_thread : 0..THREAD_COUNT; request_opcode : opcode_t;
         end;
       end;
     end;
+
+    -- ghost count of loads and stores issued past a waiting acquire
     for u : thread_t do
-      if !request_path_used & tile.thread[u].sync = SYNC_ACQUIRE_PARKED
-         & !tile.thread[u].release_outstanding
-         & free_entries(next) >= promised_entries + 2
-         & queue_room(next) >= promised_slots + 2 then
-        e := lowest_free(next);
-        allocate(next, e, u, OP_ACQUIRE);
-        push_flit(next, KIND_SINGLE, e);
-        next.thread[u].sync := SYNC_ACQUIRE_SENT;
-        request_path_used := true;
+      if acquire_due(tile, u) & next.thread[u].sync = SYNC_ACQUIRE_PARKED then
+        if request_path_used & tile.thread[u].acquire_passed <= ACQUIRE_PASSES then
+          next.thread[u].acquire_passed := tile.thread[u].acquire_passed + 1;
+        end;
+      else
+        next.thread[u].acquire_passed := 0;
       end;
     end;
 
@@ -523,11 +573,15 @@ ruleset request_thread : 0..THREAD_COUNT; request_opcode : opcode_t;
 
     -- registered ready, from the state after this edge without the request
     -- captured at it
+    -- An acquire that was due before the edge and is still unsent holds one
+    -- more entry and slot, one in all however many are due. One sent at the
+    -- edge is already taken from the next state.
+    acquire_waiting := ACQUIRE_COUNTED & any_acquire_due(tile) & !acquire_sent;
     for u : thread_t do
       next.thread[u].ready := next.thread[u].sync = SYNC_IDLE & !next.thread[u].hold.valid
                               & !replay_waiting(next)
-                              & free_entries(next) >= READY_ENTRIES
-                              & queue_room(next) >= READY_SLOTS;
+                              & free_entries(next) >= READY_ENTRIES + (acquire_waiting ? 1 : 0)
+                              & queue_room(next) >= READY_SLOTS + (acquire_waiting ? 1 : 0);
     end;
 
     tile := next;
@@ -544,6 +598,11 @@ invariant "counters match the table"
 invariant "one release outstanding per thread"
   forall t : thread_t do
     tile.thread[t].release_outstanding -> tile.thread[t].stores >= 1
+  end;
+
+invariant "a due acquire is passed by at most two loads or stores"
+  forall t : thread_t do
+    tile.thread[t].acquire_passed <= ACQUIRE_PASSES
   end;
 
 -- progress
@@ -599,3 +658,6 @@ cover "both threads parked"
 
 cover "table full"
   free_entries(tile) = 0;
+
+cover "load or store issued past a due acquire"
+  exists t : thread_t do tile.thread[t].acquire_passed = ACQUIRE_PASSES end;
