@@ -1791,8 +1791,14 @@ Findings
      - The pipeline model's ready rule has no term for a waiting acquire and
        no property that a due acquire is eventually sent.
      - minor
-     - None in this release; listed as open in the README.
-     - not covered
+     - The pipeline model counts a due, unsent acquire in both sums of its
+       ready rule and sends acquires by the sync port with the room that the
+       specification states. Its invariant that a due acquire is passed by at
+       most two loads or stores holds, and the copy with release 1.5's rule
+       fails it. The model bounds the wait in requests; the bound in cycles
+       stays reasoned and simulated.
+     - ``make model`` (``ni_pipeline``, variant ``pipeline_ready_acquire``),
+       run record "Protocol models on release 1.6"
 
 Cases that hold: an acquire among loads at a full table (12, 7 and 34 cycles
 against 61, 48 and 61), threads storing while an acquire waits (5 cycles), a
