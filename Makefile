@@ -23,6 +23,7 @@ include flow/store_rate.mk
 -include flow/rate.mk
 include flow/tile_errors.mk
 include flow/mutant_answers.mk
+include flow/mutant_answers_r16.mk
 include flow/drc_seeds.mk
 include flow/ready_path.mk
 include flow/pins.mk

@@ -44,8 +44,11 @@ plusargs = ["+test=counters +seed=1", "+test=locks +seed=2", "+test=saturation +
 # Stores and loads taken per cycle at the block's ports: tiles 5 and 6 alone on their mesh ports
 # (0.5 stores and 1.0 loads per cycle over 4,000 cycles), and all eight tiles storing with both
 # ports sending a request in every cycle. Release 1.5's corner, which holds every store head until
-# its tail is in, fails the store run at 0.4 (make store-rate-bad).
+# its tail is in, fails the store run at 0.4 (make store-rate-bad). Every run holds each tile's
+# link flits to the corner's read-out rule; edges times one request on an idle block (4 cycles to
+# mesh_inj), and stalls mixes loads and stores while the router holds request credits back.
 [[extra_bench]]
 top = "amethyst_ni_store_rate_tb"
 files = ["tests/amethyst_ni_store_rate_tb.sv"]
-plusargs = ["+test=stores +seed=1", "+test=loads +seed=2", "+test=all +seed=3"]
+plusargs = ["+test=stores +seed=1", "+test=loads +seed=2", "+test=all +seed=3", "+test=edges +seed=1",
+            "+test=stalls +seed=1"]

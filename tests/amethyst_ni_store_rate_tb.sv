@@ -318,22 +318,40 @@ module amethyst_ni_store_rate_tb;
   bit         traffic_on = 1'b0;
   bit         closing    = 1'b0;
   bit         release_taken [TILES][THREADS];
+  bit         mixed_ops  = 1'b0;
+  bit         one_by_one = 1'b0;
+  int         next_tile  = 0;
+  int         stall_percent = 0;
 
   // mesh side
   logic [7:0] port_map = RESET_PORT_MAP[7:0];
   int         inject_credits [PORTS][2];
-  bit         credit_owed    [PORTS][2];
+  int         credit_owed    [PORTS][2];
   bit         credit_new     [PORTS][2];
+  int         credit_hold    [PORTS];
   int         router_credits [PORTS];
   int         tail_id        [PORTS];
   flit_t      tail_header    [PORTS];
   answer_t    answers        [PORTS][$];
   longint     slot_cycle     [PORTS][16];
 
+  // tile links, read inside the block
+  typedef struct {
+    flit_t  flit;
+    longint cycle;
+  } link_flit_t;
+
+  link_flit_t link_flits [TILES][$];
+  longint     left_corner [TILES];
+  int         paired_heads   = 0;
+  int         unpaired_heads = 0;
+  int         heads_waited   = 0;
+
   // figures
   int     window_taken [TILES];
   int     window_flits [PORTS];
   int     longest_wait = 0;
+  int     edge_checks  = 0;
   longint taken_count  = 0;
   longint flit_count   = 0;
   longint answer_count = 0;
@@ -413,6 +431,7 @@ module amethyst_ni_store_rate_tb;
       logic [7:0]  be;
       core_req_valid[t] = 1'b0;
       if (!active[t] || !(traffic_on || closing)) continue;
+      if (one_by_one && traffic_on && (t != next_tile || open_accesses != 0)) continue;
 
       for (int h = 0; h < THREADS; h++)
         if (core_req_ready[t][h] && (traffic_on || !release_taken[t][h])) choices.push_back(h);
@@ -421,6 +440,7 @@ module amethyst_ni_store_rate_tb;
 
       if (traffic_on) begin
         op   = traffic_op;
+        if (mixed_ops && $urandom_range(1) == 0) op = OP_LOAD;
         addr = {16'($urandom()), 32'($urandom())};
         addr[2:0] = 3'b000;
         data = {$urandom(), $urandom()};
@@ -440,6 +460,7 @@ module amethyst_ni_store_rate_tb;
       core_req_data[t]  = data;
       core_req_be[t]    = be;
       take_request(t, thread, op, addr, data, be);
+      if (one_by_one && traffic_on) next_tile = (next_tile + 1) % TILES;
     end
   endfunction
 
@@ -612,6 +633,15 @@ module amethyst_ni_store_rate_tb;
     tag_owner[tile][flit.tag] = id;
     accesses[id].tag          = int'(flit.tag);
 
+    // An idle block sends a load or a store head on mesh_inj four edges after the one that takes it
+    // (specification, Core request).
+    if (one_by_one && access.op != OP_RELEASE) begin
+      edge_checks++;
+      if (cycle - access.taken != 4)
+        fail_check($sformatf("%s left on port %0d %0d cycles after it was taken, expected 4 on an idle block",
+                             describe(id), port, cycle - access.taken));
+    end
+
     case (access.op)
       OP_STORE: begin
         tail_id[port]     = id;
@@ -620,6 +650,46 @@ module amethyst_ni_store_rate_tb;
       OP_LOAD:  answer(port, flit, id, MSG_LOAD_DATA, home_data(access.addr));
       default:  answer(port, flit, id, MSG_RELEASE_ACK, '0);
     endcase
+  endfunction
+
+  // A request flit on mesh_inj is the oldest flit in its tile's corner buffer, and it arrived there
+  // in an earlier cycle. The corner reads an unpaired store head out only once its tail is in the
+  // buffer, so that tail was on inj_ at least two cycles before the head is on mesh_inj. A head
+  // that reached the front of the buffer before its tail counts as one that waited.
+  function automatic void check_link(int port, flit_t flit);
+    int         tile;
+    link_flit_t sent;
+    flit_t      unmarked;
+    longint     front;
+    tile = int'(flit.src_tile);
+    if (link_flits[tile].size() == 0) begin
+      fail_check($sformatf("port %0d sent flit %h of tile %0d, which had sent nothing on inj_", port, flit, tile));
+      return;
+    end
+    sent = link_flits[tile].pop_front();
+    front = left_corner[tile] > sent.cycle + 1 ? left_corner[tile] : sent.cycle + 1;
+    left_corner[tile] = cycle;
+    unmarked = sent.flit;
+    unmarked.reserved = '0;
+    if (flit != unmarked)
+      fail_check($sformatf("port %0d sent %h, but tile %0d's oldest flit in the corner is %h", port, flit, tile,
+                           sent.flit));
+    if (cycle < sent.cycle + 2)
+      fail_check($sformatf("port %0d sent flit %h of tile %0d in cycle %0d, which reached inj_ in cycle %0d", port,
+                           flit, tile, cycle, sent.cycle));
+    if (sent.flit.kind != KIND_HEAD) return;
+    if (sent.flit.reserved[0]) begin
+      paired_heads++;
+      return;
+    end
+
+    unpaired_heads++;
+    if (link_flits[tile].size() == 0 || link_flits[tile][0].cycle > cycle - 2) begin
+      fail_check($sformatf("unpaired store head of tile %0d left on port %0d in cycle %0d before its tail reached the corner",
+                           tile, port, cycle));
+      return;
+    end
+    if (front <= link_flits[tile][0].cycle) heads_waited++;
   endfunction
 
   // A store's tail must follow its head in the next cycle of the same port.
@@ -647,6 +717,7 @@ module amethyst_ni_store_rate_tb;
       fail_check($sformatf("port %0d sent response %h, but no request reached the block", port, flit));
       return;
     end
+    check_link(port, flit);
 
     if (id >= 0) begin
       expected         = tail_header[port];
@@ -670,15 +741,22 @@ module amethyst_ni_store_rate_tb;
     take_request_flit(port, flit);
   endfunction
 
-  // The router takes every flit and returns its credit in the next cycle.
+  // The router takes every flit and returns its credit in the next cycle, one credit per class
+  // and cycle. With a stall percentage it also holds the request credits back at random for 1 to
+  // 12 cycles, as a busy router would.
   function automatic void drive_credits();
     for (int p = 0; p < PORTS; p++) begin
       for (int c = 0; c < 2; c++) begin
-        mesh_inj_credit[p][c] = credit_owed[p][c];
-        if (credit_owed[p][c]) inject_credits[p][c]++;
-        credit_owed[p][c] = credit_new[p][c];
+        mesh_inj_credit[p][c] = credit_owed[p][c] > 0 && !(c == 0 && credit_hold[p] > 0);
+        if (mesh_inj_credit[p][c]) begin
+          inject_credits[p][c]++;
+          credit_owed[p][c]--;
+        end
+        credit_owed[p][c] += int'(credit_new[p][c]);
         credit_new[p][c]  = 1'b0;
       end
+      if (credit_hold[p] > 0) credit_hold[p]--;
+      else if (stall_percent > 0 && $urandom_range(99) < stall_percent) credit_hold[p] = $urandom_range(1, 12);
     end
   endfunction
 
@@ -698,6 +776,8 @@ module amethyst_ni_store_rate_tb;
           fail_check($sformatf("tile %0d ready %b in the first cycle after the reset", t, core_req_ready[t]));
         if (core_rsp_valid[t]) check_response(t);
       end
+      for (int t = 0; t < TILES; t++)
+        if (dut.inj_valid[t]) link_flits[t].push_back('{flit: flit_t'(dut.inj_flit[t]), cycle: cycle});
       for (int p = 0; p < PORTS; p++) observe_port(p);
       drive_credits();
       drive_answers();
@@ -771,6 +851,7 @@ module amethyst_ni_store_rate_tb;
       core_req_be[t]    = '0;
       active[t]         = 1'b0;
       window_taken[t]   = 0;
+      left_corner[t]    = -1;
       for (int h = 0; h < THREADS; h++) begin
         memory_open[t][h]   = 0;
         release_taken[t][h] = 1'b0;
@@ -782,6 +863,7 @@ module amethyst_ni_store_rate_tb;
       mesh_ej_flit[p]    = '0;
       mesh_inj_credit[p] = '0;
       router_credits[p]  = CLASS_CREDITS;
+      credit_hold[p]     = 0;
       tail_id[p]         = -1;
       window_flits[p]    = 0;
       for (int c = 0; c < 2; c++) begin
@@ -811,6 +893,21 @@ module amethyst_ni_store_rate_tb;
         traffic_op = OP_STORE;
         required   = 0;
       end
+      "edges": begin
+        for (int t = 0; t < TILES; t++) active[t] = 1'b1;
+        traffic_op = OP_STORE;
+        mixed_ops  = 1'b1;
+        one_by_one = 1'b1;
+        required   = 0;
+      end
+      "stalls": begin
+        active[5]     = 1'b1;
+        active[6]     = 1'b1;
+        traffic_op    = OP_STORE;
+        mixed_ops     = 1'b1;
+        stall_percent = 5;
+        required      = 0;
+      end
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $error("amethyst_ni_store_rate_tb failed");
@@ -837,9 +934,10 @@ module amethyst_ni_store_rate_tb;
     // store acknowledgment was counted.
     traffic_on = 1'b1;
     while (cycle < WINDOW_START + WINDOW_CYCLES) @(negedge clk);
-    traffic_on = 1'b0;
-    closing    = 1'b1;
-    waited     = 0;
+    traffic_on    = 1'b0;
+    closing       = 1'b1;
+    stall_percent = 0;
+    waited        = 0;
     while (!drained() && waited < DRAIN_LIMIT) begin
       @(negedge clk);
       waited++;
@@ -866,6 +964,15 @@ module amethyst_ni_store_rate_tb;
       $display("port %0d: a request flit in %0d of %0d cycles", p, window_flits[p], WINDOW_CYCLES);
       if (test_name == "all" && window_flits[p] != WINDOW_CYCLES)
         fail_check($sformatf("port %0d sent no request in %0d cycles of the window", p, WINDOW_CYCLES - window_flits[p]));
+    end
+
+    $display("tile links: %0d paired and %0d unpaired store heads, %0d of them at the front of the corner before their tail",
+             paired_heads, unpaired_heads, heads_waited);
+    if (test_name == "stalls" && heads_waited == 0)
+      fail_check("no unpaired store head reached the front of its corner buffer before its tail");
+    if (test_name == "edges") begin
+      $display("edges: %0d requests timed on an idle block", edge_checks);
+      if (edge_checks < 2 * TILES) fail_check($sformatf("only %0d requests timed on an idle block", edge_checks));
     end
 
     $display("test %s seed %0d: %0d requests, %0d flits, %0d answers, %0d core responses, answers up to %0d cycles after the request left",
