@@ -110,7 +110,7 @@ R16_BENCHES := $(sort $(foreach m,$(R16_CAUGHT),$($(m)_BENCH)))
 # compiled at -O0, which takes a tile bench build from about 70 s to 30 s, while no run takes more
 # than a few seconds.
 R16_VERILATOR := verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --cc --main --exe --build -j 2 \
+    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --cc --main --exe --build -j 2 -DTILE_LINK_CHECK \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -o bench --x-initial unique --x-assign unique
 
 # $(call r16_build,bench,RTL folder,build folder,extra options)

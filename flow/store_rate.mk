@@ -23,7 +23,7 @@ $(STORE_RATE_DIR)/rtl-release-1.5/.done: $(addprefix rtl/,$(STORE_RATE_FILES)) $
 # bench
 STORE_RATE_RUNS := stores,1 stores,2 loads,1 loads,2 all,1 all,2 edges,1 stalls,1
 STORE_RATE_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j 2 \
+    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j 2 -DTILE_LINK_CHECK \
     --top-module amethyst_ni_store_rate_tb -o bench --x-initial unique --x-assign unique
 
 # $(call store_rate_build,RTL folder,build folder)

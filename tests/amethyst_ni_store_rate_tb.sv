@@ -717,7 +717,9 @@ module amethyst_ni_store_rate_tb;
       fail_check($sformatf("port %0d sent response %h, but no request reached the block", port, flit));
       return;
     end
+`ifdef TILE_LINK_CHECK
     check_link(port, flit);
+`endif
 
     if (id >= 0) begin
       expected         = tail_header[port];
@@ -776,8 +778,10 @@ module amethyst_ni_store_rate_tb;
           fail_check($sformatf("tile %0d ready %b in the first cycle after the reset", t, core_req_ready[t]));
         if (core_rsp_valid[t]) check_response(t);
       end
+`ifdef TILE_LINK_CHECK
       for (int t = 0; t < TILES; t++)
         if (dut.inj_valid[t]) link_flits[t].push_back('{flit: flit_t'(dut.inj_flit[t]), cycle: cycle});
+`endif
       for (int p = 0; p < PORTS; p++) observe_port(p);
       drive_credits();
       drive_answers();
@@ -966,10 +970,16 @@ module amethyst_ni_store_rate_tb;
         fail_check($sformatf("port %0d sent no request in %0d cycles of the window", p, WINDOW_CYCLES - window_flits[p]));
     end
 
+    // The tile links are read inside the block, which a build of the flattened RTL does not have,
+    // so the link checks are compiled only with TILE_LINK_CHECK.
+`ifdef TILE_LINK_CHECK
     $display("tile links: %0d paired and %0d unpaired store heads, %0d of them at the front of the corner before their tail",
              paired_heads, unpaired_heads, heads_waited);
     if (test_name == "stalls" && heads_waited == 0)
       fail_check("no unpaired store head reached the front of its corner buffer before its tail");
+`else
+    $display("tile links: not checked in this build");
+`endif
     if (test_name == "edges") begin
       $display("edges: %0d requests timed on an idle block", edge_checks);
       if (edge_checks < 2 * TILES) fail_check($sformatf("only %0d requests timed on an idle block", edge_checks));
