@@ -79,3 +79,6 @@ release16_trial_a,amethyst_ni,release 1.6 trial on the working tree: corner of f
 release16_trial_b,amethyst_ni,release 1.6 trial on the working tree: paired store head with the acquire mend (function checks; the locked top bench's reset test stopped on a held ejection port),,,,11.0,0.0,15.0,0,,,amethyst_ni_bench_hold.rst
 release_10_tile,ni_tile,release 1.6 tile from rtl/ (sign-off figures),16408,20337,,18.7,0.0,9.3,0,0,3764,release_10.rst
 release_10_top,amethyst_ni,release 1.6 top from rtl/ with the clock balance stage (figures read from the sign-off reports; run not complete),,44991,,11.0,0.0,15.0,0,not judged,,release_10.rst
+release_11_top_eco,amethyst_ni,release 1.6 top: release_10's routed top through repair passes 2 to 4 (the flow's extraction after pass 3),,,,8.0,0.0,15.3,0,,,release_11.rst
+release_11_top,amethyst_ni,release 1.6 top after the repair passes (sign-off figures),17585,45555,,16.9,0.0,15.0,0,0,5487.4,release_11.rst
+release_11_tile,ni_tile,release 1.6 tile: release_10's layout signed off again with the tile bench's inj_flit check (sign-off figures),16408,20337,,18.7,0.0,9.3,0,0,3764,release_11.rst

@@ -2,20 +2,20 @@ name,figure,value
 amethyst_ni,bench_ack_release_cycles,6
 amethyst_ni,bench_eject_flits_per_cycle,2
 amethyst_ni,bench_inject_flits_per_cycle,2
-amethyst_ni,cell_area_um2,5195.12
+amethyst_ni,cell_area_um2,5487.45
 amethyst_ni,core_area_um2,221940
 amethyst_ni,die_area_um2,221940
 amethyst_ni,eject_gbps,271.474
 amethyst_ni,excepted_endpoints,128
 amethyst_ni,exceptions,4
-amethyst_ni,hold_slack_ns,0.015452
+amethyst_ni,hold_slack_ns,0.015017
 amethyst_ni,inject_gbps,271.474
 amethyst_ni,period_ns,0.943
-amethyst_ni,power_mw,39.3158
-amethyst_ni,setup_slack_ns,0.026978
-amethyst_ni,synth_cells,17382
-amethyst_ni,timed_endpoints,63514
-amethyst_ni,wire_length_um,623773
+amethyst_ni,power_mw,40.0385
+amethyst_ni,setup_slack_ns,0.016922
+amethyst_ni,synth_cells,17585
+amethyst_ni,timed_endpoints,63794
+amethyst_ni,wire_length_um,625909
 amethyst_ni_eco,bench_ack_release_cycles,6
 amethyst_ni_eco,bench_eject_flits_per_cycle,2
 amethyst_ni_eco,bench_inject_flits_per_cycle,2
