@@ -30,16 +30,16 @@ their port. The flits on ``mesh_inj`` are unchanged in format. A core that
 follows the handshake and a router that follows the credit rules need no
 change.
 
-The hand-off of release 1.6, ``handoff_9``, was made by ``make handoff`` on the
-clone of run ``release_10`` at commit 5a821bb, with the block's virus activity
-file alone (``HANDOFF_ACTIVITY=build/ir/amethyst_ni_virus.saif``), because the
-tile's own virus activity could not be written (README, Open). Its manifest
-notes changes not committed, which are the figures that the release run
-recorded in ``runs/signoff.csv``. Read back as the chip reads it, every port
-group lies within 2.5 ps of sign-off or below it, and the AXI4-Lite inputs read
-up to 132.5 ps more pessimistic at SS (release 1.5: 69.5 ps). The block draws
-39.82 mW at the virus by sign-off's power reports (release 1.5: 39.32 mW).
-The top's sign-off is not complete (README, Status).
+The hand-off of release 1.6, ``handoff_10``, was made by ``make handoff`` on the
+clone of run ``release_11`` at commit aae0c10, after the top's repair stage had
+run to the end on release 1.6's first layouts. Read back as the chip reads it,
+every port group lies within 2.4 ps of sign-off or below it, and the AXI4-Lite
+inputs read up to 132.5 ps more pessimistic at SS (release 1.5: 69.5 ps). The
+block draws 40.04 mW at the virus by sign-off's power check (release 1.5:
+39.32 mW). The hand-off carries the block's virus activity file, which holds
+every tile copy's activity, and no tile activity file of its own (README,
+Open). The top is not signed off, on a fault of the locked top bench alone
+(README, Status).
 
 Release 1.5
 ===========
@@ -288,29 +288,29 @@ current taken at 0.7 V, are:
      - at 1.25 times
      - from
    * - block power
-     - 39.7 mW
-     - 49.7 mW
-     - sign-off power check at TT, ``release_7``
+     - 40.0 mW
+     - 50.0 mW
+     - sign-off power check at TT, ``release_11``
    * - block power, flat, tile copies at their own activity
-     - 48.8 mW
-     - 61.0 mW
-     - ``make workload-power``, ``release_7``
+     - 49.0 mW
+     - 61.2 mW
+     - ``make workload-power``, ``release_11``
    * - current per rail (VDD in, VSS out), flat figure
-     - 69.7 mA
-     - 87.2 mA
+     - 70.0 mA
+     - 87.5 mA
      - the flat figure divided by 0.7 V
    * - mean current per bump, flat figure
      - 3.2 mA VDD, 3.3 mA VSS
      - 4.0 mA VDD, 4.2 mA VSS
      - the same, over 22 and 21 bumps
    * - one tile's power, in its own virus run
-     - 2.95 mW
-     - 3.69 mW
-     - tile sign-off, ``release_7``
+     - 2.96 mW
+     - 3.70 mW
+     - tile sign-off, ``release_11``
 
-Sign-off counts each tile copy at the 2.95 mW of the tile testbench's own virus,
+Sign-off counts each tile copy at the 2.96 mW of the tile testbench's own virus,
 whose stores do not load, while the copies draw 4.16 to 4.17 mW in the top's
-virus (``make ir-map`` of ``release_7``). The chip should therefore plan with the
+virus (``make ir-map`` of ``release_11``). The chip should therefore plan with the
 flat figure. Release 1.2 drew 38.6 mW at sign-off and 47.7 mW flat, release 1.0
 68.6 mW and 65.3 mW. No run measures the current of a single bump.
 
@@ -321,19 +321,19 @@ power (0.5 + 1.9 = 2.4 = 3 / 1.25), because the drops of the two grids add.
 =================================  =====  ===============  ===============  ==============================
 level                              share  VDD              VSS              from
 =================================  =====  ===============  ===============  ==============================
-tile, at the virus                 0.5%   0.15%            0.16%            tile sign-off, ``release_7``
-top, at the virus                  1.9%   0.86% (6.0 mV)   0.78% (5.5 mV)   sign-off, ``release_7``
-tile and top added, at 1.25 times  3%     1.14% (8.0 mV)   0.87% (6.1 mV)   ``make ir-map``, ``release_9``
+tile, at the virus                 0.5%   0.16% (1.1 mV)   0.13% (0.9 mV)    tile sign-off, ``release_11``
+top, at the virus                  1.9%   0.90% (6.3 mV)   0.67% (4.7 mV)   sign-off, ``release_11``
+tile and top added, at 1.25 times  3%     1.17% (8.2 mV)   0.86% (6.0 mV)   ``make ir-map``, ``release_11``
 =================================  =====  ===============  ===============  ==============================
 
-In the map of run ``release_7`` the worst VDD instance is ``clkbuf_leaf_15_clk``
-at (63.02, 99.09) and the worst VSS spot a filler at (56.38, 74.52), both in the
-corner block. The combined figures analyse the top with every copy at its own
-power in the top's virus (4.160 to 4.168 mW in ``release_7``) rather than the
-tile run's 3.04 mW, and the tile at the activity of the busiest copy.
+In the map of run ``release_11`` the worst VDD instance is ``clkbuf_leaf_21_clk``
+at (72.09, 101.79) and the worst VSS instance ``leaf_clock_17086`` at (67.85,
+78.84), both in the corner block. The combined figures analyse the top with
+every copy at its own power in the top's virus (4.161 to 4.171 mW) rather than
+the tile run's 2.96 mW, and the tile at the activity of the busiest copy.
 The top's figures take each bump as an ideal source at the straps under its pad,
 and the tile's take its supply pins as ideal. The chip may therefore count on at
-most 1.14% (VDD) and 0.87% (VSS) of drop (run ``release_9``, release 1.5)
+most 1.17% (VDD) and 0.86% (VSS) of drop (run ``release_11``, release 1.6)
 from a bump to any cell of the block at 1.25 times the virus power. It must hold
 every bump at the nominal supply itself, since the drop of the package, the bumps
 and the chip's own grid above M9 is not in these figures.
@@ -344,9 +344,9 @@ Clocks
 The chip supplies one clock, ``clk``, at 943 ps. The block makes ``cfg_clk`` (1,886
 ps) from it with a clock gate and needs no second clock. The block's insertion
 delay is in its Liberty views. The mean arrival of ``clk`` at the block's
-registers is 676.2 ps at SS and 375.5 ps at FF, midway between the early and
-the late arrival of the reference register (hand-off ``handoff_6`` of
-``release_7``), and
+registers is 608.1 ps at SS and 335.1 ps at FF, midway between the early and
+the late arrival of the reference register (hand-off ``handoff_10`` of
+``release_11``), and
 the port budgets count from it. The chip's tree balances the block's ``clk`` pin
 against the cores and the router, whose port budgets (377 ps for the cores,
 472 ps for the router) already include the skew between them and the block.
@@ -494,8 +494,8 @@ constraint file gives the port budgets as plain delays from the ``clk`` edge at
 the block's pin. A budget counts from the clock arrival at the register nearest
 the mean arrival, and the file adds that register's late arrival to a maximum
 delay and its early arrival to a minimum, for inputs, and subtracts them for
-outputs. At SS in ``handoff_6`` the arrivals are 631.2 and 721.2 ps, so a core
-input's maximum delay is 377 + 721.2 = 1,098.2 ps and its minimum is 631.2 ps. The files of
+outputs. At SS in ``handoff_10`` the arrivals are 568.4 and 647.8 ps, so a core
+input's maximum delay is 377 + 647.8 = 1,024.8 ps and its minimum is 568.4 ps. The files of
 another corner hold that corner's arrivals, so they must not be mixed.
 
 The files also keep the port drivers and loads of the budgets and the 5%

@@ -398,6 +398,12 @@ FF on the layouts of release run ``release_3`` and on the later top of run
 has more than 20 ps of hold, so FF sets the margins. A later analysis that
 reads hold higher gives no credit.
 
+The top's ECO stage runs again on its own finished layout until a pass finds
+nothing to repair, at most five passes. A pass repairs on estimated wires around
+what it changes, and the clock buffers it adds move the arrivals of nearby
+paths, so its result can miss the 5 ps setup margin once extracted. In release
+1.6 the first pass left -3.0 ps and the third +8.0 ps.
+
 =====================================================  ========  ========
 hold slack at FF, ps                                   tile      top
 =====================================================  ========  ========
