@@ -150,11 +150,10 @@ invariants``, ``make entry31``, ``make mutant-proofs`` and ``make ready-path`` (
 DRC of further draws
 --------------------
 
-``make drc-seeds`` ran the tile's seeds 2 to 5 on the clone; every draw passed. Of the top's seeds,
-seed 2 ran (``make drc-seed-amethyst_ni-2``, six jobs, 54 minutes) and passed, and seeds 3 to 5
-were not run for want of time. ``scripts/drc_draws.py`` over the finished draws: the tile's five
-draws read 60 of its 64 windows with M2 and M3, and the top's two draws 453 of its 2,296, with no
-marker in a judged rule.
+The seeds' draws ran on the clone: the tile's seeds 2 to 5 (two jobs each), the top's seed 2 (six
+jobs, 54 minutes) and then its seeds 3 to 5 side by side (five jobs each, about an hour). Every draw
+passed. ``make drc-draws`` then passed: the tile's five draws read 60 of its 64 windows with M2 and
+M3, and the top's five draws 678 of its 2,296 (29.5%), with no marker in a judged rule.
 
 Hand-off
 --------
