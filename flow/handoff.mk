@@ -5,8 +5,7 @@ HANDOFF_TOP_FINAL ?= build/amethyst_ni/final
 HANDOFF_TILE_FINAL ?= build/ni_tile/final
 HANDOFF_TILE_SPEF ?= $(TILE_RESULTS)/6_final.spef
 HANDOFF_TILE_VIEWS ?= views/ni_tile
-# The block's virus activity holds every tile copy's own, so it is the one activity file handed off.
-HANDOFF_ACTIVITY ?= $(IR_DIR)/amethyst_ni_virus.saif
+HANDOFF_ACTIVITY ?= $(VIRUS_ACTIVITY)
 
 # The block's GDS with the tiles merged, netlist, parasitics, abstract, timing views and each mode's
 # constraints per corner, the tile's abstract, views and layout, and the virus activity. The

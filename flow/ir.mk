@@ -90,17 +90,12 @@ ir_run = mkdir -p $(1); rm -f $(1)/summary.txt; \
 	grep -E "^(Activity|Feed points|Power|Copies|Percentage drop)|ERROR|WARNING PSM" $(1)/ir_map.log; \
 	test $$status -eq 0 && test -s $(1)/summary.txt && ! grep -q -E "ERROR|WARNING PSM" $(1)/ir_map.log
 
-# The tile's run gives the power of each copy in the top's virus run, and the tile's drop at the
-# busiest copy's activity, which the combined map takes. Its first analysis, shown for reference,
-# is at one copy's activity in the same run. The tile testbench's own virus is not used here,
-# because a tile that shares its port sends a store's head and tail back to back and then waits six
-# cycles, and the tile activity wrapper rejects any window with a gap over three.
-IR_TILE_REFERENCE_COPY ?= u_tile0
-
-$(IR_DIR)/ni_tile/summary.txt: $(IR_DIR)/amethyst_ni_virus.saif $(IR_TILE_DEF) \
+# The tile's run is at its own virus activity. It also gives the power of each copy in the top's
+# virus run, and the tile's drop at the busiest copy's activity, which the combined map takes.
+$(IR_DIR)/ni_tile/summary.txt: $(IR_DIR)/ni_tile_virus.saif $(IR_DIR)/amethyst_ni_virus.saif $(IR_TILE_DEF) \
     $(IR_TILE_SPEF) constraints/ni_tile.sdc $(IR_SCRIPT)
 	$(call ir_run,$(IR_DIR)/ni_tile,DEF=$(IR_TILE_DEF) SPEF=$(IR_TILE_SPEF) SDC=constraints/ni_tile.sdc \
-	    SAIF=$(IR_DIR)/amethyst_ni_virus.saif SAIF_SCOPE=amethyst_ni_activity_tb/bench/dut/$(IR_TILE_REFERENCE_COPY) \
+	    SAIF=$(IR_DIR)/ni_tile_virus.saif SAIF_SCOPE=ni_tile_activity_tb/bench/dut \
 	    COPIES_SAIF=$(IR_DIR)/amethyst_ni_virus.saif COPIES_SCOPE=amethyst_ni_activity_tb/bench/dut)
 
 $(IR_DIR)/amethyst_ni/sources.txt: $(IR_SOURCES)
@@ -124,4 +119,4 @@ $(IR_DIR)/amethyst_ni/summary.txt: $(IR_DIR)/amethyst_ni_virus.saif $(IR_DIR)/ni
 # combined map, its pictures and the verdict, made afresh each time
 ir-map: $(IR_DIR)/amethyst_ni/summary.txt
 	python3 scripts/ir_map_picture.py --tile $(IR_DIR)/ni_tile --top $(IR_DIR)/amethyst_ni --out $(IR_DIR) \
-	    --scale $(IR_SCALE) --limit $(IR_LIMIT_PCT) --tile-activity "$(IR_TILE_REFERENCE_COPY)'s activity"
+	    --scale $(IR_SCALE) --limit $(IR_LIMIT_PCT)
