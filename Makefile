@@ -1,7 +1,6 @@
 # Amethyst-NI build: tile and top through synthesis, layout, equivalence and sign-off
 
 include tools/ni_tile.mk
-include tools/bench_hold.mk
 include flow/checks.mk
 include flow/review_checks.mk
 include flow/top_scan.mk
