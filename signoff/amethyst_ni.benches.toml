@@ -42,13 +42,16 @@ plusargs = ["+test=counters +seed=1", "+test=locks +seed=2", "+test=saturation +
             "+test=all +seed=4"]
 
 # Stores and loads taken per cycle at the block's ports: tiles 5 and 6 alone on their mesh ports
-# (0.5 stores and 1.0 loads per cycle over 4,000 cycles), and all eight tiles storing with both
-# ports sending a request in every cycle. Release 1.5's corner, which holds every store head until
-# its tail is in, fails the store run at 0.4 (make store-rate-bad). The edges run times one
-# request on an idle block (4 cycles to mesh_inj), and stalls mixes loads and stores while the
-# router holds request credits back. The check of each tile's link flits against the corner's
-# read-out rule reads signals inside the block, which the mutants check's build of the RTL does not
-# keep, so it is compiled only in make store-rate and make mutant-answers-r16 (TILE_LINK_CHECK).
+# (0.5 stores and 1.0 loads per cycle over 4,000 cycles; in the store run the homes answer 1 to 14
+# cycles after a store's tail leaves, which takes the round trip at the tile to TRACK_DEPTH - 8 =
+# 24 cycles), and all eight tiles storing with both ports sending a request in every cycle.
+# Release 1.5's corner, which holds every store head until its tail is in, fails the store run at
+# 0.4 (make store-rate-bad). The edges run times one request on an idle block (4 cycles to
+# mesh_inj), and stalls mixes loads and stores while the router holds request credits back. The
+# check of each tile's link flits against the corner's read-out rule, and the measure of the round
+# trip at the tile, read signals inside the block, which the mutants check's build of the RTL does
+# not keep, so they are compiled only in make store-rate and make mutant-answers-r16
+# (TILE_LINK_CHECK).
 [[extra_bench]]
 top = "amethyst_ni_store_rate_tb"
 files = ["tests/amethyst_ni_store_rate_tb.sv"]

@@ -15,9 +15,17 @@ module amethyst_ni_store_rate_tb;
   localparam int WINDOW_CYCLES    = 4000;
   localparam int ANSWER_MIN       = 1;
   localparam int ANSWER_MAX       = 10;
-  localparam int ROUND_TRIP_LIMIT = 15;
+  localparam int CREDIT_WAIT      = 5;   // cycles an answer may wait for a response credit
   localparam int DRAIN_LIMIT      = 1000;
   localparam int LOG_LIMIT        = 20;
+
+  // The store run's conditions (interface, Throughput and latency): a round trip of at most
+  // TRACK_DEPTH - 8 cycles from the edge that takes a store to the edge that takes its
+  // acknowledgment into the tile. The block's own part of that round trip is 10 cycles, so homes
+  // that answer up to 14 cycles after the tail leaves make it reach 24.
+  localparam int TRACK_DEPTH      = 32;
+  localparam int STORE_ROUND_TRIP = TRACK_DEPTH - 8;
+  localparam int STORE_ANSWER_MAX = 14;
 
   // encodings
   localparam logic [1:0] OP_LOAD    = 2'd0;
@@ -322,6 +330,7 @@ module amethyst_ni_store_rate_tb;
   bit         one_by_one = 1'b0;
   int         next_tile  = 0;
   int         stall_percent = 0;
+  int         answer_max    = ANSWER_MAX;
 
   // mesh side
   logic [7:0] port_map = RESET_PORT_MAP[7:0];
@@ -346,6 +355,8 @@ module amethyst_ni_store_rate_tb;
   int         paired_heads   = 0;
   int         unpaired_heads = 0;
   int         heads_waited   = 0;
+  longint     ack_taken [TILES][TAGS];
+  int         longest_round_trip = 0;
 
   // figures
   int     window_taken [TILES];
@@ -512,15 +523,16 @@ module amethyst_ni_store_rate_tb;
   endfunction
 
   // homes and the remote handler
-  // The answer takes a free send slot of the port 1 to 10 cycles after the request leaves. A port
-  // carries at most one request a cycle, so one of the ten slots is always free.
+  // The answer takes a free send slot of the port 1 to answer_max cycles after the request leaves
+  // (10, or 14 in the store run). A port carries at most one request a cycle, so one of the slots is
+  // always free.
   function automatic longint answer_slot(int port);
     int free [$];
-    for (int d = ANSWER_MIN; d <= ANSWER_MAX; d++)
+    for (int d = ANSWER_MIN; d <= answer_max; d++)
       if (slot_cycle[port][(cycle + d) % 16] != cycle + d) free.push_back(d);
     if (free.size() == 0) begin
       fail_check($sformatf("no free answer slot on port %0d", port));
-      return cycle + ANSWER_MAX;
+      return cycle + answer_max;
     end
     return cycle + free[$urandom_range(free.size() - 1)];
   endfunction
@@ -563,13 +575,16 @@ module amethyst_ni_store_rate_tb;
         router_credits[p]--;
         answer_count++;
         if (cycle - answers[p][pick].left > longest_wait) longest_wait = int'(cycle - answers[p][pick].left);
-        if (cycle - answers[p][pick].left > ROUND_TRIP_LIMIT)
+        if (cycle - answers[p][pick].left > answer_max + CREDIT_WAIT)
           fail_check($sformatf("answer to %s sent %0d cycles after the request left, for want of credits", describe(id),
                                cycle - answers[p][pick].left));
         answers[p].delete(pick);
 
         accesses[id].answered     = 1'b1;
         accesses[id].answer_cycle = cycle;
+        ack_taken[accesses[id].tile][accesses[id].tag] =
+            accesses[id].op == OP_STORE && accesses[id].taken >= WINDOW_START
+            && accesses[id].taken < WINDOW_START + WINDOW_CYCLES ? accesses[id].taken : -1;
         if (tag_owner[accesses[id].tile][accesses[id].tag] == id) tag_owner[accesses[id].tile][accesses[id].tag] = -1;
         if (accesses[id].op != OP_RELEASE) memory_open[accesses[id].tile][accesses[id].thread]--;
         settle(id);
@@ -692,6 +707,19 @@ module amethyst_ni_store_rate_tb;
     if (front <= link_flits[tile][0].cycle) heads_waited++;
   endfunction
 
+  // Round trip at the tile of a store taken in the window: from the edge that took the store to the
+  // edge that takes its acknowledgment into the tile from its ejection link. The store run must reach
+  // TRACK_DEPTH - 8 and not pass it.
+  function automatic void check_round_trip(int tile, flit_t flit);
+    int round_trip;
+    if (ack_taken[tile][flit.tag] < 0) return;
+    round_trip = int'(cycle - ack_taken[tile][flit.tag]);
+    if (round_trip > longest_round_trip) longest_round_trip = round_trip;
+    if (test_name == "stores" && round_trip > STORE_ROUND_TRIP)
+      fail_check($sformatf("tile %0d took the response of tag %0d %0d cycles after its request, beyond the %0d of the conditions",
+                           tile, flit.tag, round_trip, STORE_ROUND_TRIP));
+  endfunction
+
   // A store's tail must follow its head in the next cycle of the same port.
   function automatic void observe_port(int port);
     flit_t flit;
@@ -779,8 +807,10 @@ module amethyst_ni_store_rate_tb;
         if (core_rsp_valid[t]) check_response(t);
       end
 `ifdef TILE_LINK_CHECK
-      for (int t = 0; t < TILES; t++)
+      for (int t = 0; t < TILES; t++) begin
         if (dut.inj_valid[t]) link_flits[t].push_back('{flit: flit_t'(dut.inj_flit[t]), cycle: cycle});
+        if (dut.ej_valid[t]) check_round_trip(t, flit_t'(dut.ej_flit[t]));
+      end
 `endif
       for (int p = 0; p < PORTS; p++) observe_port(p);
       drive_credits();
@@ -860,7 +890,10 @@ module amethyst_ni_store_rate_tb;
         memory_open[t][h]   = 0;
         release_taken[t][h] = 1'b0;
       end
-      for (int e = 0; e < TAGS; e++) tag_owner[t][e] = -1;
+      for (int e = 0; e < TAGS; e++) begin
+        tag_owner[t][e] = -1;
+        ack_taken[t][e] = -1;
+      end
     end
     for (int p = 0; p < PORTS; p++) begin
       mesh_ej_valid[p]   = 1'b0;
@@ -884,6 +917,7 @@ module amethyst_ni_store_rate_tb;
         active[5]  = 1'b1;
         active[6]  = 1'b1;
         traffic_op = OP_STORE;
+        answer_max = STORE_ANSWER_MAX;
         required   = WINDOW_CYCLES / 2;
       end
       "loads": begin
@@ -975,6 +1009,11 @@ module amethyst_ni_store_rate_tb;
 `ifdef TILE_LINK_CHECK
     $display("tile links: %0d paired and %0d unpaired store heads, %0d of them at the front of the corner before their tail",
              paired_heads, unpaired_heads, heads_waited);
+    $display("round trip of the window's stores at the tile: up to %0d cycles, homes answering %0d to %0d cycles after a request or tail leaves",
+             longest_round_trip, ANSWER_MIN, answer_max);
+    if (test_name == "stores" && longest_round_trip != STORE_ROUND_TRIP)
+      fail_check($sformatf("the stores' round trip at the tile reached %0d cycles, not the %0d of the conditions",
+                           longest_round_trip, STORE_ROUND_TRIP));
     if (test_name == "stalls" && heads_waited == 0)
       fail_check("no unpaired store head reached the front of its corner buffer before its tail");
 `else
