@@ -1904,7 +1904,7 @@ required.
 We replaced the hash with a per-tile port map register (PORT_MAP, four tiles to
 each port at reset). Every flit of a tile uses one port, so a thread's load
 after its store to the same address still follows it on the same path, and
-each port always has four tiles to draw from. The change went through the same
+each port has four tiles to draw from at reset. The change went through the same
 review as the first architecture, together with the other four cases of the
 second review (the hold register, the kept turn at a starving store, the reset
 group and the handler's answers), and "Amethyst-NI design review" lists all of
