@@ -949,10 +949,10 @@ These are the figures that the benches measure.
    * - ``store_req_per_cycle`` (tile)
      - 0.5
      - stores taken per cycle in the same conditions, limited by the link's
-       one flit per cycle. At the block's ports it holds for a tile that has
-       its mesh port to itself, with the homes answering 1 to 10 cycles after
-       a store's tail leaves and the router returning each credit in the next
-       cycle. Tiles that share a port share its one flit per cycle.
+       one flit per cycle. At the block's ports it holds in the same
+       conditions for a tile that has its mesh port to itself, with the mesh
+       returning credits at once. Tiles that share a port share its one flit
+       per cycle.
    * - ``inject_flits_per_cycle`` (top)
      - 2.0
      - flits per cycle on both ``mesh_inj`` ports together, all tiles loading,

@@ -1867,7 +1867,8 @@ The benches measure these figures on the RTL in the runs named below.
      - 0.500
      - 0.5
    * - stores per cycle of tiles 5 and 6, each alone on its mesh port
-     - ``tests/amethyst_ni_store_rate_tb.sv`` ``+test=stores``
+     - ``tests/amethyst_ni_store_rate_tb.sv`` ``+test=stores`` (``make
+       store-rate``)
      - 0.5000
      - 0.5
    * - ``inject_flits_per_cycle``
@@ -1885,7 +1886,11 @@ The benches measure these figures on the RTL in the runs named below.
 
 In the tile run the loads see a round trip of at most 14 cycles at the tile's
 link pins, within the 24 that 32 entries cover. The top run gives its loads an
-unloaded round trip of 16 cycles.
+unloaded round trip of 16 cycles. In the block's store run the homes answer 1 to
+14 cycles after a store's tail leaves and the mesh returns credits at once, so
+the stores' round trip at the tile, from the edge that takes a store to the
+edge that takes its acknowledgment into the tile, reaches the 24 cycles of the
+conditions; the bench fails the run if it stays below or goes beyond.
 
 Review of the port map change
 =============================
