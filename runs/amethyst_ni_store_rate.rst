@@ -75,6 +75,32 @@ The release 1.5 column comes from the copies that ``make store-rate-bad`` and
 ``make acquire-wait-bad`` build with ``tests/cases/release_1_5_store_corner.patch``.
 The paired head was run on ordering seeds 1, 2, 4 and 5 only.
 
+The store run in the full conditions
+------------------------------------
+
+The interface gives ``store_req_per_cycle`` in the conditions of the load rate,
+a round trip of at most ``TRACK_DEPTH`` - 8 = 24 cycles from the edge that
+takes a request to the edge that takes its response into the tile. Homes
+answering up to 10 cycles after the tail leave the stores a round trip of at
+most 20 cycles at the tile, so the store run measured less than that range.
+From commit 7bc9049 the store run's homes answer 1 to 14 cycles after the tail
+leaves, and the bench measures each window store's round trip at the tile from
+the ejection link inside the block (``TILE_LINK_CHECK``); the store run fails
+unless the longest reaches 24 cycles, and whenever one goes beyond.
+
+``make store-rate`` at 7bc9049 (this session's run, Verilator 5.046): both
+store runs pass with 0.5000 stores per cycle on tiles 5 and 6 and a longest
+round trip of 24 cycles; the other six runs pass as before. ``make
+store-rate-bad`` passes: release 1.5's corner fails both store runs with
+0.4000 on both tiles, and its own hold of each head also takes round trips to
+25 to 27 cycles, which the bench reports as beyond the conditions. A copy of
+the bench with the homes at 1 to 10 cycles (made by hand in ``/tmp``, not
+kept) failed the store run with "the stores' round trip at the tile reached
+20 cycles, not the 24 of the conditions", which is the check seen to fail.
+
+Sign-off's build of the bench has no tile links, so there the store run draws
+the same home latencies but does not measure the round trip.
+
 Checks on the bench
 -------------------
 
