@@ -81,7 +81,10 @@ r16_paired_reset_one_REASON := without valid, expected
 # corner
 r16_corner_arriving_inverted_BENCH := rate
 r16_corner_arriving_inverted_RUN := +test=stores +seed=1
-r16_corner_arriving_inverted_REASON := below 0.5 per cycle
+# Holding every head until its tail is in, as release 1.5's corner did, takes the stores' round trip
+# at the tile beyond the 24 cycles of the store run's conditions, which the run reports first; the
+# same run counts 1,600 stores in its 4,000 cycles on each tile (0.4000 per cycle).
+r16_corner_arriving_inverted_REASON := beyond the 24 of the conditions
 
 r16_corner_waits_ignored_BENCH := rate
 r16_corner_waits_ignored_RUN := +test=stalls +seed=1

@@ -53,8 +53,10 @@ r16_paired_not_sent             ni_tile_packetizer.sv 245    tile ``+test=orderi
 r16_paired_reset_one            ni_tile_packetizer.sv 228    tile ``+test=ordering``    inj_flit 0001520000000100...0 without
                                                              (new check)                valid, expected 0 held apart from the
                                                                                         source fields
-r16_corner_arriving_inverted    ni_top_injection_buffer.sv   store rate ``+test=stores  tile 5 took 1600 stores in 4000 cycles,
-                                153                          +seed=1``                  below 0.5 per cycle
+r16_corner_arriving_inverted    ni_top_injection_buffer.sv   store rate ``+test=stores  tile 6 took the response of tag 9 26
+                                153                          +seed=1``                  cycles after its request, beyond the 24
+                                                                                        of the conditions (and 1,600 stores in
+                                                                                        4,000 cycles on each tile)
 r16_corner_waits_ignored        ni_top_injection_buffer.sv   store rate ``+test=stalls  unpaired store head of tile 6 left on port
                                 142                          +seed=1`` (new run)        0 in cycle 95 before its tail reached the
                                                                                         corner
@@ -167,7 +169,10 @@ Results
 -------
 
 ``make -j 2 -f flow/mutant_answers_r16.mk mutant-answers-r16`` with the build folder in
-``/var/cache`` (two builds of two threads at a time) passed in 6 min 40 s:
+``/var/cache`` (two builds of two threads at a time) passed in 6 min 40 s. It passed again at the commit of this
+paragraph (``make mutant-answers-r16``), after the store run's homes were made to answer
+up to 14 cycles after the tail: the corner mutant ``r16_corner_arriving_inverted`` is now reported
+first by the run's round-trip check, and the table gives that message.
 
 ===================================  ==============================================  ==================
 copies or folder                     runs                                            result
