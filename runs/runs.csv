@@ -82,3 +82,5 @@ release_10_top,amethyst_ni,release 1.6 top from rtl/ with the clock balance stag
 release_11_top_eco,amethyst_ni,release 1.6 top: release_10's routed top through repair passes 2 to 4 (the flow's extraction after pass 3),,,,8.0,0.0,15.3,0,,,release_11.rst
 release_11_top,amethyst_ni,release 1.6 top after the repair passes (sign-off figures),17585,45555,,16.9,0.0,15.0,0,0,5487.4,release_11.rst
 release_11_tile,ni_tile,release 1.6 tile: release_10's layout signed off again with the tile bench's inj_flit check (sign-off figures),16408,20337,,18.7,0.0,9.3,0,0,3764,release_11.rst
+release_12_tile,ni_tile,release 1.6 tile from rtl/ on a clean clone of 7bc9049 (sign-off figures; layout equal to release_10's),16408,20337,,18.7,0.0,9.3,0,0,3764,release_12.rst
+release_12_top,amethyst_ni,release 1.6 top from rtl/ on a clean clone of 7bc9049 with the repair stage to convergence (sign-off figures; layout equal to release_11's),17585,45555,,16.9,0.0,15.0,0,0,5487.4,release_12.rst
