@@ -30,16 +30,14 @@ their port. The flits on ``mesh_inj`` are unchanged in format. A core that
 follows the handshake and a router that follows the credit rules need no
 change.
 
-The hand-off of release 1.6, ``handoff_10``, was made by ``make handoff`` on the
-clone of run ``release_11`` at commit aae0c10, after the top's repair stage had
-run to the end on release 1.6's first layouts. Read back as the chip reads it,
-every port group lies within 2.4 ps of sign-off or below it, and the AXI4-Lite
-inputs read up to 132.5 ps more pessimistic at SS (release 1.5: 69.5 ps). The
-block draws 40.04 mW at the virus by sign-off's power check (release 1.5:
-39.32 mW). The hand-off carries the block's virus activity file, which holds
-every tile copy's activity, and no tile activity file of its own (README,
-Open). The top is not signed off, on a fault of the locked top bench alone
-(README, Status).
+The hand-off of release 1.6, ``handoff_11``, was made by ``make handoff`` on the
+clone of run ``release_12`` at commit 7bc9049, the release commit, after both
+levels had been signed off. Read back as the chip reads it, every port group
+lies within 2.4 ps of sign-off or below it, and the AXI4-Lite inputs read up to
+132.5 ps more pessimistic at SS (release 1.5: 69.5 ps). The block draws
+40.04 mW at the virus by sign-off's power check (release 1.5: 39.32 mW). The
+hand-off carries two virus activity files: the block's, which holds every tile
+copy's activity, and the tile's own.
 
 Release 1.5
 ===========
@@ -290,11 +288,11 @@ current taken at 0.7 V, are:
    * - block power
      - 40.0 mW
      - 50.0 mW
-     - sign-off power check at TT, ``release_11``
+     - sign-off power check at TT, ``release_12``
    * - block power, flat, tile copies at their own activity
      - 49.0 mW
      - 61.2 mW
-     - ``make workload-power``, ``release_11``
+     - ``make workload-power``, ``release_12``
    * - current per rail (VDD in, VSS out), flat figure
      - 70.0 mA
      - 87.5 mA
@@ -306,11 +304,11 @@ current taken at 0.7 V, are:
    * - one tile's power, in its own virus run
      - 2.96 mW
      - 3.70 mW
-     - tile sign-off, ``release_11``
+     - tile sign-off, ``release_12``
 
 Sign-off counts each tile copy at the 2.96 mW of the tile testbench's own virus,
 whose stores do not load, while the copies draw 4.16 to 4.17 mW in the top's
-virus (``make ir-map`` of ``release_11``). The chip should therefore plan with the
+virus (``make ir-map`` of ``release_12``). The chip should therefore plan with the
 flat figure. Release 1.2 drew 38.6 mW at sign-off and 47.7 mW flat, release 1.0
 68.6 mW and 65.3 mW. No run measures the current of a single bump.
 
@@ -321,19 +319,19 @@ power (0.5 + 1.9 = 2.4 = 3 / 1.25), because the drops of the two grids add.
 =================================  =====  ===============  ===============  ==============================
 level                              share  VDD              VSS              from
 =================================  =====  ===============  ===============  ==============================
-tile, at the virus                 0.5%   0.16% (1.1 mV)   0.13% (0.9 mV)    tile sign-off, ``release_11``
-top, at the virus                  1.9%   0.90% (6.3 mV)   0.67% (4.7 mV)   sign-off, ``release_11``
-tile and top added, at 1.25 times  3%     1.17% (8.2 mV)   0.86% (6.0 mV)   ``make ir-map``, ``release_11``
+tile, at the virus                 0.5%   0.16% (1.1 mV)   0.13% (0.9 mV)    tile sign-off, ``release_12``
+top, at the virus                  1.9%   0.90% (6.3 mV)   0.67% (4.7 mV)   sign-off, ``release_12``
+tile and top added, at 1.25 times  3%     1.17% (8.2 mV)   0.86% (6.0 mV)   ``make ir-map``, ``release_12``
 =================================  =====  ===============  ===============  ==============================
 
-In the map of run ``release_11`` the worst VDD instance is ``clkbuf_leaf_21_clk``
+In the map of run ``release_12`` the worst VDD instance is ``clkbuf_leaf_21_clk``
 at (72.09, 101.79) and the worst VSS instance ``leaf_clock_17086`` at (67.85,
 78.84), both in the corner block. The combined figures analyse the top with
 every copy at its own power in the top's virus (4.161 to 4.171 mW) rather than
 the tile run's 2.96 mW, and the tile at the activity of the busiest copy.
 The top's figures take each bump as an ideal source at the straps under its pad,
 and the tile's take its supply pins as ideal. The chip may therefore count on at
-most 1.17% (VDD) and 0.86% (VSS) of drop (run ``release_11``, release 1.6)
+most 1.17% (VDD) and 0.86% (VSS) of drop (run ``release_12``, release 1.6)
 from a bump to any cell of the block at 1.25 times the virus power. It must hold
 every bump at the nominal supply itself, since the drop of the package, the bumps
 and the chip's own grid above M9 is not in these figures.
@@ -345,8 +343,8 @@ The chip supplies one clock, ``clk``, at 943 ps. The block makes ``cfg_clk`` (1,
 ps) from it with a clock gate and needs no second clock. The block's insertion
 delay is in its Liberty views. The mean arrival of ``clk`` at the block's
 registers is 608.1 ps at SS and 335.1 ps at FF, midway between the early and
-the late arrival of the reference register (hand-off ``handoff_10`` of
-``release_11``), and
+the late arrival of the reference register (hand-off ``handoff_11`` of
+``release_12``), and
 the port budgets count from it. The chip's tree balances the block's ``clk`` pin
 against the cores and the router, whose port budgets (377 ps for the cores,
 472 ps for the router) already include the skew between them and the block.
@@ -494,7 +492,7 @@ constraint file gives the port budgets as plain delays from the ``clk`` edge at
 the block's pin. A budget counts from the clock arrival at the register nearest
 the mean arrival, and the file adds that register's late arrival to a maximum
 delay and its early arrival to a minimum, for inputs, and subtracts them for
-outputs. At SS in ``handoff_10`` the arrivals are 568.4 and 647.8 ps, so a core
+outputs. At SS in ``handoff_11`` the arrivals are 568.4 and 647.8 ps, so a core
 input's maximum delay is 377 + 647.8 = 1,024.8 ps and its minimum is 568.4 ps. The files of
 another corner hold that corner's arrivals, so they must not be mixed.
 
