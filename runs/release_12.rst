@@ -108,7 +108,8 @@ script                         result
 
 Not in the target and run on ``/work/main`` at the commits named: ``make store-rate`` and ``make
 store-rate-bad`` at 7bc9049, ``make tile-errors`` at 7bc9049, ``make mutant-answers-r16`` at
-d52d373, and the top's function checks alone (lock, design, bench, coverage, mutants) at 7bc9049,
+d52d373, ``make model`` at ff8f5b3 (2 models pass, 9 variants fail as expected), and the top's
+function checks alone (lock, design, bench, coverage, mutants) at 7bc9049,
 which passed before the release run reached the top. The DRC draws of seeds 2 to 5 and ``make
 drc-draws`` were not run again: they passed in ``release_11`` on the same geometry.
 
