@@ -125,6 +125,6 @@ FF) are unchanged. The hand-off carries both virus activity files, the block's a
 CI
 --
 
-``bash .ci/run`` with an empty HOME on a clean clone of 02b87bb passed in 3,051 s, beside the release
-run. The later commits change documents, records and ``flow/mutant_answers_r16.mk``, which CI does
-not run.
+``bash .ci/run`` with an empty HOME passed on a clean clone of 02b87bb in 3,051 s, beside the
+release run, and on a clean clone of ff8f5b3 (the README and integration notes of this run) in
+2,903 s, beside ``make model``.
